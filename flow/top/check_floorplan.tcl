@@ -128,9 +128,10 @@ proc flops {block} {
   return [list $plain $scan]
 }
 
-# Flops along the chain from a scan input port, through buffers and
-# inverters, to the scan output or the end of the chain
-proc chain_length {block port} {
+# Flops along the chain from a scan input port, through buffers, inverters
+# and lockup latches, to the scan output port. A chain that ends elsewhere
+# counts -1.
+proc chain_length {block port output} {
   set term [$block findBTerm $port]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} { return -1 }
   set net [$term getNet]
@@ -138,23 +139,26 @@ proc chain_length {block port} {
   set visited {}
   while {$net ne "NULL" && [lsearch -exact $visited [$net getName]] < 0} {
     lappend visited [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $output} { return $length }
+    }
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" || ([regexp {__(buf|inv|clkbuf)_} $master] && $pin eq "A")} {
+      if {$pin eq "SCD" || ([regexp {__(buf|inv|clkbuf)_} $master] && $pin eq "A") || ([regexp {__dlxtn_} $master] && $pin eq "D")} {
         if {$pin eq "SCD"} { incr length }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set next [$output getNet]; break }
+        foreach output_pin [$inst getITerms] {
+          if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} { set next [$output_pin getNet]; break }
         }
         break
       }
     }
     set net $next
   }
-  return $length
+  return -1
 }
 
 # Top
@@ -253,19 +257,15 @@ verdict [routing_setting flow/top met5] "top flow routes signals on met1 to met5
 
 # Top scan
 lassign [flops $top] plain scan
-if {[llength $scan] == 0} {
-  puts "NOTE  top scan not judged: no scan flop yet, [llength $plain] plain flops"
-} else {
-  verdict [expr {[llength $plain] == 0}] "every top flop is a scan flop ([llength $plain] plain: [lrange $plain 0 4])"
-}
+verdict [expr {[llength $plain] == 0 && [llength $scan] > 0}] \
+  "every top flop is a scan flop ([llength $scan] scan, [llength $plain] plain: [lrange $plain 0 4])"
+set chained 0
 for {set chain 4} {$chain < 7} {incr chain} {
-  set length [chain_length $top "scan_in\[$chain\]"]
-  if {$length <= 0} {
-    puts "NOTE  top chain $chain not judged: not stitched yet"
-  } else {
-    verdict [expr {$length <= $chain_length}] "top chain $chain has $length flops (at most $chain_length)"
-  }
+  set length [chain_length $top "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  verdict [expr {$length > 0 && $length <= $chain_length}] "top chain $chain has $length flops from scan_in to scan_out (at most $chain_length)"
+  incr chained [expr {max($length, 0)}]
 }
+verdict [expr {$chained == [llength $scan]}] "top chains hold $chained of [llength $scan] scan flops"
 
 # Partition
 set partition [[[open_database $partition_file] getChip] getBlock]
@@ -308,17 +308,11 @@ verdict [expr {[llength $misplaced] == 0}] \
   "partition pins on their planned edges ([llength $misplaced] elsewhere: [lrange $misplaced 0 4])"
 
 lassign [flops $partition] plain scan
-if {[llength $scan] == 0} {
-  puts "NOTE  partition scan not judged: no scan flop yet, [llength $plain] plain flops"
-} else {
-  verdict [expr {[llength $plain] == 0}] "every partition flop is a scan flop ([llength $plain] plain)"
-}
-set length [chain_length $partition scan_in]
-if {$length <= 0} {
-  puts "NOTE  partition chain not judged: not stitched yet"
-} else {
-  verdict [expr {$length <= $chain_length}] "partition chain has $length flops (at most $chain_length)"
-}
+verdict [expr {[llength $plain] == 0 && [llength $scan] > 0}] \
+  "every partition flop is a scan flop ([llength $scan] scan, [llength $plain] plain)"
+set length [chain_length $partition scan_in scan_out]
+verdict [expr {$length == [llength $scan] && $length <= $chain_length}] \
+  "partition chain has $length of [llength $scan] flops from scan_in to scan_out (at most $chain_length)"
 
 if {$failures} {
   puts "floorplan check: $failures failed"

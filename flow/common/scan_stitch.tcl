@@ -1,0 +1,155 @@
+# Scan chains by clock tree and location
+# The caller sets scan_chains, a list of {scan_in scan_out} port pairs, and
+# scan_chain_file, which receives each chain's length for the shift simulation.
+set block [ord::get_db_block]
+set chain_limit 400
+
+# Cell that drives a net, or NULL for a port
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Clock tree root: a port, or the first cell that is no buffer or clock gate
+proc clock_root {net} {
+  while {[set inst [driver $net]] ne "NULL"} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?inv} $master]} { error "[$inst getName] inverts a clock, which the lockup rule does not cover" }
+    if {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|dlclkp|sdlclkp)} $master]} break
+    set net [[$inst findITerm [expr {[string match *lclkp* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return [$net getName]
+}
+
+# A flop with a constant D is the first stage of a reset synchronizer
+proc first_stage {flop} {
+  set data [[$flop findITerm D] getNet]
+  if {$data eq "NULL" || [set source [driver $data]] eq "NULL"} { return 0 }
+  return [string match *__conb_* [[$source getMaster] getName]]
+}
+
+# Flops by clock tree
+set groups {}
+set roots {}
+foreach inst [$block getInsts] {
+  if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { error "[$inst getName] has no rising-edge clock pin" }
+  set root [clock_root [$clock getNet]]
+  dict lappend groups $root $inst
+  dict set roots $inst $root
+}
+set flop_count [dict size $roots]
+
+# Order within a tree
+# Flops are visited in horizontal strips, alternately east and west. A strip
+# height of sqrt(2 A / n) for n flops spread over an area A keeps the path
+# near its shortest. Synchronizer first stages go to the front of their tree,
+# so that no chain ends on one.
+set die [$block getDieArea]
+set strip [expr {sqrt(2.0 * [$die dx] * [$die dy] / $flop_count)}]
+set order {}
+foreach root [lsort [dict keys $groups]] {
+  set keyed {}
+  foreach flop [dict get $groups $root] {
+    lassign [$flop getLocation] x y
+    set row [expr {int($y / $strip)}]
+    lappend keyed [list [expr {[first_stage $flop] ? 0 : 1}] $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order [lindex $entry 3]
+  }
+  puts "Clock tree $root: [llength [dict get $groups $root]] scan flops"
+}
+
+# Chains of near equal length
+# A chain that reaches its length on a synchronizer first stage takes one more flop.
+set size [expr {($flop_count + [llength $scan_chains] - 1) / [llength $scan_chains]}]
+set chains {}
+set chain {}
+foreach flop $order {
+  if {[llength $chain] >= $size && ![first_stage [lindex $chain end]]} {
+    lappend chains $chain
+    set chain {}
+  }
+  lappend chain $flop
+}
+lappend chains $chain
+if {[llength $chains] != [llength $scan_chains]} {
+  error "$flop_count scan flops make [llength $chains] chains for [llength $scan_chains] port pairs"
+}
+
+# Stitch
+set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set lockup_count 0
+set report [open $scan_chain_file w]
+foreach ports $scan_chains chain $chains {
+  lassign $ports in_port out_port
+  if {[llength $chain] > $chain_limit} { error "$in_port: [llength $chain] flops, limit $chain_limit" }
+  if {[first_stage [lindex $chain end]]} { error "$in_port: chain ends on synchronizer [[lindex $chain end] getName]" }
+
+  # Chain input, after the port buffer if there is one
+  set net [[$block findBTerm $in_port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[regexp {__(buf|clkbuf)_} [[$buffer getMaster] getName]]} { set net [[$buffer findITerm X] getNet] }
+  }
+
+  # Lockup latches
+  # A negative-level latch on the launching flop's clock holds the bit over
+  # the next rising edge, so skew between the two trees cannot race it.
+  set lockups 0
+  set previous NULL
+  foreach flop $chain {
+    if {$previous ne "NULL" && [dict get $roots $flop] ne [dict get $roots $previous]} {
+      set name scan_lockup_[incr lockup_count]
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      set latch_net [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      $latch setLocation {*}[$flop getLocation]
+      $latch setPlacementStatus PLACED
+      set net $latch_net
+      incr lockups
+    }
+    [$flop findITerm SCD] connect $net
+    set net [[$flop findITerm Q] getNet]
+    set previous $flop
+  }
+  if {$lockups > 1} { error "$in_port changes clock tree $lockups times" }
+
+  # Chain output
+  # The RTL ties scan_out low. The chain's last net takes over the port
+  # buffer's input, or the port itself, and a tie cell left driving nothing is removed.
+  set out_term [$block findBTerm $out_port]
+  set out_net [$out_term getNet]
+  set buffer [driver $out_net]
+  if {$buffer ne "NULL" && [regexp {__(buf|clkbuf)_} [[$buffer getMaster] getName]]} {
+    set tie_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $net
+  } else {
+    set tie_net $out_net
+    $out_term connect $net
+  }
+  set tie [driver $tie_net]
+  if {$tie ne "NULL" && [string match *__conb_* [[$tie getMaster] getName]]
+      && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbNet_destroy $tie_net
+    if {[[$tie findITerm HI] getNet] eq "NULL" && [[$tie findITerm LO] getNet] eq "NULL"} { odb::dbInst_destroy $tie }
+  }
+
+  puts "Scan chain $in_port to $out_port: [llength $chain] flops, $lockups lockup latches"
+  puts $report "$in_port $out_port [llength $chain] $lockups"
+}
+close $report
+
+# Every scan flop on a chain
+foreach flop [dict keys $roots] {
+  if {[[$flop findITerm SCD] getNet] eq [[$flop findITerm Q] getNet]} {
+    error "[$flop getName] is on no scan chain"
+  }
+}
