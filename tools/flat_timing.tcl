@@ -1,0 +1,234 @@
+# Flat timing of both levels, one mode and corner a session
+set mode $::env(CHECKS_MODE)
+set corner $::env(CHECKS_CORNER)
+set level $::env(CHECKS_LEVEL)
+set out $::env(CHECKS_OUT)
+file mkdir $out
+set failures {}
+
+# Views
+# The cell views are the flow's copies without the four loop-cut arcs,
+# because OpenSTA 3.1.0 levelizes without regard to set_disable_timing.
+set cell_views {ss sky130_fd_sc_hd__ss_100C_1v60.lib ff sky130_fd_sc_hd__ff_n40C_1v95.lib}
+read_liberty $::env(CHECKS_LIBERTY)/[dict get $cell_views $corner]
+read_liberty $::env(CHECKS_SRAM_LIBERTY)
+
+# Netlists and parasitics
+read_verilog $::env(CHECKS_PARTITION_NETLIST)
+if {$level in {flat flat_pin}} {
+  read_verilog $::env(CHECKS_TOP_NETLIST)
+  link_design efpga_top
+  read_spef $::env(CHECKS_TOP_SPEF_$corner)
+  set instances {u_part_sw u_part_nw u_part_se u_part_ne}
+  foreach instance $instances {
+    read_spef -path $instance $::env(CHECKS_PARTITION_SPEF_$corner)
+  }
+  set constraints constraints/efpga_top/$mode.sdc
+} else {
+  link_design efpga_partition
+  read_spef $::env(CHECKS_PARTITION_SPEF_$corner)
+  set instances {efpga_partition}
+  set constraints constraints/efpga_partition/$mode.sdc
+}
+
+# Annotation
+# Nets without a load and tie-cell nets carry no timing and are only counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "cannot read report_parasitic_annotation"
+}
+set floating 0
+set tied 0
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [[sta::top_instance] find_pin $name]
+  }
+  if {$pin eq ""} {
+    lappend missing $name
+    continue
+  }
+  set loads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  if {$loads == 0} {
+    incr floating
+  } elseif {![$pin is_top_level_port] && [string match *conb* [get_name [[$pin instance] cell]]]} {
+    incr tied
+  } else {
+    lappend missing $name
+  }
+}
+set annotation_file [open $out/annotation.txt w]
+puts $annotation_file "unannotated drivers: $unannotated ($floating without a load, $tied tie cells, [llength $missing] with loads)"
+foreach name $missing {
+  puts $annotation_file "  $name"
+}
+close $annotation_file
+if {[llength $missing] > 0} {
+  lappend failures "[llength $missing] loaded nets without parasitics"
+}
+
+# Constraints
+# The flat_pin level leaves ::clock_tree_built unset, so the port budgets
+# count from the clk pin while the clocks still propagate. Only its output
+# paths are judged, because the SoC times user_out from the clk pin.
+if {$::env(CHECKS_CLOCKS) eq "propagated" && $level ne "flat_pin"} {
+  set ::clock_tree_built 1
+}
+read_sdc $constraints
+if {$::env(CHECKS_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+set scope [expr {$level eq "flat_pin" ? [list -to [all_outputs]] : {}}]
+
+# Worst and total negative slack by capture clock and check
+set table [open $out/slack.txt w]
+puts $table [format "%-5s %-9s %-13s %9s %9s %9s %11s" side clock check endpoints worst total violations]
+set summary {}
+set slack_failures {}
+foreach {delay check} {max setup min hold} {
+  set worst {}
+  set total {}
+  set count {}
+  set violations {}
+  foreach path_end [find_timing_paths -path_delay $delay {*}$scope -group_path_count 10000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set clock [$path_end target_clk]
+    set clock [list [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}] [$path_end check_role]]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![string is double -strict $slack]} {
+      error "unreadable slack $slack at [get_full_name [$path_end pin]]"
+    }
+    if {![dict exists $count $clock]} {
+      dict set count $clock 0
+      dict set worst $clock $slack
+      dict set total $clock 0.0
+      dict set violations $clock 0
+    }
+    dict incr count $clock
+    if {$slack < [dict get $worst $clock]} {
+      dict set worst $clock $slack
+    }
+    if {$slack < 0} {
+      dict set total $clock [expr {[dict get $total $clock] + $slack}]
+      dict incr violations $clock
+    }
+  }
+  set side_worst {}
+  set side_total 0.0
+  foreach clock [lsort [dict keys $count]] {
+    set clock_worst [dict get $worst $clock]
+    set clock_total [dict get $total $clock]
+    puts $table [format "%-5s %-9s %-13s %9d %9.3f %9.3f %11d" $check {*}$clock [dict get $count $clock] \
+      $clock_worst $clock_total [dict get $violations $clock]]
+    if {$side_worst eq "" || $clock_worst < $side_worst} {
+      set side_worst $clock_worst
+    }
+    set side_total [expr {$side_total + $clock_total}]
+  }
+  if {$side_worst eq ""} {
+    lappend failures "no $check check"
+    dict set summary $check [list none none]
+    continue
+  }
+  if {$side_worst < 0} {
+    lappend slack_failures "$check slack [format %.3f $side_worst] ns"
+  }
+  dict set summary $check [list [format %.3f $side_worst] [format %.3f $side_total]]
+}
+close $table
+
+# Worst paths
+report_checks -path_delay max {*}$scope -group_path_count 10 -fields {slew capacitance fanout input_pins} -digits 3 \
+  > $out/setup_paths.txt
+report_checks -path_delay min {*}$scope -group_path_count 10 -fields {slew capacitance fanout input_pins} -digits 3 \
+  > $out/hold_paths.txt
+if {$level eq "flat_pin"} {
+  set instances {}
+}
+
+# Partition-internal slack, register to register
+set internal [open $out/internal.txt w]
+foreach instance $instances {
+  set registers [all_registers -cells]
+  if {$level eq "flat"} {
+    set registers [get_cells -quiet [lmap cell $registers {
+      expr {[string match $instance/* [get_full_name $cell]] ? [get_full_name $cell] : [continue]}
+    }]]
+  }
+  if {[llength $registers] == 0} {
+    error "no registers in $instance"
+  }
+  set line $instance
+  foreach {delay check} {max setup min hold} {
+    set slacks [lmap path_end [find_timing_paths -path_delay $delay -from $registers -to $registers \
+      -group_path_count 1 -endpoint_path_count 1] { sta::time_sta_ui [$path_end slack] }]
+    if {[llength $slacks] == 0} {
+      error "no internal $check path in $instance"
+    }
+    append line [format " %s %.3f" $check [tcl::mathfunc::min {*}$slacks]]
+  }
+  puts $internal $line
+}
+close $internal
+
+# Comparison with the partition alone
+set comparison ""
+if {$level eq "flat_pin"} {
+  set comparison "  outputs from the clk pin"
+} elseif {$level eq "flat"} {
+  set own_file $::env(CHECKS_OWN)/internal.txt
+  if {![file exists $own_file]} {
+    error "missing $own_file: time the partition alone first"
+  }
+  set own [open $own_file]
+  lassign [gets $own] - - own_setup - own_hold
+  close $own
+  set flat_file [open $out/internal.txt]
+  set compared [open $out/internal_compare.txt w]
+  puts $compared [format "%-10s %8s %8s %8s %8s %8s %8s" instance setup own difference hold own difference]
+  set flat_setup {}
+  set flat_hold {}
+  while {[gets $flat_file line] >= 0} {
+    lassign $line instance - setup - hold
+    puts $compared [format "%-10s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $instance $setup $own_setup \
+      [expr {$setup - $own_setup}] $hold $own_hold [expr {$hold - $own_hold}]]
+    lappend flat_setup $setup
+    lappend flat_hold $hold
+  }
+  close $flat_file
+  close $compared
+  set comparison [format "  internal setup %.3f (alone %.3f)  hold %.3f (alone %.3f)" \
+    [tcl::mathfunc::min {*}$flat_setup] $own_setup [tcl::mathfunc::min {*}$flat_hold] $own_hold]
+}
+
+# Summary line
+# A negative slack of the partition alone is left to its own sign-off.
+lassign [dict get $summary setup] setup_worst setup_total
+lassign [dict get $summary hold] hold_worst hold_total
+set verdict [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "PASS"}]
+if {[llength $slack_failures] > 0} {
+  if {$level ne "partition"} {
+    lappend failures {*}$slack_failures
+    set verdict "FAIL ([join $failures {, }])"
+  } else {
+    append verdict " (left to its own sign-off: [join $slack_failures {, }])"
+  }
+}
+set line [format "%-6s %-2s %-9s setup %8s %9s  hold %8s %9s%s  %s" $mode $corner $level \
+  $setup_worst $setup_total $hold_worst $hold_total $comparison $verdict]
+set summary_file [open $out/summary.txt w]
+puts $summary_file $line
+close $summary_file
+puts $line
+exit [expr {[llength $failures] > 0}]
