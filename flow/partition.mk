@@ -1,10 +1,14 @@
 # Logic partition: synthesis, floorplan, power grid, placement and views
 # Run from the project root, e.g. make -f flow/partition.mk partition-place
 include flow/partition/sources.mk
+include flow/common/gds.mk
 
 PARTITION_BUILD ?= build/partition
 export PARTITION_BUILD
 PARTITION_THREADS = 4
+PARTITION_ROUTE_THREADS = 8
+PARTITION_LEVEL = LEVEL_BUILD=$(PARTITION_BUILD) LEVEL_DESIGN=efpga_partition LEVEL_ROUTING_LAYERS=met1-met4 \
+                  LEVEL_ROUTE_THREADS=$(PARTITION_ROUTE_THREADS)
 PARTITION_OPENROAD = openroad -no_init -threads $(PARTITION_THREADS) -exit
 PARTITION_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/partition/config.mk NUM_CORES=$(PARTITION_THREADS)
 PARTITION_ORFS_RESULTS = $(PARTITION_BUILD)/orfs/results/sky130hd/efpga_partition/base
@@ -16,26 +20,36 @@ PARTITION_LIBERTY = $(addprefix $(PARTITION_BUILD)/liberty/sky130_fd_sc_hd__,ss_
 PARTITION_COMMON = flow/partition/corners.tcl $(PARTITION_LIBERTY)
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-place \
-        partition-report partition-views partition-early partition-grt partition-loops
+        partition-report partition-views partition-early partition-grt partition-loops \
+        partition-cts partition-route partition-final partition-gds
 
 partition-synth: $(PARTITION_BUILD)/1_synth.v
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-pdn: $(PARTITION_BUILD)/3_pdn.odb
 partition-place: $(PARTITION_BUILD)/4_place.odb
+partition-cts: $(PARTITION_BUILD)/5_cts.odb
 partition-grt: $(PARTITION_BUILD)/5_global_route.odb
+partition-route: $(PARTITION_BUILD)/5_route.odb
+partition-final: $(PARTITION_BUILD)/6_final.odb
+partition-gds: $(PARTITION_BUILD)/6_final.gds
 partition-report: $(PARTITION_BUILD)/reports/user.txt
 partition-views: $(PARTITION_BUILD)/views/efpga_partition.lef
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
 # change, so a stage reruns on new content and never on a new date alone.
-PARTITION_INPUTS_synth = $(PARTITION_SOURCES) flow/partition/config.mk flow/partition/sources.mk $(PARTITION_FLOW_SDC)
-PARTITION_INPUTS_floorplan = $(PARTITION_BUILD)/1_synth.v flow/partition/floorplan.tcl flow/partition/scan_replace.tcl $(PARTITION_COMMON)
+# Synthesis reads the clock period from config.mk, so the SDC is no input.
+PARTITION_INPUTS_synth = $(PARTITION_SOURCES) flow/partition/config.mk flow/partition/sources.mk
+PARTITION_INPUTS_floorplan = $(PARTITION_BUILD)/1_synth.v flow/partition/floorplan.tcl flow/common/scan_replace.tcl $(PARTITION_COMMON)
 PARTITION_INPUTS_pdn = $(PARTITION_BUILD)/2_floorplan.odb flow/partition/pdn.tcl
-PARTITION_INPUTS_place = $(PARTITION_BUILD)/3_pdn.odb flow/partition/place.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON)
-PARTITION_INPUTS_grt = $(PARTITION_BUILD)/4_place.odb flow/partition/global_route.tcl $(PARTITION_COMMON)
+PARTITION_INPUTS_place = $(PARTITION_BUILD)/3_pdn.odb flow/partition/place.tcl flow/common/scan_stitch.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON)
+PARTITION_INPUTS_cts = $(PARTITION_BUILD)/4_place.odb flow/partition/cts.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON)
+PARTITION_INPUTS_grt = $(PARTITION_BUILD)/5_cts.odb flow/partition/global_route.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON)
+PARTITION_INPUTS_route = $(PARTITION_BUILD)/5_global_route.odb flow/common/detail_route.tcl
+PARTITION_INPUTS_final = $(PARTITION_BUILD)/5_route.odb flow/common/final.tcl
+PARTITION_INPUTS_gds = $(PARTITION_BUILD)/6_final.odb flow/common/gds.mk
 PARTITION_INPUTS_report = $(PARTITION_BUILD)/4_place.odb flow/partition/report.tcl flow/partition/loop_cuts.tcl $(PARTITION_SDC) $(PARTITION_COMMON)
-PARTITION_INPUTS_views = $(PARTITION_BUILD)/4_place.odb flow/partition/views.tcl flow/partition/abstract.tcl $(PARTITION_FLOW_SDC) $(PARTITION_LIBERTY)
+PARTITION_INPUTS_views = $(PARTITION_BUILD)/$(PARTITION_VIEW_STAGE).odb flow/partition/views.tcl flow/partition/abstract.tcl $(PARTITION_FLOW_SDC) $(PARTITION_LIBERTY)
 
 .SECONDEXPANSION:
 $(PARTITION_STAMPS)/%.sha: $$(PARTITION_INPUTS_$$*) FORCE
@@ -71,10 +85,26 @@ $(PARTITION_BUILD)/4_place.odb: $(PARTITION_STAMPS)/place.sha
 	$(PARTITION_OPENROAD) flow/partition/place.tcl > $(PARTITION_LOGS)/4_place.log 2>&1 \
 	  || { tail -n 20 $(PARTITION_LOGS)/4_place.log; exit 1; }
 
-# Global route, to read congestion
+# Clock trees, global route with repair and antennas, detailed route
+$(PARTITION_BUILD)/5_cts.odb: $(PARTITION_STAMPS)/cts.sha
+	$(PARTITION_OPENROAD) flow/partition/cts.tcl > $(PARTITION_LOGS)/5_cts.log 2>&1 \
+	  || { tail -n 20 $(PARTITION_LOGS)/5_cts.log; exit 1; }
+
 $(PARTITION_BUILD)/5_global_route.odb: $(PARTITION_STAMPS)/grt.sha
 	$(PARTITION_OPENROAD) flow/partition/global_route.tcl > $(PARTITION_LOGS)/5_global_route.log 2>&1 \
 	  || { tail -n 20 $(PARTITION_LOGS)/5_global_route.log; exit 1; }
+
+$(PARTITION_BUILD)/5_route.odb: $(PARTITION_STAMPS)/route.sha
+	$(PARTITION_LEVEL) timeout 4h openroad -no_init -threads $(PARTITION_ROUTE_THREADS) -exit flow/common/detail_route.tcl \
+	  > $(PARTITION_LOGS)/5_route.log 2>&1 || { tail -n 20 $(PARTITION_LOGS)/5_route.log; exit 1; }
+
+# Final database, netlists, DEF, parasitics and GDS
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_STAMPS)/final.sha
+	$(PARTITION_LEVEL) $(PARTITION_OPENROAD) flow/common/final.tcl > $(PARTITION_LOGS)/6_final.log 2>&1 \
+	  || { tail -n 20 $(PARTITION_LOGS)/6_final.log; exit 1; }
+
+$(PARTITION_BUILD)/6_final.gds: $(PARTITION_STAMPS)/gds.sha
+	$(call stream_gds,$(PARTITION_BUILD),efpga_partition,,,$(PARTITION_LOGS)/6_gds.log)
 
 # Reports, one session per mode
 $(PARTITION_BUILD)/reports/user.txt: $(PARTITION_STAMPS)/report.sha
@@ -88,11 +118,17 @@ $(PARTITION_BUILD)/reports/user.txt: $(PARTITION_STAMPS)/report.sha
 	done
 
 # Views for the top, one session per corner
+# They come from the routed partition. PARTITION_VIEW_STAGE = 4_place writes
+# them from the placement instead, so that the top can be placed early (CI).
+PARTITION_VIEW_STAGE ?= 6_final
+export PARTITION_VIEW_STAGE
 $(PARTITION_BUILD)/views/efpga_partition.lef: $(PARTITION_STAMPS)/views.sha
 	for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner $(PARTITION_OPENROAD) flow/partition/views.tcl \
 	    > $(PARTITION_LOGS)/view_$$corner.log 2>&1 || { tail -n 20 $(PARTITION_LOGS)/view_$$corner.log; exit 1; }; \
 	done
+	cat $(PARTITION_BUILD)/views/efpga_partition_clock_ss.tcl $(PARTITION_BUILD)/views/efpga_partition_clock_ff.tcl \
+	  > $(PARTITION_BUILD)/views/efpga_partition_clock.tcl
 	$(PARTITION_OPENROAD) flow/partition/abstract.tcl > $(PARTITION_LOGS)/abstract.log 2>&1 \
 	  || { tail -n 20 $(PARTITION_LOGS)/abstract.log; exit 1; }
 

@@ -6,12 +6,16 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_verilog $::env(PARTITION_BUILD)/1_synth.v
 link_design efpga_partition
 
-source flow/partition/scan_replace.tcl
+source flow/common/scan_replace.tcl
 
 # Core size
-# The core holds the scan netlist at 50% utilization, with the plan's aspect
-# of two tiles of 200 x 455 um side by side. Widths snap to the site (0.46 um)
-# and heights to the row (2.72 um).
+# The core height is two tile rows, set by the SRAM pitch of the top (476 um
+# for each tile row), and the width gives the scan netlist 33% utilization.
+# The fabric's wiring sets the core, not its cells: the tiles are tall, so
+# the vertical layers (met2, met4) fill first, and only a wider core adds
+# to them. At the 50% start global routing overflowed by 6,369, and at 40%
+# it still did not converge. Widths snap to the site (0.46 um) and heights to
+# the row (2.72 um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,9 +23,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set aspect [expr {910.0 / 400.0}]
-set core_width [expr {0.46 * round(sqrt($cell_area / 0.5 / $aspect) / 0.46)}]
-set core_height [expr {2.72 * round($core_width * $aspect / 2.72)}]
+set utilization 0.33
+set core_height [expr {342 * 2.72}]
+set core_width [expr {0.46 * round($cell_area / $utilization / $core_height / 0.46)}]
 puts [format "Cell area %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
 
 # Die

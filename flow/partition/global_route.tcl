@@ -1,16 +1,53 @@
-# Logic partition global route
+# Logic partition global route, repair at global-route parasitics, antennas
 source flow/partition/corners.tcl
-read_db $::env(PARTITION_BUILD)/4_place.odb
+read_db $::env(PARTITION_BUILD)/5_cts.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/efpga_partition/flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {sky130_fd_sc_hd__a222oi_1 sky130_fd_sc_hd__mux2_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Partitions route on met1 to met4
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 
-# The route is kept even with overflow, so that the congestion can be read
-# from the report and the picture.
+# Clock rules
+# The tree builder gives every root net double spacing, 130 of them with the
+# word-row gates. With a few edges over capacity the router then disables
+# them one at a time, each with 30 more iterations. The clock nets are short
+# here, so they are routed without the rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 file mkdir $::env(PARTITION_BUILD)/reports
-global_route -allow_congestion -verbose \
+# A few dozen edges stay over capacity after the congestion iterations, and
+# the router then disables the clock rules one net at a time and starts
+# again. The route is kept instead, and the detailed router clears them.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(PARTITION_BUILD)/reports/congestion.rpt
+
+# Repair at global-route parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(PARTITION_BUILD)/reports/congestion_repair.rpt
+
+# Slack at global-route parasitics
+# The antenna repair below drops the routes that the estimate reads, so the
+# figures are taken first.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 write_db $::env(PARTITION_BUILD)/5_global_route.odb

@@ -37,13 +37,23 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is a [[$inst getMaster] getName] outside the cut cells"
   }
 }
-set_dont_use [concat $cut_masters sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_8]
+set_dont_use [concat $cut_masters sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_8 \
+  sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*]
 
 # Partitions route on met1 to met4
 set_routing_layers -signal met1-met4 -clock met1-met4
 
 # Global placement
-global_placement -density 0.6 -timing_driven
+# The target density sits a few points above the utilization, so that the
+# cells spread over the whole core. With 0.6 they gathered at about 50% in
+# the middle and left a fifth of the core empty, and the wiring overflowed
+# as before.
+global_placement -density 0.38 -timing_driven
+
+# Scan chain
+set scan_chains {{scan_in scan_out}}
+set scan_chain_file $::env(PARTITION_BUILD)/scan_chains.txt
+source flow/common/scan_stitch.tcl
 
 # Electrical repair
 estimate_parasitics -placement

@@ -1,0 +1,26 @@
+# Final database, netlists, DEF and parasitics of one level
+set build $::env(LEVEL_BUILD)
+set design $::env(LEVEL_DESIGN)
+read_db $build/5_route.odb
+set final $build/final
+file mkdir $final
+
+if {![design_is_routed]} {
+  error "$design has unrouted nets"
+}
+
+global_connect
+write_db $build/6_final.odb
+write_def $final/$design.def
+write_verilog -remove_cells [find_physical_only_masters] $final/$design.v
+write_verilog -include_pwr_gnd -remove_cells [find_physical_only_masters] $final/${design}_power.v
+
+# Parasitics
+# Maximum RC for the slow corner, minimum for the fast and nominal for the
+# typical, from the kit's rules, as sign-off extracts them.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {corner rc} {ss max tt nom ff min} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules.$rc.calibre
+  write_spef $final/${design}_$corner.spef
+}
