@@ -1,4 +1,6 @@
 # Fabric top: synthesis, floorplan, power grid, placement and checks
+include flow/common/gds.mk
+
 TOP_BUILD := build/top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_THREADS := 4
@@ -18,7 +20,8 @@ export PARTITION_VIEWS PARTITION_PLACED TOP_BUILD TOP_THREADS
 # Layout pictures are drawn without a display.
 export QT_QPA_PLATFORM ?= offscreen
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-report top-groute top-check top-early top-views top-clean FORCE
+.PHONY: top-synth top-floorplan top-pdn top-place top-report top-groute top-check top-early top-views top-clean FORCE \
+        top-cts top-route top-final top-gds
 
 top-views: $(SRAM_VIEWS) $(PARTITION_LEF)
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -26,7 +29,11 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-report: $(TOP_BUILD)/reports/4_place.done
+top-cts: $(TOP_BUILD)/5_cts.odb
 top-groute: $(TOP_BUILD)/5_global_route.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 top-check: $(TOP_BUILD)/reports/floorplan_check.done
 top-early: $(TOP_BUILD)/reports/early.done
 
@@ -44,21 +51,35 @@ $(TOP_STAMPS)/synth.sum: $(SRAM_VIEWS) $(PARTITION_LEF) FORCE
 	  $(PARTITION_LEF) $(PARTITION_VIEWS)/efpga_partition_tt.lib)
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_BUILD)/1_synth.v FORCE
-	$(call stamp,$(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl flow/top/load.tcl \
+	$(call stamp,$(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl flow/top/load.tcl flow/common/scan_replace.tcl \
 	  $(PARTITION_LEF) $(SRAM_VIEWS))
 
 $(TOP_STAMPS)/pdn.sum: $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl flow/top/load.tcl)
 
 $(TOP_STAMPS)/place.sum: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/load.tcl $(TOP_SDC) \
+	$(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/load.tcl flow/common/scan_stitch.tcl $(TOP_SDC) \
 	  $(PARTITION_VIEWS)/efpga_partition_ss.lib $(PARTITION_VIEWS)/efpga_partition_ff.lib)
 
 $(TOP_STAMPS)/report.sum: $(TOP_BUILD)/4_place.odb FORCE
 	$(call stamp,$(TOP_BUILD)/4_place.odb flow/top/report.tcl flow/top/load.tcl $(TOP_SDC))
 
-$(TOP_STAMPS)/groute.sum: $(TOP_BUILD)/4_place.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_place.odb flow/top/global_route.tcl flow/top/load.tcl)
+$(TOP_STAMPS)/cts.sum: $(TOP_BUILD)/4_place.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/load.tcl $(TOP_SDC) \
+	  $(PARTITION_VIEWS)/efpga_partition_ss.lib $(PARTITION_VIEWS)/efpga_partition_ff.lib \
+	  $(PARTITION_VIEWS)/efpga_partition_clock.tcl)
+
+$(TOP_STAMPS)/groute.sum: $(TOP_BUILD)/5_cts.odb FORCE
+	$(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl flow/top/load.tcl $(TOP_SDC))
+
+$(TOP_STAMPS)/route.sum: $(TOP_BUILD)/5_global_route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/5_global_route.odb flow/common/detail_route.tcl)
+
+$(TOP_STAMPS)/final.sum: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/5_route.odb flow/common/final.tcl)
+
+$(TOP_STAMPS)/gds.sum: $(TOP_BUILD)/6_final.odb FORCE
+	$(call stamp,$(TOP_BUILD)/6_final.odb flow/common/gds.mk $(PARTITION_GDS))
 
 $(TOP_STAMPS)/check.sum: $(TOP_BUILD)/4_place.odb FORCE
 	$(call stamp,$(TOP_BUILD)/4_place.odb flow/top/check_floorplan.tcl $(PARTITION_PLACED) \
@@ -92,12 +113,17 @@ $(PARTITION_LEF): $(PARTITION_VIEWS)/efpga_partition.lef
 # Synthesis
 # ORFS stops at the netlist. The floorplan stage links it with the views
 # itself, because the constraints source their shared files from the
-# repository and ORFS would read them from a copy.
+# repository and ORFS would read them from a copy. The RAM tiles' kept
+# modules are flattened afterwards, with names joined by dots as elsewhere.
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sum
 	rm -rf $(TOP_BUILD)/orfs
 	$(TOP_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) NUM_CORES=$(TOP_THREADS) $(abspath $(ORFS_RESULTS))/1_2_yosys.v
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	yosys -q -l $(TOP_BUILD)/logs/flatten.log \
+	  -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
+	  -p "read_liberty -lib $(PARTITION_VIEWS)/efpga_partition_tt.lib $(TOP_BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib" \
+	  -p "read_verilog $(ORFS_RESULTS)/1_2_yosys.v; hierarchy -top efpga_top" \
+	  -p "setattr -mod -unset keep_hierarchy; flatten; write_verilog -noattr $@"
 
 # Own OpenROAD stages
 define openroad_stage
@@ -119,9 +145,29 @@ $(TOP_BUILD)/reports/4_place.done: $(TOP_STAMPS)/report.sum
 	$(call openroad_stage,top/report)
 	touch $@
 
-# Congestion of the placed design
+# Clock trees, global route, detailed route
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
+	$(call openroad_stage,top/cts)
+
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/groute.sum
 	$(call openroad_stage,top/global_route)
+
+TOP_ROUTE_THREADS ?= 8
+TOP_LEVEL = LEVEL_BUILD=$(TOP_BUILD) LEVEL_DESIGN=efpga_top LEVEL_ROUTING_LAYERS=met1-met5 \
+            LEVEL_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sum
+	$(TOP_LEVEL) $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_BUILD)/logs/top/detail_route.log flow/common/detail_route.tcl
+
+# Final database, netlists, DEF, parasitics and GDS
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sum
+	$(TOP_LEVEL) $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_THREADS) \
+	  -log $(TOP_BUILD)/logs/top/final.log flow/common/final.tcl
+
+PARTITION_GDS ?= build/partition/6_final.gds
+SRAM_GDS := $(SRAM_HOME)/gds/$(SRAM).gds
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.sum
+	$(call stream_gds,$(TOP_BUILD),efpga_top,$(abspath $(PARTITION_LEF) $(TOP_BUILD)/sram/$(SRAM).lef),$(abspath $(PARTITION_GDS)) $(SRAM_GDS),$(TOP_BUILD)/logs/top/gds.log)
 
 # Floorplan and scan check of both levels
 $(TOP_BUILD)/reports/floorplan_check.done: $(TOP_STAMPS)/check.sum

@@ -18,6 +18,14 @@ sdc = ["constraints/efpga_partition/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# Scan chains are stitched after global placement, so the final netlist's
+# scan paths and lockup latches are not in the synthesized one.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched by the flow after global placement"
+
 [files]
 synth = "build/partition/1_synth.v"
 odb = "build/partition/6_final.odb"

@@ -38,6 +38,13 @@ name = ["u_ram_tile_*.u_sram.u_macro/din0*", "u_ram_tile_*.u_sram.u_macro/addr*"
         "u_ram_tile_*.u_sram.u_macro/web0", "u_ram_tile_*.u_sram.u_macro/clk*"]
 reason = "the SRAM view's 0.04 ns input slew limit is below what any sky130hd driver gives"
 
+# The SoC times user_out and cfg_phase from the clk pin, so the I/O tile
+# registers and cfg_phase hang on an early tap of the trunk with their own
+# latency target (design review R16), ahead of the fabric's registers.
+[[timing.offset]]
+name = ["u_io_tile_*", "u_clocking.cfg_phase*"]
+reason = "I/O registers and cfg_phase are clocked from an early trunk tap for pin timing (R16)"
+
 # Ports that the specification's budgets leave out
 [[timing.port]]
 name = "scan_in*"
@@ -64,6 +71,14 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+# Scan chains are stitched after global placement, so the final netlist's
+# scan paths and lockup latches are not in the synthesized one.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched by the flow after global placement"
 
 [files]
 synth = "build/top/1_synth.v"

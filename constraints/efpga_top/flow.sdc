@@ -22,3 +22,14 @@ set_input_delay {*}$fabric -min 0.0 [get_ports scan_en]
 # capture periods too, since scan_en also reaches cfg_clk registers.
 set_multicycle_path -setup 3 -from [get_ports scan_en]
 set_multicycle_path -hold -end 2 -from [get_ports scan_en]
+
+# Scan ports carry data only in the shift mode, whose 40 ns clock gives them
+# three fabric periods. The shift mode times them in full.
+set_multicycle_path -setup 3 -from [get_ports scan_in*]
+set_multicycle_path -hold -end 2 -from [get_ports scan_in*]
+
+# The partition's timing views carry arcs from its configuration latches to
+# the track outputs on cfg_clk. In the flat design the held write strobe
+# keeps every word-row clock gate shut, so these paths do not exist in the
+# user mode that this SDC stands for.
+set_false_path -from [get_clocks cfg_clk] -through [get_pins u_part_*/track_*_out*]

@@ -27,5 +27,11 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
+
+# Each RAM tile's configuration rows are synthesised on their own. Flat, ABC
+# merged the readback of all four tiles into shared gate trees, whose wires
+# ran the length of the RAM column: global-route overflow fell from 191,163
+# to 50,715 with this alone. The netlist is flattened again afterwards.
+export SYNTH_KEEP_MODULES = $(foreach tile,0 1 2 3,efpga_config_rows$$efpga_top.u_ram_tile_$(tile).u_config_rows)
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 12820

@@ -1,6 +1,7 @@
 # Fabric top floorplan
 source [file join [file dirname [info script]] load.tcl]
 load_netlist
+source flow/common/scan_replace.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +17,7 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
 # Outline
 # The upright holds the partitions at its outer sides and the RAM column
-# between them, a 40 um strip of RAM tile logic on each side of the SRAMs. A
+# between them, a 60 um strip of RAM tile logic on each side of the SRAMs. A
 # 20 um edge strip on the outer sides and at the top carries the tie cells of
 # the outer track inputs. The band along the bottom is 74 rows (201 um) tall:
 # about 230 signals cross under the notch, and met3 (0.68 um pitch) with met5
@@ -28,7 +29,7 @@ set site_width 0.46
 set row_height 2.72
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 set edge 20.24
-set strip 40.02
+set strip 60.26
 set channel [expr {floor(($partition_height + 30.0) / $row_height) * $row_height - $partition_height}]
 set band [expr {74 * $row_height}]
 set leg [snap 600.0 $site_width]

@@ -50,6 +50,35 @@ for {set y $bottom} {$y < [$core yMax]} {incr y [expr {2 * $pair_pitch}]} {
   lappend temporary [odb::dbObstruction_create $block $met5 $left $y $right [expr {$y + round(15.6 * $dbu)}]]
 }
 
+# Fewer met4 straps beside the SRAMs
+# A met4 strap and its via stacks down to the rails close about four met2
+# tracks and two met4 tracks along its whole length, and the strips beside the
+# SRAMs are the only vertical routing of the RAM column. Above the band each
+# strip keeps the VSS and VDD straps nearest its middle, and temporary
+# obstructions cut the others.
+set partition_left 0
+set partition_right [$core xMax]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "efpga_partition"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $left} { set partition_left [expr {max($partition_left, [$box xMax])}] }
+  if {[$box xMin] >= $right} { set partition_right [expr {min($partition_right, [$box xMin])}] }
+  set band_top [expr {min($band_top, [$box yMin])}]
+}
+set met4 [[ord::get_db_tech] findLayer met4]
+set strap_step [expr {round(13.57 * $dbu)}]
+set clearance [expr {round(1.8 * $dbu)}]
+foreach {strip_left strip_right} [list $partition_left $left $right $partition_right] {
+  set middle [expr {($strip_left + $strip_right) / 2}]
+  set first [expr {[$core xMin] + (($middle - [$core xMin]) / $strap_step) * $strap_step}]
+  set second [expr {$first + $strap_step}]
+  lappend temporary [odb::dbObstruction_create $block $met4 $strip_left $band_top \
+    [expr {$first - $clearance}] [$core yMax]]
+  lappend temporary [odb::dbObstruction_create $block $met4 [expr {$second + $clearance}] $band_top \
+    $strip_right [$core yMax]]
+}
+
 pdngen
 
 foreach obstruction $temporary {

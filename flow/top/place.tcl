@@ -62,6 +62,70 @@ for {set tile 0} {$tile < 4} {incr tile} {
   puts "I/O tile $tile: [llength $cells] sequential cells held"
 }
 
+# RAM tile word pointers
+# The RAM column's word pointer is one chain from the controller in the leg
+# through the four tiles and back, and it drew the pointer flops and row clock
+# gates of the upper tiles down by up to 1.3 mm. Each tile's pointer flops
+# and clock gates are set in a line in the gap under its own SRAM and held
+# through global placement.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set tile [lindex [split [$inst getName] .] 0]
+  set box [$inst getBBox]
+  set rows $tile.u_config_rows
+  set separator .
+  if {[$block findInst [format {%s/pointer\[0\]$_DFFE_PN0P_} $rows]] ne "NULL"} { set separator / }
+  set cells {}
+  for {set row 0} {[set pointer [$block findInst [format {%s%spointer\[%d\]$_DFFE_PN0P_} $rows $separator $row]]] ne "NULL"} {incr row} {
+    lappend cells $pointer [$block findInst [format {%s%sg_row\[%d\].u_clock_gate.u_gate} $rows $separator $row]]
+  }
+  if {[llength $cells] == 0 || "NULL" in $cells} { error "$tile: word pointer cells not found" }
+  set x [expr {[$box xMin] + round(100 * $dbu)}]
+  set y [expr {[$box yMin] - 6 * $row_height}]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    lappend held $cell
+    incr x [expr {round(20 * $dbu)}]
+  }
+  puts "$tile: [llength $cells] pointer flops and clock gates held under [$inst getName]"
+}
+
+# Local configuration buses of the RAM tiles
+# The write bus and the configuration reset reach every latch of the fabric,
+# and as single nets they drew the latches of the upper RAM tiles down to the
+# partitions' bus pins at the channel, far from the selects that they set.
+# Each RAM tile's latches get their own buffered copy of these nets, driven
+# from the gap under the tile's SRAM and held there through global placement.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set tile [lindex [split [$inst getName] .] 0]
+  set loads [dict create]
+  foreach latch [get_cells $tile.u_config_rows*g_latch.u_latch.u_latch] {
+    foreach pin [get_pins -of_objects $latch] {
+      if {[get_property $pin lib_pin_name] ni {D RESET_B}} continue
+      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin]) / $dbu + 100.0}]
+  set y [expr {double([$box yMin] - 10 * $row_height) / $dbu}]
+  set index 0
+  dict for {net pins} $loads {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -location [list $x $y] -buffer_name ${tile}_config_buffer_$index
+    set x [expr {$x + 15.0}]
+    incr index
+  }
+  foreach buffer [$block getInsts] {
+    if {![string match ${tile}_config_buffer_* [$buffer getName]]} continue
+    $buffer setPlacementStatus FIRM
+    lappend held $buffer
+  }
+  puts "$tile: [dict size $loads] configuration nets buffered beside [$inst getName]"
+}
+
 # RAM track selects
 # Each crossing track passes one 2:1 select in the strip beside the partition
 # that receives it, so that the select drives a short stub and the long run
@@ -107,6 +171,11 @@ set_dont_touch $scan_enable
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 unset_dont_touch $scan_enable
+
+# Scan chains of the top's own flops
+set scan_chains {{scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]}}
+set scan_chain_file $::env(TOP_BUILD)/scan_chains.txt
+source flow/common/scan_stitch.tcl
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -1,0 +1,521 @@
+# Fabric top clock trees
+source [file join [file dirname [info script]] load.tcl]
+load_database 4_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# Partition insertion delay
+# The partition's own tree adds this much behind each of its clock pins, so
+# the top reaches the pin earlier than its own registers by the same amount.
+set insertion_file $::env(PARTITION_VIEWS)/efpga_partition_clock.tcl
+if {![file exists $insertion_file]} { error "partition clock insertion file $insertion_file not found" }
+source $insertion_file
+foreach clock {clk cfg_clk} {
+  foreach corner {ss ff} {
+    if {![info exists partition_insertion($clock,$corner)]} {
+      error "$insertion_file gives no insertion for $clock at $corner"
+    }
+  }
+}
+
+# Landmarks
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    efpga_partition { lappend partitions $inst }
+    sky130_sram_2kbyte_1rw1r_32x512_8 { lappend srams $inst }
+  }
+}
+set srams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $srams]
+set core [$block getCoreArea]
+set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+set band_y [expr {([$core yMin] + $band_top) / 2}]
+set column_x [expr {([[[lindex $srams 0] getBBox] xMin] + [[[lindex $srams 0] getBBox] xMax]) / 2}]
+set west_x [expr {[tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]] \
+  + [[[lindex $partitions 0] getBBox] getDX] / 2}]
+set clock_pin [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+
+# Gaps of the RAM column
+set gaps [list [expr {($band_top + [[[lindex $srams 0] getBBox] yMin]) / 2}]]
+foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
+  lappend gaps [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+}
+lappend gaps [expr {([[[lindex $srams end] getBBox] yMax] + [$core yMax]) / 2}]
+
+# The upper partitions' clock pins face the channel, which lines up with the
+# gap nearest the column's middle, so the column is driven from that gap.
+set channel_y [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
+set middle_y [lindex $gaps 0]
+foreach gap $gaps {
+  if {abs($gap - $channel_y) < abs($middle_y - $channel_y)} { set middle_y $gap }
+}
+
+# Clock sources
+# The divider and the test multiplexer's clk input stay on the port net,
+# ahead of the root buffer, so that cfg_clk starts as early as possible.
+set clock_mux [$block findInst [get_full_name [[get_property [get_clocks cfg_clk] sources] instance]]]
+set divider [[[[$clock_mux findITerm A0] getNet] getFirstOutput] getInst]
+set cfg_clk_net [[$clock_mux findITerm X] getNet]
+lassign [$clock_mux getLocation] mux_x mux_y
+
+# Trunk route
+# Nodes are {x y parent}, with parent -1 for the root. From the column's base
+# one branch runs on to the west partitions and one climbs straight to the
+# middle gap, and from there the spine runs up and down with a node in every
+# gap, so that gaps at equal distance from the middle are at equal depth.
+proc band_points {from to} {
+  set steps [expr {max(1, int(ceil(abs($to - $from) / double([um 600.0]))))}]
+  set points {}
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [expr {$from + ($to - $from) * $step / $steps}]
+  }
+  return $points
+}
+set route {}
+set parent -1
+foreach x [band_points $pin_x $column_x] {
+  lappend route [list $x $band_y $parent]
+  set parent [expr {[llength $route] - 1}]
+}
+set column_base $parent
+foreach x [band_points $column_x $west_x] {
+  lappend route [list $x $band_y $parent]
+  set parent [expr {[llength $route] - 1}]
+}
+lappend route [list $column_x $middle_y $column_base]
+set middle [expr {[llength $route] - 1}]
+foreach side [list [lsort -real -increasing $gaps] [lsort -real -decreasing $gaps]] {
+  set parent $middle
+  foreach gap $side {
+    if {($gap - $middle_y) * ([lindex $side end] - $middle_y) <= 0} continue
+    lappend route [list $column_x $gap $parent]
+    set parent [expr {[llength $route] - 1}]
+  }
+}
+
+# Netlist edits
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc add_buffer {name cell x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+proc is_clock_gate {inst} { return [string match *dlclkp* [[$inst getMaster] getName]] }
+
+# User I/O registers and cfg_phase
+# The SoC times user_out and cfg_phase from the clk pin, so these registers
+# hang on taps of their own early in the trunk and are balanced only among
+# themselves (at most 3.4 ns of insertion at ss, design review R16).
+proc is_port_register {inst} {
+  return [regexp {^u_io_tile_\d\.|^u_clocking\.cfg_phase} [$inst getName]]
+}
+proc distance {x0 y0 x1 y1} { return [expr {abs($x0 - $x1) + abs($y0 - $y1)}] }
+proc nearest {x y points} {
+  set best 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points $index] point_x point_y
+    lassign [lindex $points $best] best_x best_y
+    if {[distance $x $y $point_x $point_y] < [distance $x $y $best_x $best_y]} { set best $index }
+  }
+  return $best
+}
+
+# Trunks, taps and sinks
+# Sinks go to a tap at the nearest node, clock gates to a tap of their own,
+# so that their branch can be set early by the gate's delay. SRAM clock pins
+# leave the net here and join the register tree once it is built.
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set tap_cell sky130_fd_sc_hd__clkbuf_8
+set partition_pins {}
+set partition_taps {}
+set register_taps {}
+set sram_pins {}
+foreach {clock net root_x root_y offset} [list \
+  clk [$block findNet clk] $pin_x [expr {[$core yMin] + [um 8.0]}] 0 \
+  cfg_clk $cfg_clk_net $mux_x [expr {$mux_y + [um 8.0]}] [um 10.0]] {
+  # Sinks by kind
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst eq $divider || $inst eq $clock_mux} continue
+    if {[[$inst getMaster] getName] eq "efpga_partition"} {
+      lappend partition_pins $iterm
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    } else {
+      lappend sinks $iterm
+    }
+  }
+
+  # Root and nodes, 10 um from the other clock's
+  set root_net [add_net ${clock}_root]
+  add_buffer ${clock}_root $trunk_cell $root_x $root_y $net $root_net
+  set node_nets {}
+  set index 0
+  foreach node $route {
+    lassign $node x y parent
+    set input [expr {$parent < 0 ? $root_net : [lindex $node_nets $parent]}]
+    set node_net [add_net ${clock}_trunk_$index]
+    add_buffer ${clock}_trunk_$index $trunk_cell [expr {$x + $offset}] $y $input $node_net
+    lappend node_nets $node_net
+    incr index
+  }
+  # Register taps
+  set sites [concat [list [list $root_x $root_y -1]] $route]
+
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set best [nearest $x $y $sites]
+    set kind [expr {[is_clock_gate [$iterm getInst]] ? "gate" : [is_port_register [$iterm getInst]] ? "io" : "register"}]
+    dict lappend groups($clock) "$best $kind" $iterm
+  }
+  dict for {key members} $groups($clock) {
+    lassign $key site kind
+    lassign [lindex $sites $site] x y
+    set input [expr {$site == 0 ? $root_net : [lindex $node_nets [expr {$site - 1}]]}]
+    set name ${clock}_tap_[expr {$site == 0 ? "root" : $site - 1}]_$kind
+    set tap_net [add_net $name]
+    set shift [um [expr {$kind eq "gate" ? 12.0 : 6.0}]]
+    add_buffer $name $tap_cell [expr {$x + $offset}] [expr {$y + $shift}] $input $tap_net
+    foreach iterm $members { move_sink $iterm $tap_net }
+    lappend register_taps $clock $name
+  }
+
+  # Partition pins, each with a buffer at the nearest node
+  foreach iterm $partition_pins {
+    if {[$iterm getNet] ne $net} continue
+    set partition [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set best [nearest $x $y $route]
+    set name ${clock}_[$partition getName]
+    set pin_net [add_net $name]
+    lassign [lindex $route $best] node_x node_y
+    add_buffer $name $trunk_cell [expr {$node_x + $offset}] [expr {$node_y - [um 6.0]}] [lindex $node_nets $best] $pin_net
+    move_sink $iterm $pin_net
+    lappend partition_taps $clock $name
+  }
+}
+global_connect
+detailed_placement
+
+# Leaf trees
+# The builder works below the taps alone, since a run from the port would
+# buffer the trunk again. Each clock gate's output gets a tree of its own.
+set leaf_nets {}
+foreach {clock name} $register_taps {
+  lappend leaf_nets $name
+  if {![string match *_gate $name]} continue
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+      lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+}
+
+# The builder moves each leaf net's driver to the middle of its sinks. The
+# taps go back to their nodes afterwards. The clock gates stay where the
+# builder puts them, because each word row spreads over both strips and a
+# gate's own place can lie 600 um from the middle of its latches.
+set drivers {}
+foreach {clock name} $register_taps {
+  set inst [$block findInst $name]
+  lappend drivers $inst [$inst getLocation]
+}
+clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -obstruction_aware \
+  -dont_use_dummy_load
+foreach {inst location} $drivers { $inst setLocation {*}$location }
+set_propagated_clock [all_clocks]
+
+# Tree walk
+proc is_buffer {inst} { return [regexp {__clkbuf_|__clkdlybuf4s} [[$inst getMaster] getName]] }
+proc register_nets {net} {
+  set found {}
+  if {$net eq "NULL"} { return $found }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set found [concat $found [register_nets [[$inst findITerm X] getNet]]]
+    } elseif {[is_clock_gate $inst]} {
+      set found [concat $found [register_nets [[$inst findITerm GCLK] getNet]]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      set registers 1
+    }
+  }
+  if {$registers} { lappend found $net }
+  return $found
+}
+
+# SRAM clock pins
+# Each joins the leaf net of the fabric clock whose driver lies nearest, so
+# that the SRAM is clocked with its own registers. On a tree of its own the
+# builder would clock it well ahead of them.
+set leaves {}
+foreach {clock name} $register_taps {
+  if {$clock eq "clk"} { set leaves [concat $leaves [register_nets [$block findNet $name]]] }
+}
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set span [distance $x $y $driver_x $driver_y]
+    if {$best eq "" || $span < $best_span} {
+      set best $net
+      set best_span $span
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_span / double($dbu)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrival in ns, midway between early and late
+proc arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock] && $scene eq $corner} {
+        lappend times [expr {[$path arrival] * 1e9}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { return "" }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+
+# Register clock pins and their taps
+proc register_pins {} {
+  global divider register_taps partition_taps
+  set taps [concat $register_taps $partition_taps]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {$inst eq $divider || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} continue
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} continue
+    set clock [get_name [lindex $clocks 0]]
+    set tap ""
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[lsearch -exact $taps [$driver getName]] >= 0} {
+        set tap [$driver getName]
+        break
+      }
+      set input [expr {[is_clock_gate $driver] ? "CLK" : "A"}]
+      if {[$driver findITerm $input] eq "NULL"} break
+      set net [[$driver findITerm $input] getNet]
+    }
+    lappend pins [list $pin $clock $tap]
+  }
+  return $pins
+}
+
+# Balance
+# Each clock's taps are delayed to its latest one: register taps to the
+# latest mean arrival at their registers, partition taps to that less the
+# partition's own insertion. The two clocks meet only at the run control and
+# cfg_phase in the leg, so they are not balanced against each other, and the
+# I/O registers only among themselves. It is done at the slow corner in two rounds, each chain
+# chosen from the delay cells' slow-corner delays into a tap buffer. The
+# write strobe is released meanwhile, because holding it shuts every
+# word-row clock gate and leaves the configuration latches unclocked.
+set write_strobe [get_pins {u_config_controller.cfg_write$_DFF_PN0_/Q}]
+unset_case_analysis $write_strobe
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.90
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.51
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.35
+  sky130_fd_sc_hd__clkbuf_2 0.20
+}
+proc tap_group {tap} {
+  if {[string match *_io $tap]} { return io }
+  return [expr {[string match cfg_clk_* $tap] ? "cfg_clk" : "clk"}]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach entry [register_pins] {
+    lassign $entry pin clock tap
+    if {$tap eq ""} continue
+    set time [arrival $pin ss]
+    if {$time ne ""} { dict lappend arrivals $tap $time }
+  }
+  # Targets by group: each clock's own registers and partition pins, and
+  # the I/O registers apart
+  set targets [dict create clk 0.0 cfg_clk 0.0 io 0.0]
+  set spread {}
+  dict for {tap times} $arrivals {
+    dict set spread $tap [format "registers %4d, %.3f to %.3f ns" [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    dict set arrivals $tap [mean $times]
+    set group [tap_group $tap]
+    dict set targets $group [expr {max([dict get $targets $group], [mean $times])}]
+  }
+  foreach {clock name} $partition_taps {
+    set pin [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set time [expr {[arrival $pin ss] + $partition_insertion($clock,ss)}]
+    dict set arrivals $name $time
+    dict set spread $name "partition pin"
+    dict set targets $clock [expr {max([dict get $targets $clock], $time)}]
+  }
+  puts [format "round %d: targets at ss %s" $round $targets]
+  set added 0
+  dict for {tap time} $arrivals {
+    set deficit [expr {[dict get $targets [tap_group $tap]] - $time}]
+    set inst [$block findInst $tap]
+    lassign [$inst getLocation] x y
+    foreach {cell delay} $delay_cells {
+      while {$deficit >= $delay - 0.1} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0}]] \
+          -buffer_name ${tap}_delay -net_name ${tap}_delay
+        set deficit [expr {$deficit - $delay}]
+        incr added
+      }
+    }
+    puts [format "  %-24s %.3f ns (%s)" $tap $time [dict get $spread $tap]]
+  }
+  puts "  $added delay cells"
+  foreach net [$block getNets] {
+    if {[regexp {^(.*)_delay\d*$} [$net getName]  -> tap] && [dict exists $arrivals $tap]} { $net setSigType CLOCK }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/efpga_top/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Electrical repair
+# The word-row clock gates have moved away from their enable logic. As at
+# placement, the write strobe and test_mode are released for repair_design,
+# which leaves nets held constant by case analysis alone.
+unset_case_analysis $write_strobe
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $write_strobe
+set_case_analysis 0 [get_ports test_mode]
+
+# Timing repair
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(TOP_BUILD)/5_cts.odb
+
+# Report
+# Port registers are held to the specification's limits around the mean, 2%
+# of the period or 300 ps (with macros 3% or 500 ps), whichever is smaller.
+estimate_parasitics -placement
+unset_case_analysis $write_strobe
+sta::worst_slack_cmd max
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set summary [open $reports/5_cts_clock.txt w]
+
+# Port registers
+set port_registers {}
+set inputs [get_ports -filter "direction == input" {user_in* s_axi_*}]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[get_property $path endpoint] instance]] 1
+}
+set outputs [get_ports -filter "direction == output" {user_out* user_irq* cfg_phase s_axi_*}]
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[get_property $path startpoint] instance]] 1
+}
+set registers [register_pins]
+set periods {clk 12.82 cfg_clk 25.64}
+
+# Insertion and skew
+foreach corner {ss ff} {
+  set times {}
+  set ports {}
+  foreach entry $registers {
+    lassign $entry pin clock tap
+    set time [arrival $pin $corner]
+    if {$time eq ""} continue
+    dict lappend times $clock $time
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} { dict lappend ports $clock $time }
+  }
+  dict for {clock values} $times {
+    set average [mean $values]
+    set period [dict get $periods $clock]
+    puts $summary [format "%s %-7s registers %5d  insertion %.3f ns  min %.3f  max %.3f  skew %.3f ns" \
+      $corner $clock [llength $values] $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    if {[dict exists $ports $clock]} {
+      set worst 0.0
+      foreach time [dict get $ports $clock] { set worst [expr {max($worst, abs($time - $average))}] }
+      set limit [expr {min(0.02 * $period, 0.3)}]
+      set macro_limit [expr {min(0.03 * $period, 0.5)}]
+      puts $summary [format "%s %-7s port registers %4d  worst %.3f ns from the mean  limit %.3f (with macros %.3f)  %s" \
+        $corner $clock [llength [dict get $ports $clock]] $worst $limit $macro_limit \
+        [expr {$worst <= $limit ? "met" : "MISSED"}]]
+    }
+    foreach pin [get_pins "u_part_*/$clock"] {
+      set time [expr {[arrival $pin $corner] + $partition_insertion($clock,$corner)}]
+      puts $summary [format "%s %-7s %-22s pin %.3f + insertion %.3f = %.3f ns, %+.3f from the mean" $corner $clock \
+        [get_full_name $pin] [arrival $pin $corner] $partition_insertion($clock,$corner) $time [expr {$time - $average}]]
+    }
+    if {$clock eq "clk"} {
+      foreach iterm $sram_pins {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set time [arrival $pin $corner]
+        puts $summary [format "%s %-7s %-40s %.3f ns, %+.3f from the mean" $corner $clock [get_full_name $pin] \
+          $time [expr {$time - $average}]]
+      }
+    }
+  }
+}
+
+# Setup and hold WNS
+set_case_analysis 0 $write_strobe
+foreach {delay corner} {max ss min ff} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  puts $summary [format "%s WNS, %s: %.3f ns" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $worst]
+}
+close $summary
+set summary [open $reports/5_cts_clock.txt]
+puts [read $summary]
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
