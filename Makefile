@@ -7,10 +7,12 @@ SIGNOFF_CORES ?= 8
 
 include flow/partition.mk
 include flow/top.mk
+include flow/scan.mk
+include flow/checks.mk
 
-.PHONY: all model-check vectors bench function early check ci ci-flow
+.PHONY: all model-check vectors bench function early check ci ci-flow signoff own-checks
 
-all: partition-place partition-views top-place
+all: partition-handoff top-handoff
 
 # Reference model and test vectors
 model-check:
@@ -25,7 +27,7 @@ bench:
 	signoff run signoff/efpga_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 function:
-	signoff run signoff/efpga_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run signoff/efpga_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Constraints and taps of both levels before routing
 early: partition-early top-early
@@ -33,10 +35,26 @@ early: partition-early top-early
 # Floorplan and scan targets of both levels
 check: top-check
 
+# Sign-off of both levels from a clean checkout, then the project's own checks
+# Each level's run has its own folder. Both run to the end before the verdict.
+signoff: all
+	status=0; \
+	signoff run signoff/efpga_partition.toml -j $(SIGNOFF_CORES) --out build/signoff/efpga_partition || status=1; \
+	signoff run signoff/efpga_top.toml -j $(SIGNOFF_CORES) --out build/signoff/efpga_top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: flat-timing hop-table measure scan-sim check
+	$(MAKE) --no-print-directory fourstate FOURSTATE_BUILD=build/fourstate_final \
+	  FOURSTATE_PARTITION=build/partition/final/efpga_partition.v FOURSTATE_TOP=build/top/final/efpga_top.v
+
 # Continuous integration
 # The mutants take about 20 minutes on eight cores, so they run beside the
 # flow, which takes four.
-ci-flow: partition-place partition-loops partition-views top-place early check fourstate
+# CI places the top on views of the placed partition, not the routed one.
+ci-flow:
+	$(MAKE) --no-print-directory PARTITION_VIEW_STAGE=4_place \
+	  partition-place partition-loops partition-views top-place early check fourstate
 
 ci: model-check
 	mkdir -p build
@@ -56,13 +74,15 @@ CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 .PHONY: fourstate
-fourstate: build/partition/1_synth.v build/top/1_synth.v tests/fourstate/efpga_fourstate_tb.v
+FOURSTATE_PARTITION ?= build/partition/1_synth.v
+FOURSTATE_TOP ?= build/top/1_synth.v
+fourstate: $(FOURSTATE_PARTITION) $(FOURSTATE_TOP) tests/fourstate/efpga_fourstate_tb.v
 	mkdir -p $(FOURSTATE_BUILD)
 	awk '/^reg \[DATA_WIDTH-1:0\] +mem/ {next} {print} /parameter T_HOLD/ {print "reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' \
 	  $(SRAM_MODEL) > $(FOURSTATE_BUILD)/sram.v
 	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I$(CELL_MODELS) -o $(FOURSTATE_BUILD)/fourstate.vvp \
 	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(FOURSTATE_BUILD)/sram.v \
-	  build/partition/1_synth.v build/top/1_synth.v tests/fourstate/efpga_fourstate_tb.v
+	  $(FOURSTATE_PARTITION) $(FOURSTATE_TOP) tests/fourstate/efpga_fourstate_tb.v
 	timeout 600 vvp -n $(FOURSTATE_BUILD)/fourstate.vvp > $(FOURSTATE_BUILD)/fourstate.log 2>&1 || true
 	tail -3 $(FOURSTATE_BUILD)/fourstate.log
 	grep -q '^FOURSTATE PASS' $(FOURSTATE_BUILD)/fourstate.log

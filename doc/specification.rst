@@ -348,8 +348,8 @@ total, against a period of 12.82            12.0
 
 The hop is split into 0.25 ns inside the sending partition, 1.0 ns between
 partition pins and 0.25 ns inside the receiving one. Across the RAM column
-the middle part covers the SRAM and its two select strips, 683.1 + 2 x 40 =
-763 um of met5, and the RAM select, which is a strong inverting select
+the middle part covers the SRAM and its two select strips, 683.1 + 2 x 60 =
+803 um of met5, and the RAM select, which is a strong inverting select
 followed by a buffer. We expect this hop near 1.2 ns. Between the lower and
 upper partitions the wire is only the 30 um channel.
 
@@ -445,17 +445,22 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
      - size (um)
      - derivation
    * - partition
-     - 400 x 910
-     - Four tiles of about 42,500 um2 of cells give 170,000 um2, which
-       needs 340,000 um2 at 50%. The SRAM stack sets the height, and
-       340,000 / 910 = 374 um. We take 400 um, which lets the first
-       synthesis grow 7% before passing 50%.
+     - 641 x 952
+     - The first synthesis gave 190,000 um2 of cells with scan. The SRAM
+       stack sets the height (two SRAM pitches of 476 um), and the width
+       gives 33% utilization: 190,000 / 0.33 / 930 = 620 um of core plus
+       the pin margins. The plan started at 50% (426 um wide), where global
+       routing overflowed by 6,369 with met2 at 98%. The tiles are tall, so
+       the vertical layers fill first and only a wider core adds to them.
+       At 40% it still did not converge, and at 33% it left 38 edges over.
    * - RAM column
-     - 763 x 1,846
-     - Four SRAMs of 683.1 x 416.5 um, all R0, with 60 um gaps between
-       them and 40 um strips on each side for the selects and latches.
-       4 x 416.5 + 3 x 60 = 1,846 um matches two partitions and the
-       channel (2 x 910 + 30 = 1,850), so SRAM r lies beside tile row r.
+     - 803 x 1,906
+     - Four SRAMs of 683.1 x 416.5 um, all R0, with 59.6 um gaps between
+       them and 60 um strips on each side for the selects and latches. The
+       strips were planned at 40 um, and each 20 um adds about 40 vertical
+       tracks on met2 and met4 where the column has no others.
+       4 x 416.5 + 3 x 59.6 = 1,845 um matches two partitions and the
+       channel, so SRAM r lies beside tile row r.
    * - bottom strip and leg
      - at least 150 high
      - About 230 signals cross under the notch (132 user I/O, the
@@ -464,10 +469,10 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
        need 130 um even if fully used. With straps and buffers we set at
        least 150 um.
    * - upright
-     - 1,580 x 2,060
-     - Width 2 x 400 + 763 = 1,563 um plus the core margin. Height 150 um
-       of bottom strip, 1,850 um of partitions and channel, and a 60 um
-       band above SRAM 3 for its port 1 registers.
+     - 2,125 x 2,154
+     - Width 2 x 641 + 803 = 2,085 um plus two 20 um edge strips for the
+       tie cells of the outer track inputs. Height 201 um of bottom strip,
+       1,933 um of partitions and channel, and a 20 um edge strip.
    * - leg
      - about 600 long
      - Holds the AXI slave, the controller, the divider and the pins,
@@ -540,9 +545,23 @@ column, with branches to the sinks below.
        word-row clock gates and the partitions' ``cfg_clk`` pins.
 
 The paths between ``clk`` and ``cfg_clk`` registers (run control and
-``cfg_phase``) stay in the leg, so the two trees need to be balanced only
-there. The clock tree run gives the insertion delays, and the flat timing
-after it checks the output budget above.
+``cfg_phase``) stay in the leg, so the two trees are balanced each on its
+own, and hold repair covers the few paths between them. The clock tree run
+gives the insertion delays, and the flat timing after it checks the output
+budget above.
+
+The trunk is built by script (``flow/top/cts.tcl``). Each clock gets a root
+buffer and ``clkbuf_16`` nodes at most 600 um apart along the bottom strip,
+one climbing the RAM column to the gap nearest the channel, and one in each
+gap above and below. ``cfg_clk`` starts at the divider and the test
+multiplexer, which stay on the port net. Every sink moves to a tap buffer
+at its nearest node, with separate taps for clock gates and for the I/O
+registers, and the stock builder makes the leaf trees below the taps alone.
+The SRAM clock pins then join the nearest fabric clock leaf, so that each
+SRAM is clocked with its own registers. Each tap is then padded with delay
+cells, in two rounds at the slow corner, to the latest mean arrival of its
+group, and each partition pin to that arrival less the partition's own
+insertion delay, which the partition's views record for each corner.
 
 Scan
 ----
@@ -553,17 +572,20 @@ the top. Configuration latches are not scanned, since readback tests them.
 ======== ================================== =================================
 chain    flops                              note
 ======== ================================== =================================
-0 to 3   partition k, about 200 each        64 tile output flops and 128
-                                            word-pointer flops per partition
-4 to 6   the top, about 1,200 in all        the top must stay at or below
-                                            1,200 flops for three chains
+0 to 3   partition k, 192 each              64 tile output flops on ``clk``
+                                            and 128 word-pointer flops on
+                                            ``cfg_clk``, one lockup latch
+4 to 6   the top, 341, 341 and 339          1,021 flops; chain 4 changes
+                                            tree once
 ======== ================================== =================================
 
 The interface fixes seven chains (``scan_in`` and ``scan_out`` are 7 bits
 wide) and assigns chains 0 to 3 to the partitions in its section "Fabric
 grid". A chain changes clock tree at most once, from ``cfg_clk`` to ``clk``
 or back, through a lockup latch (``dlxtn``) that the project's stitching
-adds after placement. In the partition's ``shift`` SDC the shift clock is
+adds after global placement. Within a tree the flops are taken in
+horizontal strips, alternately east and west, and a synchronizer's first
+stage is kept away from the end of a chain. In the partition's ``shift`` SDC the shift clock is
 on both ``clk`` and ``cfg_clk``, so the pointer flops are clocked and timed
 in that mode.
 

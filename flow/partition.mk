@@ -142,3 +142,15 @@ partition-early: $(PARTITION_BUILD)/4_place.odb
 PARTITION_LOOP_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 partition-loops: $(PARTITION_BUILD)/1_synth.v
 	python3 tools/check_loops.py $(PARTITION_LOOP_LIBERTY) $< $(wildcard build/top/1_synth.v)
+
+# Hand-off views
+# The routed partition's views with its netlist, parasitics, GDS and
+# constraints, whose port budgets are in ports.sdc.
+.PHONY: partition-handoff
+partition-handoff: $(PARTITION_BUILD)/views/efpga_partition.lef $(PARTITION_BUILD)/6_final.gds
+	test "$(PARTITION_VIEW_STAGE)" = 6_final
+	cp $(PARTITION_BUILD)/6_final.gds $(PARTITION_BUILD)/views/efpga_partition.gds
+	cp $(PARTITION_BUILD)/final/efpga_partition.v $(PARTITION_BUILD)/views/
+	for corner in ss tt ff; do cp $(PARTITION_BUILD)/final/efpga_partition_$$corner.spef $(PARTITION_BUILD)/views/; done
+	mkdir -p $(PARTITION_BUILD)/views/sdc
+	cp constraints/efpga_partition/*.sdc $(PARTITION_BUILD)/views/sdc/

@@ -186,3 +186,24 @@ $(TOP_BUILD)/reports/early.done: $(TOP_STAMPS)/early.sum
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Hand-off views
+# Liberty one corner a session, the abstract, and copies of the netlist,
+# parasitics, GDS and the mode constraints (user.sdc, config.sdc and
+# shift.sdc read the others from their own folder).
+TOP_HANDOFF := $(TOP_BUILD)/views
+.PHONY: top-handoff
+top-handoff: $(TOP_BUILD)/6_final.gds
+	mkdir -p $(TOP_HANDOFF)
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_THREADS) \
+	    -log $(TOP_BUILD)/logs/top/view_$$corner.log flow/top/views.tcl > /dev/null || exit 1; \
+	done
+	echo 'read_db $(TOP_BUILD)/6_final.odb; write_abstract_lef -bloat_occupied_layers $(TOP_HANDOFF)/efpga_top.lef' \
+	  > $(TOP_BUILD)/abstract.tcl
+	openroad -no_init -exit -threads $(TOP_THREADS) $(TOP_BUILD)/abstract.tcl > $(TOP_BUILD)/logs/top/abstract.log 2>&1
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/efpga_top.gds
+	cp $(TOP_BUILD)/final/efpga_top.v $(TOP_HANDOFF)/efpga_top.v
+	for corner in ss tt ff; do cp $(TOP_BUILD)/final/efpga_top_$$corner.spef $(TOP_HANDOFF)/; done
+	mkdir -p $(TOP_HANDOFF)/sdc
+	cp constraints/efpga_top/*.sdc $(TOP_HANDOFF)/sdc/

@@ -2,18 +2,22 @@
 set build $::env(LEVEL_BUILD)
 read_db $build/5_global_route.odb
 set_thread_count $::env(LEVEL_ROUTE_THREADS)
-lassign [split $::env(LEVEL_ROUTING_LAYERS) -] bottom top
+set_routing_layers -signal $::env(LEVEL_ROUTING_LAYERS)
+
+# A level that leaves global-route overflow can cap the router's iterations
+# so that the run ends with its violations listed.
+set limit {}
+if {[info exists ::env(LEVEL_ROUTE_ITERATIONS)]} { set limit [list -droute_end_iter $::env(LEVEL_ROUTE_ITERATIONS)] }
 
 file mkdir $build/reports
 set drc_report $build/reports/5_route_drc.rpt
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $drc_report -verbose 1 -drc_report_iter_step 10
+detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 10 {*}$limit
 
 # Antennas left by the router
 # Each round of diodes needs another route of the touched nets.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 {*}$limit
 }
 check_antennas -report_file $build/reports/antennas.rpt
 

@@ -142,18 +142,29 @@ proc chain_length {block port output} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $output} { return $length }
     }
-    set next "NULL"
+    # A scan input or lockup latch on the net is the chain's next step.
+    # Otherwise the chain passes a buffer or inverter, which the repair may
+    # have put in, and functional loads of the same net are left aside.
+    set step "NULL"
+    set through "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
+      set master [[[$iterm getInst] getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" || ([regexp {__(buf|inv|clkbuf)_} $master] && $pin eq "A") || ([regexp {__dlxtn_} $master] && $pin eq "D")} {
-        if {$pin eq "SCD"} { incr length }
-        foreach output_pin [$inst getITerms] {
-          if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} { set next [$output_pin getNet]; break }
-        }
+      if {$pin eq "SCD" || ([regexp {__dlxtn_} $master] && $pin eq "D")} {
+        set step $iterm
         break
+      }
+      if {$through eq "NULL" && [regexp {__(buf|inv|clkbuf|dlygate\w*|dlymetal\w*)_} $master] && $pin eq "A"} {
+        set through $iterm
+      }
+    }
+    if {$step eq "NULL"} { set step $through }
+    set next "NULL"
+    if {$step ne "NULL"} {
+      if {[[$step getMTerm] getName] eq "SCD"} { incr length }
+      foreach output_pin [[$step getInst] getITerms] {
+        if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} { set next [$output_pin getNet]; break }
       }
     }
     set net $next

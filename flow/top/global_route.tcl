@@ -47,7 +47,11 @@ report_worst_slack -min
 report_tns -max
 
 # Antennas
+# The repair routes its nets again without -allow_congestion, which marks the
+# guides congested and stops the detailed router (DRT-0352), so the design is
+# routed once more with the diodes in place.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+global_route -allow_congestion -congestion_iterations 30
 
 write_db $::env(TOP_BUILD)/5_global_route.odb
