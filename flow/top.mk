@@ -152,9 +152,12 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/groute.sum
 	$(call openroad_stage,top/global_route)
 
+# The top still leaves global-route overflow in the RAM column, so the
+# detailed router is held to three passes and the antenna rounds are left
+# out, and the run ends with its violations listed.
 TOP_ROUTE_THREADS ?= 8
 TOP_LEVEL = LEVEL_BUILD=$(TOP_BUILD) LEVEL_DESIGN=efpga_top LEVEL_ROUTING_LAYERS=met1-met5 \
-            LEVEL_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+            LEVEL_ROUTE_THREADS=$(TOP_ROUTE_THREADS) LEVEL_ROUTE_ITERATIONS=3 LEVEL_ANTENNA_ROUNDS=0
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_LEVEL) $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_BUILD)/logs/top/detail_route.log flow/common/detail_route.tcl

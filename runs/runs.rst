@@ -5,28 +5,40 @@ Setup WNS and TNS are at the slow corner and hold at the fast corner, in
 user mode, with ideal clocks and placement parasitics. TD marks
 timing-driven global placement. Each run's record is in the last column.
 
-=============================== ============= ================ ================ ======= ========= ===== ========== ===============
-run                             stage         WNS (ns)         TNS (ns)         hold    overflow  DRC   area (um2) record
-=============================== ============= ================ ================ ======= ========= ===== ========== ===============
-partition first round           placement     clk -1.119       clk -148.104     0.190   not run   n/a   210,561    partition_place
+=============================== ============= ================ ================ ======= ========= ======= ========== ===============
+run                             stage         WNS (ns)         TNS (ns)         hold    overflow  DRC     area (um2) record
+=============================== ============= ================ ================ ======= ========= ======= ========== ===============
+partition first round           placement     clk -1.119       clk -148.104     0.190   not run   n/a     210,561    partition_place
                                               cfg_clk -2.345   cfg_clk -8.930
-partition TD, stock views       global place  n/a              n/a              n/a     n/a       n/a   n/a        partition_place
+partition TD, stock views       global place  n/a              n/a              n/a     n/a       n/a     n/a        partition_place
                                 (stopped)
-partition stock ABC             global route  clk -0.760       clk -7.761       0.193   93,493    n/a   196,721    partition_place
+partition stock ABC             global route  clk -0.760       clk -7.761       0.193   93,493    n/a     196,721    partition_place
                                               cfg_clk +1.508   cfg_clk 0
-partition kept                  global route  clk +0.048       0                0.188   6,369     n/a   211,977    partition_place
+partition kept                  global route  clk +0.048       0                0.188   6,369     n/a     211,977    partition_place
                                               cfg_clk +0.251
-partition routability-driven    global route  +0.033           0                n/a     7,540     n/a   n/a        partition_place
-partition core for 45%          global route  +0.02            0                n/a     2,954     n/a   n/a        partition_place
-top, stand-in abstract          placement     clk -0.678       clk -74.138      0.117   212,017   n/a   208,914    top_place
+partition routability-driven    global route  +0.033           0                n/a     7,540     n/a     n/a        partition_place
+partition core for 45%          global route  +0.02            0                n/a     2,954     n/a     n/a        partition_place
+top, stand-in abstract          placement     clk -0.678       clk -74.138      0.117   212,017   n/a     208,914    top_place
                                               cfg_clk +0.066   cfg_clk 0
-top, placed views               power grid    n/a              n/a              n/a     n/a       n/a   n/a        top_place
+top, placed views               power grid    n/a              n/a              n/a     n/a       n/a     n/a        top_place
                                 (stopped)
-top, met5 abstract copy         global route  -3.11            -462.17          not run 219,167   n/a   n/a        top_place
-top, exceptions                 global route  clk +0.465       0                0.109   205,511   n/a   210,871    top_place
+top, met5 abstract copy         global route  -3.11            -462.17          not run 219,167   n/a     n/a        top_place
+top, exceptions                 global route  clk +0.465       0                0.109   205,511   n/a     210,871    top_place
                                               cfg_clk +0.296
-top, RAM tile anchors           global route  clk +0.753       0                -23.138 308,637   n/a   231,837    top_place
+top, RAM tile anchors           global route  clk +0.753       0                -23.138 308,637   n/a     231,837    top_place
                                               cfg_clk +0.239
-top kept                        global route  clk +0.465       0                0.109   205,511   n/a   210,871    top_place
+top kept                        global route  clk +0.465       0                0.109   205,511   n/a     210,871    top_place
                                               cfg_clk +0.296
-=============================== ============= ================ ================ ======= ========= ===== ========== ===============
+partition 40%                   global route  n/a              n/a              n/a     not conv. n/a     n/a        partition_route
+                                (stopped)
+partition 40%, density 0.45     global route  n/a              n/a              n/a     not conv. n/a     n/a        partition_route
+                                (stopped)
+partition 33%, placement        global route  +0.03            0                n/a     82        n/a     n/a        partition_route
+partition 33%, tree, repair     global route  -0.18            -0.41            0.20    38        n/a     n/a        partition_route
+partition 33%, stock adjust.    detail route  n/a              n/a              n/a     38        40,430  n/a        partition_route
+                                (stopped)
+partition 33%, met1 at 0.6      global route  -0.08            -0.25            0.18    67        n/a     n/a        partition_route
+top, RAM rows kept (scratch)    global route  clk +0.804       0                0.109   46,794    n/a     n/a        top_route
+top, trunk tree                 clock tree    +0.528           0                0.057   n/a       n/a     n/a        top_route
+top, trunk tree                 global route  -0.44            -0.44            0.01    84,117    n/a     n/a        top_route
+=============================== ============= ================ ================ ======= ========= ======= ========== ===============

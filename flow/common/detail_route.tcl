@@ -15,7 +15,8 @@ detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 10 {*}$l
 
 # Antennas left by the router
 # Each round of diodes needs another route of the touched nets.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+set rounds [expr {[info exists ::env(LEVEL_ANTENNA_ROUNDS)] ? $::env(LEVEL_ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   detailed_route -output_drc $drc_report -verbose 1 {*}$limit
 }

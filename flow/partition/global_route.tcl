@@ -1,4 +1,4 @@
-# Logic partition global route, repair at global-route parasitics, antennas
+# Logic partition global route and repair at global-route parasitics
 source flow/partition/corners.tcl
 read_db $::env(PARTITION_BUILD)/5_cts.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -10,7 +10,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Partitions route on met1 to met4
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1-met4 0.2
+# With the stock 0.2 on every layer, global routing used 65% of met1 and 48%
+# of met3, and the detailed router's first pass left 31,730 met1 shorts
+# among 56,431 violations and fell only to 40,430 in two more passes. The
+# cell pins leave little of met1, so horizontal wiring is pushed to met3,
+# and met4 is derated less to take vertical wiring off met2.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.1
 
 # Clock rules
 # The tree builder gives every root net double spacing, 130 of them with the
@@ -39,19 +47,13 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(PARTITION_BUILD)/reports/congestion_repair.rpt
 
 # Slack at global-route parasitics
-# The antenna repair below drops the routes that the estimate reads, so the
-# figures are taken first.
+# Antennas are repaired after the detailed route. Repaired here, their
+# nets were routed again without -allow_congestion, which marked the guides
+# congested and stopped the detailed router (DRT-0352), and routing again in
+# the same session stopped with GRT-0232.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Antennas
-# The repair routes its nets again without -allow_congestion, which marks the
-# guides congested and stops the detailed router (DRT-0352), so the design is
-# routed once more with the diodes in place.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_route -allow_congestion -congestion_iterations 30
 
 write_db $::env(PARTITION_BUILD)/5_global_route.odb

@@ -1,0 +1,83 @@
+Partition routing: core size, clock trees and detailed route
+=============================================================
+
+The partition placed at 50% utilization overflowed global routing by 6,369
+with met2 at 98% (``runs/partition_place.rst``), so this round began with
+the core. The height is fixed at two tile rows (930 um of core) by the
+SRAM pitch of the top, and only the width was free.
+
+Core size
+---------
+
+We first took the core to 40%, which made it 512 um wide, and global
+routing after the tree still had not converged after 30 congestion
+iterations. The cause was the placer's target density. At 0.6 it packed
+the cells to about 50% over the middle of the core and left the right
+fifth nearly empty, so the wiring per unit area hardly changed. Cell area
+in percent of each of 10 x 10 bins, top rows::
+
+      6  33  45  47  36  43  42  43  13   5
+     31  47  48  52  52  52  48  53  17   2
+
+With the target at 0.45 the cells covered the core evenly (37 to 44% in
+the inner bins), but global routing again ran its 30 iterations without
+converging. The overflow is vertical (5,796 of 6,369 at 50% were vertical
+edges, in bands across the whole width), met3 stays below half full, and
+the tiles are twice as tall as they are wide, so the vertical layers met2
+and met4 carry the switch box tracks, the write bus and the readback of
+each tile column. Only a wider core adds to them.
+
+At 33% (620 um of core) global routing of the placement, with five
+congestion iterations, left 82 edges over::
+
+    met2            126259        103095           81.65%             0 /  2 / 55
+    met3             93264         37947           40.69%             0 /  1 / 1
+    met4             59911         40978           68.40%             0 /  1 / 26
+    Total           417672        267610           64.07%             0 /  4 / 82
+
+================================ ========== ============ ================
+run                              core (um)  density      global route
+================================ ========== ============ ================
+50% (previous round)             409 x 930  0.6          6,369
+40%                              512 x 930  0.6          not converged
+40%, target density 0.45         512 x 930  0.45         not converged
+33%, target density 0.38         620 x 930  0.38         82 (5 iterations)
+33%, after the tree and repair   620 x 930  0.38         38 (30 iterations)
+================================ ========== ============ ================
+
+Clock trees and global route
+----------------------------
+
+The stock tree builder with clustering serves the partition, because its
+sinks lie evenly over the tile grid. After the tree the worst slack at
+placement parasitics was +0.02 ns for setup and +0.18 ns for hold, with
+0.14 ns of skew on ``clk``. The mean arrival at the registers, which the
+views record for the top, is 0.84 ns for ``clk`` and 3.76 ns for
+``cfg_clk`` at ss (the latter counts the 4,096 latches behind the word-row
+clock gates).
+
+Global routing then stalled in a way of its own. The builder gives every
+root net double spacing, 130 of them counting the word-row gates, and with
+a few edges still over capacity the router disabled those rules one net at
+a time, each time with 30 more iterations. The stage now clears the rules
+first. After repair at global-route parasitics setup stood at -0.18 ns and
+hold at +0.20 ns, and 38 edges stayed over capacity.
+
+The antenna repair routes its nets again without ``-allow_congestion``,
+which marks the guides congested, and the detailed router then refused
+them (``DRT-0352 Input route guides are congested``). The stage now routes
+once more with the diodes in place. For this run that step was applied by
+hand to the stage's database, with the same commands.
+
+Detailed route
+--------------
+
+The first iteration of the detailed router left 56,431 violations, most of
+them met1 shorts::
+
+    Viol/Layer         li1   mcon   met1    via   met2   met3   via3   met4
+    Metal Spacing        0      0   6332      0   2175    505      0      6
+    Short                0      1  31730     15   9055    944      7    768
+
+Global routing had put 65% of met1 to use at the stock adjustment of 0.2,
+while met3 was at 48%, and the cell pins leave little of met1 to the router.

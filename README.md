@@ -19,32 +19,33 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-Figures come from the runs named in the table: the partition's from commit 61aeab3, the top's from 42de341, the bench and mutants from this commit; later commits changed no RTL logic or flow setting. The design is **not signed off**.
-RTL, model, testbench and both levels through placement exist; clock trees,
-routing, GDS and the hand-off views do not yet. Sign-off misses found so
-far are listed in `signoff/pending`.
+The design is **not signed off**. Both levels are built through detailed
+routing by the committed scripts, but neither routes clean yet, and the
+figures below come from the runs named in each row (commit 4ad4a06 and
+later, the bench and mutants from commit 0b17981). The open items are
+listed at the end and in `signoff/pending`.
+
+The RTL is frozen at commit 290ad7c: every later commit has the same `rtl/`
+and `tb/`. A later RTL change needs a reason from a report, a review or a
+failing test, and coverage (90% of lines and branches) runs in CI.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition +0.048 ns, top +0.465 ns WNS at placement | `runs/partition_place.rst`, `runs/top_place.rst` |
-| configuration clock | 25.64 ns | partition +0.251 ns, top +0.296 ns at placement | same |
-| scan shift | 40 ns | partition +10.65 ns at placement; chains not stitched | `runs/partition_place.rst` |
-| hold | 50 ps at ff | partition +0.188 ns, top +0.109 ns, ideal clocks | same |
-| hop, switch-box output to next switch box | 1.5 ns | not measured: the hop table needs the routed, extracted design; the worst RAM crossing is 1.315 ns pin to pin at placement | `runs/top_place.rst` |
-| user inputs, outputs | 6.4 ns in, 5.8 ns out | met at placement (user_in to I/O tile 0: +2.675 ns) | `runs/top_place.rst` |
-| AXI4-Lite | 10.3 ns in and out | met at placement (cfg_clk WNS +0.296 ns) | `runs/top_place.rst` |
+| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition -0.08 ns at global route, top -0.44 ns at global route | `runs/partition_route.rst`, `runs/top_route.rst` |
+| configuration clock | 25.64 ns | met after the tree at both levels | same |
+| hold | 50 ps at ff | partition +0.18 ns, top +0.01 ns at global route | same |
+| hop, switch-box output to next switch box | 1.5 ns | channel 1.12 ns, RAM column 1.9 to 3.6 ns at placement estimates (2,730 hops over) | `runs/top_route.rst` |
+| user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O tap 4.2 ns at placement parasitics | `runs/top_route.rst` |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
 | block-RAM read | at most 4 cycles | 3 cycles | bench, ram case |
-| cells | about 76,000 | 77,145 at N = 8 (Yosys); 4 x 29,138 + 8,760 with the flow's delay mapping | `runs/first_synthesis.rst` |
-| partition utilization | 50% at the start | 50.0% floorplan, 56% placed | `runs/partition_place.rst` |
-| top utilization | 45% at the start | 22.7% outside the macros, set by the wiring under the notch | `runs/top_place.rst` |
+| cells | about 76,000 | 77,145 at N = 8 (Yosys) | `runs/first_synthesis.rst` |
+| partition utilization | 50% at the start | 33% floorplan, 38% placed, set by the wiring | `runs/partition_route.rst` |
+| top utilization | 45% at the start | below 45%, set by the wiring under the notch | `runs/top_place.rst` |
 | channel between partitions | at most 30 um | 28.4 um | `runs/top_place.rst` |
-| global route | no overflow | partition 6,369, top 205,511 | `runs/partition_place.rst`, `runs/top_place.rst` |
+| global route | no overflow | partition 67, top 84,117 | `runs/partition_route.rst`, `runs/top_route.rst` |
+| scan chains | at most 400 flops | 4 x 192 in the partitions, 341, 341 and 339 at the top | `make check` |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `runs/bench.rst` (run mutants5) |
-| scan chains | at most 400 flops | not stitched yet | |
-| static IR drop | 3% per rail (1% partition, 2% top) | not run | |
-| flat timing, both levels, extracted | every mode, ss and ff | not run (no routed database yet) | |
 
 ## Building
 
@@ -58,38 +59,51 @@ link to a scratch folder if the checkout should stay small.
 |---|---|
 | `make model-check` | model self-test and a check that the committed vectors are current |
 | `make bench` | `signoff` lock, design and bench on the RTL |
-| `make function` | the same with mutants |
-| `make partition-place`, `make top-place` | each level through placement (synthesis, floorplan, power grid, placement) |
-| `make partition-views` | the partition's LEF and Liberty at ss, tt and ff, for the top |
+| `make function` | the same with mutants and coverage |
+| `make partition-place`, `make top-place` | each level through placement with scan stitched |
+| `make partition-gds`, `make top-gds` | each level through clock trees, routing, extraction and GDS |
+| `make partition-handoff`, `make top-handoff` | the hand-off views (GDS, LEF with pin order, Liberty at ss, tt and ff, netlist, SPEF, SDC) |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check` | the project's floorplan and scan check of both levels |
 | `make partition-loops` | the loop check that stands in for signoff's `constrained` item on loops |
+| `make flat-timing`, `make hop-table`, `make measure` | flat timing of both levels, the hop-delay table and the clock and utilization figures |
+| `make scan-sim`, `make fourstate` | scan shift through every chain and the four-state reset check (Icarus) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the checks above |
 | `make ci` | what CI runs (`bash .ci/run` calls it) |
 
 The test command is `make ci`.
 
 ## Open items
 
-The sign-off misses found so far stand in `signoff/pending` with their figures; the checks that need a routed design have not run.
+Each sign-off miss stands in `signoff/pending` with its figure.
 
+- The top does not route. Global routing leaves 84,117 edges over capacity,
+  most of them over the SRAMs, where only met5 is free: the crossing tracks
+  and the RAM input selects that tap them, the SRAM read data and the RAM
+  tiles' latches. Each RAM input select takes its eight candidates from
+  tracks spread over the whole tile row on both sides, so its wires run the
+  length of the strips. Grouping each select's candidates by neighbouring
+  tracks is the next change, and it changes the bitstream. The detailed
+  router is held to three passes at the top, so its GDS has the violations
+  that `signoff` reports.
+- The partition routes at 33% utilization, not at the planned 50%, because
+  its tall tiles fill met2 and met4 first (`runs/partition_route.rst`).
+- Hops across the RAM column take 1.9 to 3.6 ns at placement estimates
+  against 1.5 ns. About 0.9 ns of each hop is in the partitions' port
+  buffers, and the crossing nets also feed the RAM input selects, which
+  detours them. One buffer per track in front of the select taps is untried.
+- The I/O registers' clock tap is at 4.2 ns at the slow corner against the
+  3.4 ns that the output budget allows, because the `clk` pin is at the far
+  end of the leg, about 2 mm of trunk from the registers under the
+  bottom-left tile (design review R16).
 - `signoff`'s `constrained` item fails on loops at the partition because
   OpenSTA 3.1.0 levelizes without regard to `set_disable_timing`: it cuts
-  the fabric's loops at arcs of its own choosing (659 to 674 of them), none
-  on the two cut classes. This is a fault of the tool, listed as such.
+  the fabric's loops at arcs of its own choosing (671 of them), none on the
+  two cut classes. This is a fault of the tool, listed as such.
   `make partition-loops` stands in: it proves that removing exactly the two
   classes leaves no loop in the netlists, and it fails on a netlist with a
   cut cell renamed. The flow itself times with run-time Liberty copies that
-  lack the four cut arcs, so its figures include the paths that the stock
-  views lose (59 of 64 tile flops there lose their worst path).
-- Neither level routes yet. The partition's global route overflows by 6,369
-  at 50% utilization on met1 to met4 (2,954 at 45%), and the top's by
-  205,511, fed by RAM tile nets spread along the whole SRAM column through
-  the two 40 um strips.
-- Not built yet: clock trees, detailed routing, GDS, extraction, the hand-off
-  views, scan stitching and the scan shift simulation, flat timing and the
-  hop table, IR drop, and the output budget with insertion delay (review row
-  R16).
-- The bench takes about 30 s under `signoff` (36 s on a quiet machine),
-  because its model of the configuration latch cell is about eight times
-  slower to simulate than a behavioural latch (`runs/bench.rst`); the
-  plan's test items are merged into four runs to stay under 40 s.
+  lack the four cut arcs.
+- The bench takes about 46 s under `signoff` on a loaded machine, because
+  its model of the configuration latch cell is about eight times slower to
+  simulate than a behavioural latch (`runs/bench.rst`).
