@@ -105,3 +105,27 @@ only. Setup stands at -0.44 ns and hold at +0.01 ns. The overflow lies over
 the SRAMs, where the RAM input selects gather eight tracks each from the
 whole tile row, on both sides. Grouping each select's candidates by
 neighbouring tracks is the fix that remains, and it changes the bitstream.
+
+Detailed route
+--------------
+
+The detailed router was started on that route with three passes allowed
+and no antenna rounds. Its first pass took 34 minutes on six threads and
+ended with 824,592 violations, and the run was stopped in the second pass
+to give the machine to the partition, so the top has no routed database,
+GDS or extracted parasitics in this round. A route of that kind cannot be
+cleaned by the router: the RAM column must first lose most of its
+overflow.
+
+The first netlist written from the clock-tree database would not compile
+in Icarus, because the trunk script gave each new net the name of its
+driving buffer, which Verilog does not allow in one scope. The nets now end
+in ``_net``.
+
+Not checked
+-----------
+
+No detailed route, extraction, GDS or sign-off run of the top. The clock
+figures above rest on placement parasitics and on partition views written
+from the partition's clock-tree database, not from the routed partition.
+The SRAM figures rest on its typical view alone and are estimates.

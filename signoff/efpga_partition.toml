@@ -18,6 +18,20 @@ sdc = ["constraints/efpga_partition/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# Configuration store and scan lockups
+[[allow]]
+what = "latch"
+names = ["*u_latch.u_latch", "scan_lockup_*"]
+reason = "configuration bits are latches written a word row at a time; a lockup latch joins each chain's two clock trees"
+
+# Fabric loops
+# Unprogrammed tracks and crossbars close loops, each through a switch-box
+# turn or a tile output stage, the two cut classes of the constraints.
+[[allow]]
+what = "loop"
+names = ["*u_turn", "*u_bypass"]
+reason = "every fabric loop passes a switch-box turn or a tile output bypass, where the constraints cut it"
+
 # Scan chains are stitched after global placement, so the final netlist's
 # scan paths and lockup latches are not in the synthesized one.
 [[inserted]]

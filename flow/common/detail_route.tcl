@@ -12,9 +12,11 @@ if {[info exists ::env(LEVEL_ROUTE_ITERATIONS)]} { set limit [list -droute_end_i
 file mkdir $build/reports
 set drc_report $build/reports/5_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 10 {*}$limit
+write_db $build/5_route_unrepaired.odb
 
 # Antennas left by the router
-# Each round of diodes needs another route of the touched nets.
+# Each round of diodes needs another route of the touched nets, which can
+# take as long as the first, so the route is saved before it.
 set rounds [expr {[info exists ::env(LEVEL_ANTENNA_ROUNDS)] ? $::env(LEVEL_ANTENNA_ROUNDS) : 3}]
 for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10

@@ -12,8 +12,20 @@ if {![design_is_routed]} {
 global_connect
 write_db $build/6_final.odb
 write_def $final/$design.def
-write_verilog -remove_cells [find_physical_only_masters] $final/$design.v
-write_verilog -include_pwr_gnd -remove_cells [find_physical_only_masters] $final/${design}_power.v
+
+# Netlists without the cells that have no signal pin (taps, fill, decap)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} { incr signals }
+    }
+    if {$signals == 0} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $final/$design.v
+write_verilog -include_pwr_gnd -remove_cells $physical $final/${design}_power.v
 
 # Parasitics
 # Maximum RC for the slow corner, minimum for the fast and nominal for the

@@ -98,8 +98,10 @@ foreach side [list [lsort -real -increasing $gaps] [lsort -real -decreasing $gap
 }
 
 # Netlist edits
+# Nets take the name of their driver with _net, since a Verilog netlist
+# cannot give a net and an instance one name.
 proc add_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -220,9 +222,9 @@ detailed_placement
 # buffer the trunk again. Each clock gate's output gets a tree of its own.
 set leaf_nets {}
 foreach {clock name} $register_taps {
-  lappend leaf_nets $name
+  lappend leaf_nets ${name}_net
   if {![string match *_gate $name]} continue
-  foreach iterm [[$block findNet $name] getITerms] {
+  foreach iterm [[$block findNet ${name}_net] getITerms] {
     if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
       lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
@@ -272,7 +274,7 @@ proc register_nets {net} {
 # builder would clock it well ahead of them.
 set leaves {}
 foreach {clock name} $register_taps {
-  if {$clock eq "clk"} { set leaves [concat $leaves [register_nets [$block findNet $name]]] }
+  if {$clock eq "clk"} { set leaves [concat $leaves [register_nets [$block findNet ${name}_net]]] }
 }
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
@@ -382,7 +384,7 @@ for {set round 1} {$round <= 2} {incr round} {
     dict set targets $group [expr {max([dict get $targets $group], [mean $times])}]
   }
   foreach {clock name} $partition_taps {
-    set pin [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set pin [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"]
     set time [expr {[arrival $pin ss] + $partition_insertion($clock,ss)}]
     dict set arrivals $name $time
     dict set spread $name "partition pin"
@@ -398,7 +400,7 @@ for {set round 1} {$round <= 2} {incr round} {
       while {$deficit >= $delay - 0.1} {
         insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0}]] \
-          -buffer_name ${tap}_delay -net_name ${tap}_delay
+          -buffer_name ${tap}_delay -net_name ${tap}_delay_net
         set deficit [expr {$deficit - $delay}]
         incr added
       }
@@ -407,7 +409,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts "  $added delay cells"
   foreach net [$block getNets] {
-    if {[regexp {^(.*)_delay\d*$} [$net getName]  -> tap] && [dict exists $arrivals $tap]} { $net setSigType CLOCK }
+    if {[regexp {^(.*)_delay_net\d*$} [$net getName]  -> tap] && [dict exists $arrivals $tap]} { $net setSigType CLOCK }
   }
   detailed_placement
   estimate_parasitics -placement
