@@ -5,6 +5,9 @@ include flow/common/gds.mk
 
 PARTITION_BUILD ?= build/partition
 export PARTITION_BUILD
+
+# Layout pictures are drawn without a display.
+export QT_QPA_PLATFORM ?= offscreen
 PARTITION_THREADS = 4
 PARTITION_ROUTE_THREADS = 8
 PARTITION_LEVEL = LEVEL_BUILD=$(PARTITION_BUILD) LEVEL_DESIGN=efpga_partition LEVEL_ROUTING_LAYERS=met1-met4 \

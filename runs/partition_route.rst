@@ -81,3 +81,20 @@ them met1 shorts::
 
 Global routing had put 65% of met1 to use at the stock adjustment of 0.2,
 while met3 was at 48%, and the cell pins leave little of met1 to the router.
+The next two passes only reached 43,013 and 40,430, and the run was
+stopped. Global routing now derates met1 by 0.6 and met4 by only 0.1 (met2
+and met3 stay at 0.2), which moved horizontal wiring to met3 (75%) and left
+67 edges over. For this run the new setting was applied by hand to the
+stage's database, by one more global route in a session of its own. The
+detailed router's first pass then left 31,425 violations, 8,835 of them met1
+shorts, and it converged over 24 passes::
+
+    31,425  18,008  17,072  5,627  1,658  589  241  98  51  51  27  27  2 ... 1  0
+
+That took about 45 minutes on ten threads. The check that follows found
+307 antenna violations, and the repair inserted 434 diodes (it could not
+repair the nets that already had diodes from global routing). The detailed
+router then routed the design again from its first pass: 35,415, 18,476,
+16,627, 6,424, 2,890, 1,484, 869 violations in the first seven passes. The
+stage now saves the route before the antenna rounds, and antennas are no
+longer repaired at global routing.

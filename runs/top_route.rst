@@ -40,15 +40,15 @@ The runs below are placements with a global route of the placement, made
 in a scratch folder on the partition views of the previous round:
 
 =========================================== ========== ========= ==========
-run                                         overflow   clk WNS   hop, pin
-                                                       (ns)      to pin (ns)
+run                                         overflow   clk WNS   hop (ns),
+                                                       (ns)      pin to pin
 =========================================== ========== ========= ==========
 kept run of the previous round              205,511    +0.465    2.065
 pointer flops and clock gates held          211,993    +0.765    2.026
 and a buffered write bus for each tile      209,875    +0.722    1.686
 and 60 um strips                            191,163    +0.718    2.134
 and each tile's configuration rows kept     50,715     +0.804    1.756
-and fewer met4 straps, met5 not derated    46,794     +0.804    1.756
+and fewer met4 straps, met5 not derated     46,794     +0.804    1.756
 =========================================== ========== ========= ==========
 
 Clock trunk
@@ -121,6 +121,9 @@ The first netlist written from the clock-tree database would not compile
 in Icarus, because the trunk script gave each new net the name of its
 driving buffer, which Verilog does not allow in one scope. The nets now end
 in ``_net``.
+
+The picture ``runs/top_cts.png`` shows the top after the clock tree
+(``flow/common/picture.tcl`` on the tree stage's database).
 
 Not checked
 -----------

@@ -13,6 +13,10 @@ global_connect
 write_db $build/6_final.odb
 write_def $final/$design.def
 
+# Layout picture
+file mkdir $build/reports
+save_image -width 800 $build/reports/6_final.png
+
 # Netlists without the cells that have no signal pin (taps, fill, decap)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

@@ -12,7 +12,7 @@ partition `efpga_partition` (2x2 tiles) is hardened once and placed four
 times, and the top `efpga_top` holds the partitions, the SRAM column, the
 I/O registers and the configuration controller in an L-shaped outline.
 
-![Top level after placement](runs/top_place.png)
+![Top level after the clock tree](runs/top_cts.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`), the run records in `runs/`.
