@@ -95,6 +95,17 @@ That took about 45 minutes on ten threads. The check that follows found
 307 antenna violations, and the repair inserted 434 diodes (it could not
 repair the nets that already had diodes from global routing). The detailed
 router then routed the design again from its first pass: 35,415, 18,476,
-16,627, 6,424, 2,890, 1,484, 869 violations in the first seven passes. The
+16,627, 6,424, 2,890, 1,484, 869 and 581 violations in its first eight
+passes, and it had not finished when this round ended, so there is no final
+database, GDS, extracted timing or sign-off run of the partition yet. The
 stage now saves the route before the antenna rounds, and antennas are no
 longer repaired at global routing.
+
+Not checked
+-----------
+
+No extraction, sign-off run, IR drop or hand-off views of the routed
+partition. The views that the top used came from the clock-tree database
+with placement parasitics. The scan shift and four-state simulations ran
+on the netlist after global routing, which has the clock trees and the
+repair buffers but not the router's diodes.

@@ -19,11 +19,15 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-The design is **not signed off**. Both levels are built through detailed
-routing by the committed scripts, but neither routes clean yet, and the
-figures below come from the runs named in each row (commit 4ad4a06 and
-later, the bench and mutants from commit 0b17981). The open items are
-listed at the end and in `signoff/pending`.
+The design is **not signed off**, and `signoff` has not yet run on a routed
+database of either level. The partition routes: its detailed route reached
+no violations, but the antenna repair that followed started the router
+again, and that run was not finished in this round, so no final partition
+database, GDS or extracted timing exists yet. The top does not route (see
+the open items). The figures below come from the runs named in each row,
+on the scripts of commit 746aec9 (the bench and mutants on the RTL of
+290ad7c). `runs/signoff.csv` holds the items of the last early and
+functional sign-off runs, and `signoff/pending` lists every open item.
 
 The RTL is frozen at commit 290ad7c: every later commit has the same `rtl/`
 and `tb/`. A later RTL change needs a reason from a report, a review or a
@@ -34,6 +38,8 @@ failing test, and coverage (90% of lines and branches) runs in CI.
 | fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition -0.08 ns at global route, top -0.44 ns at global route | `runs/partition_route.rst`, `runs/top_route.rst` |
 | configuration clock | 25.64 ns | met after the tree at both levels | same |
 | hold | 50 ps at ff | partition +0.18 ns, top +0.01 ns at global route | same |
+| static IR drop | 3% per rail (1% partition, 2% top) | not run: needs the routed levels | |
+| flat timing, both levels, extracted | every mode, ss and ff | not run: needs the routed levels | |
 | hop, switch-box output to next switch box | 1.5 ns | channel 1.12 ns, RAM column 1.9 to 3.6 ns at placement estimates (2,730 hops over) | `runs/top_route.rst` |
 | user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O tap 4.2 ns at placement parasitics | `runs/top_route.rst` |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
@@ -43,6 +49,10 @@ failing test, and coverage (90% of lines and branches) runs in CI.
 | top utilization | 45% at the start | below 45%, set by the wiring under the notch | `runs/top_place.rst` |
 | channel between partitions | at most 30 um | 28.4 um | `runs/top_place.rst` |
 | global route | no overflow | partition 67, top 84,117 | `runs/partition_route.rst`, `runs/top_route.rst` |
+| detailed route | no violations | partition 0 after 24 passes (before antenna repair); top 824,592 after its first pass | same |
+| scan shift | every chain | all seven chains shift a pattern with no wrong or unknown bit, on the netlists after the clock trees | `make scan-sim` |
+| reset, four-state | no unknown control output | pass on the synthesized and the post-tree netlists | `make fourstate` |
+| sign-off | SIGNOFF PASS at both levels | early runs: partition open on loops (tool fault), top passes; function passes | `runs/signoff.csv` |
 | scan chains | at most 400 flops | 4 x 192 in the partitions, 341, 341 and 339 at the top | `make check` |
 | RTL coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `runs/bench.rst` (run mutants5) |
