@@ -46,9 +46,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
+# Synthesis sees the partition only as a black box, so its views are no input
+# to the netlist and a new view of the same ports reruns the top from the
+# floorplan.
 $(TOP_STAMPS)/synth.sum: $(SRAM_VIEWS) $(PARTITION_LEF) FORCE
-	$(call stamp,$(wildcard rtl/*.sv) flow/top/config.mk $(SRAM_VIEWS) \
-	  $(PARTITION_LEF) $(PARTITION_VIEWS)/efpga_partition_tt.lib)
+	$(call stamp,$(wildcard rtl/*.sv) flow/top/config.mk $(SRAM_VIEWS))
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_BUILD)/1_synth.v FORCE
 	$(call stamp,$(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl flow/top/load.tcl flow/common/scan_replace.tcl \
@@ -119,6 +121,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sum
 	rm -rf $(TOP_BUILD)/orfs
 	$(TOP_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) NUM_CORES=$(TOP_THREADS) $(abspath $(ORFS_RESULTS))/1_2_yosys.v
+	@mkdir -p $(TOP_BUILD)/logs
 	yosys -q -l $(TOP_BUILD)/logs/flatten.log \
 	  -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
 	  -p "read_liberty -lib $(PARTITION_VIEWS)/efpga_partition_tt.lib $(TOP_BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib" \
