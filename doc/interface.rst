@@ -320,8 +320,12 @@ Inputs
 ~~~~~~
 
 The tile has 53 inputs, each an 8:1 select over crossing tracks, as driven
-by the sending tile, followed by an input register. Input m, code k, takes
-crossing track (m + 8k) mod 64.
+by the sending tile, followed by an input register. The eight candidates of
+input m are four neighbouring tracks from each side: code k takes crossing
+track 4 (m mod 8) + k for k = 0 to 3, and track 32 + 4 (m mod 8) + k - 4
+for k = 4 to 7. For example, input 10 (port 0 address bit 8) takes
+eastbound tracks 8 to 11 with codes 0 to 3 and westbound tracks 40 to 43
+with codes 4 to 7.
 
 ====== =============================
 m      input

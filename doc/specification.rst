@@ -162,7 +162,7 @@ Top-level units
        frame sequencing, CRC-32, run control
    * - RAM tile (4)
      - one ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind a wrapper, 53 input
-       selects (8:1 over fixed groups of the 64 crossing tracks), input
+       selects (8:1 over four neighbouring crossing tracks from each side), input
        registers, read data registers, same-address forwarding, and the
        2:1 selects that put read data on the crossing tracks
    * - I/O tile (4)

@@ -20,6 +20,11 @@ RAM_TRACK_BASE = 159
 RAM_WORDS = 512
 
 
+def ram_candidate(m, code):
+    """Crossing track that RAM input m takes with select code `code`."""
+    return 32 * (code // 4) + 4 * (m % 8) + code % 4
+
+
 class ModelError(Exception):
     pass
 
@@ -292,7 +297,7 @@ class Fabric:
         self.ram_d = []
         for r in range(GRID_ROWS):
             codes = self.ram[r].input_code
-            self.ram_d.append([self._ram_sender(r, (m + 8 * codes[m]) % 64)
+            self.ram_d.append([self._ram_sender(r, ram_candidate(m, codes[m]))
                                for m in range(RAM_INPUTS)])
 
     @staticmethod

@@ -27,6 +27,9 @@ module efpga_ram_tile
 );
 
   localparam int SELECT_WIDTH = 8;
+  localparam int SIDE_CANDIDATES = SELECT_WIDTH / 2;
+  localparam int SIDE_TRACKS = RAM_CROSSING / 2;
+  localparam int GROUPS = SIDE_TRACKS / SIDE_CANDIDATES;
 
   logic [RAM_CONFIG_BITS-1:0] config_bits;
   logic [RAM_INPUTS-1:0]      selected;
@@ -68,6 +71,9 @@ module efpga_ram_tile
   );
 
   // Input selects
+  // Each select takes four neighbouring tracks from each side, which pass
+  // within a few microns of each other beside the SRAM. Candidates spread
+  // over the whole row left no vertical routing in the strips beside it.
   for (genvar m = 0; m < RAM_INPUTS; m++) begin : g_input
     logic [2:0]              code;
     logic [SELECT_WIDTH-1:0] candidate;
@@ -76,7 +82,8 @@ module efpga_ram_tile
     assign code = config_bits[3*m+:3];
 
     for (genvar k = 0; k < SELECT_WIDTH; k++) begin : g_candidate
-      assign candidate[k] = crossing_in[(m + SELECT_WIDTH * k) % RAM_CROSSING];
+      assign candidate[k] = crossing_in[SIDE_TRACKS * (k / SIDE_CANDIDATES) + SIDE_CANDIDATES * (m % GROUPS)
+                                        + k % SIDE_CANDIDATES];
       assign decoded[k] = code == 3'(k);
     end
 

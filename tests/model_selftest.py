@@ -107,6 +107,8 @@ expect("unused ring found", [sorted(names) for names in fabric.all_loops()],
        [["x0y0.track.E5", "x0y1.track.S5", "x1y0.track.N5", "x1y1.track.W5"]])
 
 # Port 0 read of a word never written: tile (1,0) drives en0 = 1 and we0 = 0
+# Its output 0 is on eastbound tracks 0 and 16, which with every select code
+# cleared also reach address bits 6 and 2, so the read is of address 0x044.
 frames = empty()
 tile = frames[8]
 tile[1] = 0xFFFFFFFF
@@ -117,7 +119,7 @@ try:
         fabric.step(0)
     failures.append("read of an unwritten word not reported")
 except model.ModelError as error:
-    expect("unwritten read", "port 0 reads address 0x000" in str(error), True)
+    expect("unwritten read", "port 0 reads address 0x044" in str(error), True)
 
 for line in failures:
     print("FAIL", line)

@@ -499,9 +499,10 @@ class Assembler:
                     r, m = ram_input
                     if r != y:
                         raise AsmError("RAM tile %d is not in row %d" % (r, y))
-                    if (c - m) % 8:
+                    codes = [k for k in range(8) if model.ram_candidate(m, k) == c]
+                    if not codes:
                         raise AsmError("RAM input %d cannot take crossing track %d" % (m, c))
-                    return [claims + [(("ramin", r, m), ((c - m) % 64) // 8)]]
+                    return [claims + [(("ramin", r, m), codes[0])]]
                 claims.append((("ramen", y, c), 0))
                 dx *= 2
             x, y = x + dx, y + dy

@@ -94,7 +94,7 @@ class RandomCase:
         for r in range(model.GRID_ROWS):
             for m in (0, 43):
                 code = self.random.randrange(8)
-                c = (m + 8 * code) % model.RAM_CROSSING
+                c = model.ram_candidate(m, code)
                 self.lock(("ramin", r, m), code)
                 if c < 32:
                     self.lock(("sb", 1, r, model.EAST, c), 2)
