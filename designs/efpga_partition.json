@@ -44,16 +44,9 @@
     "instance": "dut.u_part_sw",
     "plusargs": [
       "+test=workload",
-      "+test=carry_split",
-      "+test=hops",
-      "+test=ram",
-      "+test=crc_error",
-      "+test=readback",
+      "+test=axi_rules",
       "+test=reload",
-      "+test=reset_rst_n",
-      "+test=reset_user",
-      "+test=reset_in_load",
-      "+test=axi_rules"
+      "+test=readback"
     ]
   },
   "spec": "doc/interface.rst",

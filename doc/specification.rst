@@ -633,9 +633,11 @@ cycle.
 The random configurations come from ``tools/make_random_case.py``. They set
 every field of every tile, I/O tile and RAM tile, leave no word row empty,
 and have no loop through bypassed LUTs or through tracks alone, which the
-model confirms. The hand-written cases (carry and split LUTs, hops across
-the channel and the RAM column, RAM traffic, two reload configurations)
-are kept and run singly with ``+test=case +case=NAME``. Merging the plan's
+model confirms. The ``readback`` run also loads the track-path case (hops
+across the channel and the RAM column, and switch-box turns on both sides
+of the column) after ``rst_n``. The other hand-written cases (carry and
+split LUTs, RAM traffic, two reload configurations) are kept and run singly
+with ``+test=case +case=NAME``. Merging the plan's
 items into four runs keeps the bench near 40 s, since one load costs about
 4 s of simulation with the kit's latch model (``runs/bench.rst``).
 

@@ -1405,6 +1405,9 @@ module efpga_tb;
     hold_reset(8);
     access_at_reset_exit(CONTROL_ADDRESS, 32'h0, STATUS_ADDRESS, CONFIG_VALID);
     check_reset_registers();
+
+    // Track paths and switch-box turns
+    run_case("hops");
   endtask
 
   // Any case on its own, outside the sign-off runs
