@@ -41,12 +41,14 @@ Outline and pins
 ----------------
 
 The SoC's ADC sits in a notch at the upper right of the block. The block is
-a rectangle of about 2,180 x 2,060 um, and the notch is about 600 um wide
+a rectangle of 2,735 x 2,165 um, and the notch is about 600 um wide
 and reaches down to the leg, which is about 150 um high. Placement and
 routing blockages on every layer keep the notch empty. The LEF states the L
 shape, and the notch may be used by the SoC on every layer. Every pin is on
 the bottom edge of the leg, beneath the notch. The notch edges and the
-other edges carry no pins.
+other edges carry no pins. From the upright's end of the leg, the pins are
+``clk``, ``rst_n``, ``cfg_phase`` and the test and scan pins, then the user
+I/O of I/O tiles 0 to 3 (with ``user_irq``), then AXI.
 
 Clock and reset
 ---------------

@@ -10,8 +10,10 @@ export PARTITION_BUILD
 export QT_QPA_PLATFORM ?= offscreen
 PARTITION_THREADS = 4
 PARTITION_ROUTE_THREADS = 8
+# One antenna round: each makes the router start again over the whole
+# partition (49,271 violations after its first pass), about an hour.
 PARTITION_LEVEL = LEVEL_BUILD=$(PARTITION_BUILD) LEVEL_DESIGN=efpga_partition LEVEL_ROUTING_LAYERS=met1-met4 \
-                  LEVEL_ROUTE_THREADS=$(PARTITION_ROUTE_THREADS)
+                  LEVEL_ROUTE_THREADS=$(PARTITION_ROUTE_THREADS) LEVEL_ANTENNA_ROUNDS=1
 PARTITION_OPENROAD = openroad -no_init -threads $(PARTITION_THREADS) -exit
 PARTITION_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/partition/config.mk NUM_CORES=$(PARTITION_THREADS)
 PARTITION_ORFS_RESULTS = $(PARTITION_BUILD)/orfs/results/sky130hd/efpga_partition/base

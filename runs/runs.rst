@@ -41,4 +41,13 @@ partition 33%, met1 at 0.6      global route  -0.08            -0.25            
 top, RAM rows kept (scratch)    global route  clk +0.804       0                0.109   46,794    n/a     n/a        top_route
 top, trunk tree                 clock tree    +0.528           0                0.057   n/a       n/a     n/a        top_route
 top, trunk tree                 global route  -0.44            -0.44            0.01    84,117    n/a     n/a        top_route
+top, selects regrouped          global route  -0.09            -0.10            -0.04   89,298    n/a     n/a        top_route
+top, 40 congestion iterations   global route  -4.28            -84.01           -0.72   105,935   n/a     n/a        top_route
+top, rows one strip a tile      global route  -0.28            -0.66            -0.17   86,661    n/a     n/a        top_route
+top, rows by select side        global route  -0.01            -0.01            0.00    111,349   n/a     n/a        top_route
+top, 120 um strips              global route  -0.38            -1.95            -0.04   89,216    n/a     n/a        top_route
+top, gaps free of cells         global route  -0.12            -0.12            -0.14   78,993    n/a     n/a        top_route
+top, one strip a tile           global route  -0.25            -0.54            -0.07   27,279    n/a     n/a        top_route
+top, all tiles west             global route  +0.06            0                -0.20   21,351    n/a     n/a        top_route
+top, west strip 200 um          global route  -0.64            -0.64            -0.05   2,556     n/a     n/a        top_route
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============

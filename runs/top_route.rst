@@ -132,3 +132,88 @@ No detailed route, extraction, GDS or sign-off run of the top. The clock
 figures above rest on placement parasitics and on partition views written
 from the partition's clock-tree database, not from the routed partition.
 The SRAM figures rest on its typical view alone and are estimates.
+
+Second round: the RAM column
+----------------------------
+
+The round above blamed the RAM input selects, whose eight candidates were
+spread over the whole tile row. Regrouping them to four neighbouring tracks
+from each side (commit a90f9a7) left the overflow where it was, so this
+round looked at the route itself. Every run below is the flow's own stages
+from synthesis or placement to global route, on partition views written
+from the partition's clock-tree database (``build/partition/views_cts``),
+with global-route parasitics and no repair after the tree.
+
+Two observations decided it. First, nothing routes upward over an SRAM or
+a partition: their obstructions take met1 to met4 and met5 runs across
+only. The congestion report had almost all of its overflow on edges of
+capacity 0 over the SRAMs. Second, 40 congestion iterations instead of 5 on
+the same placement made it worse (105,935, wire length 4.78 m against
+3.45 m), so the router was not short of effort: the placement asked for
+wires that have no room. Walking the congested nets back through their
+buffers gave the culprits. RAM tile cells had been spread over the gaps
+above and below their SRAM and over both strips, so the tiles' readback,
+select codes, write bus and read data ran straight over the SRAM, 1,664
+nets crossed the middle of the column, and the clock spine climbed over
+the SRAMs at the column's centre.
+
+The fixes, in the order tried:
+
+================================================== ========== ========= =========== ===========
+run (global route, ss setup / ff hold at GR RC)      overflow   wire (m)  setup (ns)  hold (ns)
+================================================== ========== ========= =========== ===========
+previous round, spread input selects                 84,117     n/a       -0.44       +0.01
+input selects regrouped                              89,298     3.45      -0.09       -0.04
+same placement, 40 congestion iterations             105,935    4.78      -4.28       -0.72
+rows held in one strip per tile, alternating         86,661     3.61      -0.28       -0.17
+each row in the strip of its select codes            111,349    3.77      -0.01       0.00
+120 um strips, clock spine in the west strip         89,216     4.07      -0.38       -0.04
+gaps kept free of cells                              78,993     4.23      -0.12       -0.14
+each tile in one strip with all its track selects    27,279     3.35      -0.25       -0.07
+every tile in the west strip                         21,351     3.11      +0.06       -0.20
+west strip 200 um, east strip 60 um                  2,556      3.00      -0.64       -0.05
+================================================== ========== ========= =========== ===========
+
+The two steps that counted are these. The crossing-track selects no longer
+all sit beside the receiving partition. Each is set at its pin's height at
+the west partition's edge, which is the receiving side for westbound
+tracks and the sending side for eastbound ones, because the partitions'
+pins face each other at the same heights. With the input selects, the
+registers and every configuration row in that strip too, only the 64
+crossing tracks of each row cross an SRAM, which is the least the
+architecture allows. The gaps between SRAMs are held free of cells by
+hard blockages and carry only the SRAM pins' wiring. The west strip then
+holds all four RAM tiles and the clock spine, so it is 200 um wide, and
+the east strip, 60 um, takes the other wiring up the column. The upright
+grew from 2,135 to 2,275 um.
+
+The last route's overflow lies at the SRAMs' west edges, where their
+port-0 side pins and the bottom-edge pins near the corner are reached::
+
+    met1            158411         85845           54.19%             2 /  1 / 664
+    met2            305613        110553           36.17%             1 /  2 / 385
+    met3            229291        108632           47.38%             3 /  0 / 1285
+    met4            167038         45074           26.98%             1 /  2 / 200
+    met5             45269         19434           42.93%             1 /  0 / 22
+    Total           905622        369538           40.80%             8 /  5 / 2556
+
+The clock pin now sits at the leg's end nearest the upright, and the I/O
+tiles' configuration rows, which run on ``cfg_clk``, no longer share the
+port registers' balance group, where their late divided clock had set the
+target. In the first run with the second change the I/O tap came to
+3.47 ns. The wider column moved the pin 140 um further from the bottom-left
+tile, and the last run's tap is 4.21 ns at ss again, against 3.4 ns. That
+target was set by 7 port registers that had joined a spine node in the
+bottom gap, which the tree reaches through the middle gap. With port
+registers held to the root and the band nodes, a run of the clock-tree
+stage alone on the last placement (``build/scratch/cts_io``) gives 3.46 ns
+at ss for every port register tap, 0.06 ns over.
+
+``runs/top_global_route.png`` shows the floorplan of the last run
+(``flow/common/picture.tcl`` on its global-route database).
+
+Not checked in this round: the detailed route of the last global route
+was started with three passes allowed (see the runs table for its result),
+and the top still has no extracted parasitics, GDS or sign-off run. The
+clock figures rest on the partition's clock-tree views, not the routed
+partition's.

@@ -1,7 +1,8 @@
 # Partition LEF abstract
 read_db $::env(PARTITION_BUILD)/$::env(PARTITION_VIEW_STAGE).odb
-file mkdir $::env(PARTITION_BUILD)/views
-set lef $::env(PARTITION_BUILD)/views/efpga_partition.lef
+set views [expr {[info exists ::env(PARTITION_VIEW_FOLDER)] ? $::env(PARTITION_VIEW_FOLDER) : "$::env(PARTITION_BUILD)/views"}]
+file mkdir $views
+set lef $views/efpga_partition.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # The bloated abstract can cover met5 too, though the partition has no shape

@@ -128,6 +128,37 @@ proc flops {block} {
   return [list $plain $scan]
 }
 
+# Next step of a chain from a net: the scan input or lockup latch that the
+# net reaches directly or through buffers and inverters that repair may have
+# put in, searched breadth first since functional loads share those trees.
+# Returns an instance terminal, the output port's name, or NULL.
+proc next_scan_step {net output} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[lsearch -exact $seen [$net getName]] >= 0} continue
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $output} { return $output }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ([regexp {__dlxtn_} $master] && $pin eq "D")} { return $iterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+      if {![regexp {__(buf|inv|clkbuf|dlygate\w*|dlymetal\w*)_} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output_pin [[$iterm getInst] getITerms] {
+        if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} { lappend queue [$output_pin getNet] }
+      }
+    }
+  }
+  return NULL
+}
+
 # Flops along the chain from a scan input port, through buffers, inverters
 # and lockup latches, to the scan output port. A chain that ends elsewhere
 # counts -1.
@@ -139,33 +170,13 @@ proc chain_length {block port output} {
   set visited {}
   while {$net ne "NULL" && [lsearch -exact $visited [$net getName]] < 0} {
     lappend visited [$net getName]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $output} { return $length }
-    }
-    # A scan input or lockup latch on the net is the chain's next step.
-    # Otherwise the chain passes a buffer or inverter, which the repair may
-    # have put in, and functional loads of the same net are left aside.
-    set step "NULL"
-    set through "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" || ([regexp {__dlxtn_} $master] && $pin eq "D")} {
-        set step $iterm
-        break
-      }
-      if {$through eq "NULL" && [regexp {__(buf|inv|clkbuf|dlygate\w*|dlymetal\w*)_} $master] && $pin eq "A"} {
-        set through $iterm
-      }
-    }
-    if {$step eq "NULL"} { set step $through }
+    set step [next_scan_step $net $output]
+    if {$step eq $output} { return $length }
+    if {$step eq "NULL"} { return -1 }
+    if {[[$step getMTerm] getName] eq "SCD"} { incr length }
     set next "NULL"
-    if {$step ne "NULL"} {
-      if {[[$step getMTerm] getName] eq "SCD"} { incr length }
-      foreach output_pin [[$step getInst] getITerms] {
-        if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} { set next [$output_pin getNet]; break }
-      }
+    foreach output_pin [[$step getInst] getITerms] {
+      if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} { set next [$output_pin getNet]; break }
     }
     set net $next
   }

@@ -33,7 +33,14 @@ set srams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBB
 set core [$block getCoreArea]
 set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
 set band_y [expr {([$core yMin] + $band_top) / 2}]
-set column_x [expr {([[[lindex $srams 0] getBBox] xMin] + [[[lindex $srams 0] getBBox] xMax]) / 2}]
+# The column's spine climbs the west strip beside the SRAMs, since nothing
+# routes upward over an SRAM.
+set sram_box [[lindex $srams 0] getBBox]
+set strip_west [$core xMin]
+foreach inst $partitions {
+  if {[[$inst getBBox] xMax] <= [$sram_box xMin]} { set strip_west [expr {max($strip_west, [[$inst getBBox] xMax])}] }
+}
+set column_x [expr {($strip_west + [$sram_box xMin]) / 2}]
 set west_x [expr {[tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]] \
   + [[[lindex $partitions 0] getBBox] getDX] / 2}]
 set clock_pin [[$block findBTerm clk] getBBox]
@@ -122,7 +129,9 @@ proc is_clock_gate {inst} { return [string match *dlclkp* [[$inst getMaster] get
 # User I/O registers and cfg_phase
 # The SoC times user_out and cfg_phase from the clk pin, so these registers
 # hang on taps of their own early in the trunk and are balanced only among
-# themselves (at most 3.4 ns of insertion at ss, design review R16).
+# themselves (at most 3.4 ns of insertion at ss, design review R16). The I/O
+# tiles' configuration rows run on cfg_clk and join its register taps: in the
+# io group their late divided clock set the target for every port register.
 proc is_port_register {inst} {
   return [regexp {^u_io_tile_\d\.|^u_clocking\.cfg_phase} [$inst getName]]
 }
@@ -185,7 +194,25 @@ foreach {clock net root_x root_y offset} [list \
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set best [nearest $x $y $sites]
-    set kind [expr {[is_clock_gate [$iterm getInst]] ? "gate" : [is_port_register [$iterm getInst]] ? "io" : "register"}]
+    set kind register
+    if {[is_clock_gate [$iterm getInst]]} {
+      set kind gate
+    } elseif {$clock eq "clk" && [is_port_register [$iterm getInst]]} {
+      set kind io
+    }
+
+    # Port registers take the root or a band node only. A spine node is
+    # reached through the middle gap, and one near the band gave 7 port
+    # registers 4.2 ns of insertion, which set the target of them all.
+    if {$kind eq "io"} {
+      set best 0
+      for {set index 1} {$index < [llength $sites]} {incr index} {
+        lassign [lindex $sites $index] site_x site_y
+        if {$site_y != $band_y} continue
+        lassign [lindex $sites $best] best_x best_y
+        if {[distance $x $y $site_x $site_y] < [distance $x $y $best_x $best_y]} { set best $index }
+      }
+    }
     dict lappend groups($clock) "$best $kind" $iterm
   }
   dict for {key members} $groups($clock) {
@@ -215,7 +242,7 @@ foreach {clock net root_x root_y offset} [list \
   }
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1600 100}
 
 # Leaf trees
 # The builder works below the taps alone, since a run from the port would
@@ -291,7 +318,7 @@ foreach iterm $sram_pins {
   puts [format "%s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_span / double($dbu)}]]
 }
-detailed_placement
+detailed_placement -max_displacement {1600 100}
 estimate_parasitics -placement
 
 # Clock arrival in ns, midway between early and late
@@ -411,7 +438,7 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach net [$block getNets] {
     if {[regexp {^(.*)_delay_net\d*$} [$net getName]  -> tap] && [dict exists $arrivals $tap]} { $net setSigType CLOCK }
   }
-  detailed_placement
+  detailed_placement -max_displacement {1600 100}
   estimate_parasitics -placement
 }
 
@@ -437,7 +464,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 
-detailed_placement
+detailed_placement -max_displacement {1600 100}
 optimize_mirroring
 check_placement -verbose
 write_db $::env(TOP_BUILD)/5_cts.odb

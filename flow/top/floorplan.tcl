@@ -17,7 +17,11 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
 # Outline
 # The upright holds the partitions at its outer sides and the RAM column
-# between them, a 60 um strip of RAM tile logic on each side of the SRAMs. A
+# between them: the SRAM stack, a 200 um strip west of it that holds every
+# RAM tile and the clock spine, and a 60 um strip east of it for the other
+# wiring up the column. Nothing routes upward over an SRAM or a partition,
+# so the strips carry every vertical wire of the column, and only met5
+# crosses an SRAM (runs/top_route.rst). A
 # 20 um edge strip on the outer sides and at the top carries the tie cells of
 # the outer track inputs. The band along the bottom is 74 rows (201 um) tall:
 # about 230 signals cross under the notch, and met3 (0.68 um pitch) with met5
@@ -29,14 +33,15 @@ set site_width 0.46
 set row_height 2.72
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 set edge 20.24
-set strip 60.26
+set west_strip 200.1
+set east_strip 60.26
 set channel [expr {floor(($partition_height + 30.0) / $row_height) * $row_height - $partition_height}]
 set band [expr {74 * $row_height}]
 set leg [snap 600.0 $site_width]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set sram_column [snap $sram_width $site_width]
-set upright [expr {2 * $edge + 2 * [snap $partition_width $site_width] + 2 * $strip + $sram_column}]
+set upright [expr {2 * $edge + 2 * [snap $partition_width $site_width] + $west_strip + $east_strip + $sram_column}]
 set core_width [expr {$upright + $leg}]
 set core_height [snap [expr {$band + 2 * $partition_height + $channel + $edge}] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -76,7 +81,7 @@ foreach layer {met1 met2 met3 met4 met5} {
 # pairs at the same y, so every track pin faces its partner straight across
 # the channel or the RAM column.
 set left_x [expr {$core_x + $edge}]
-set right_x [expr {$left_x + [snap $partition_width $site_width] + 2 * $strip + $sram_column}]
+set right_x [expr {$left_x + [snap $partition_width $site_width] + $west_strip + $east_strip + $sram_column}]
 set lower_y [expr {$core_y + $band}]
 set upper_y [expr {$lower_y + $partition_height + $channel}]
 foreach inst [$block getInsts] {
@@ -102,7 +107,7 @@ foreach inst [$block getInsts] {
 set step 6.9
 set pitch [expr {round(($sram_height + 60.0) / $step) * $step}]
 set top_edge [expr {floor(($core_y + $core_height - 60.0 - 0.8) / $step) * $step + 0.8}]
-set sram_x [expr {$left_x + [snap $partition_width $site_width] + $strip}]
+set sram_x [expr {$left_x + [snap $partition_width $site_width] + $west_strip}]
 set srams {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $sram} { lappend srams [$inst getName] }
@@ -121,6 +126,22 @@ foreach inst [$block getInsts] {
 # Rows under macros
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
+# RAM column gaps
+# Nothing routes upward over an SRAM. Logic that the placer spread over the
+# gaps above and below one SRAM was joined straight over it, and global
+# route put about 89,000 edges over capacity there, however wide the strips
+# (runs/top_route.rst). The gaps are kept free of cells and carry only the
+# wiring of the SRAM pins out to the strips, where the RAM tiles sit.
+set sram_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} \
+  [lmap name $srams { [$block findInst $name] getBBox }]]
+set gap_bottom [um $lower_y]
+foreach box $sram_boxes {
+  odb::dbBlockage_create $block [$box xMin] $gap_bottom [$box xMax] [$box yMin]
+  set gap_bottom [$box yMax]
+}
+odb::dbBlockage_create $block [[lindex $sram_boxes 0] xMin] $gap_bottom \
+  [[lindex $sram_boxes 0] xMax] [um [expr {$core_y + $core_height}]]
+
 # Channel mouths
 # The placer would fill the 30 um channels between lower and upper partitions
 # with logic, and the straight track wiring across them would then overflow.
@@ -131,10 +152,15 @@ foreach x [list $left_x $right_x] {
 }
 
 # Pins
-# Every pin sits on the leg's bottom edge. The user I/O of each I/O tile is
-# grouped, tile 0 nearest the upright because its run is the longest, then
-# clock, reset and test, then AXI at the far end beside the controller.
+# Every pin sits on the leg's bottom edge. Clock, reset and test come first,
+# nearest the upright, because the clk trunk to the I/O registers under the
+# bottom-left tile sets the output ports' clock latency (design review R16).
+# The user I/O of each I/O tile follows in a group, tile 0 first because its
+# run is the longest, then AXI at the far end beside the controller.
 set pin_x [expr {$notch_x + 10.0}]
+set control [get_ports {clk rst_n cfg_phase test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $control -region bottom:$pin_x-[expr {$pin_x + 60.0}]
+set pin_x [expr {$pin_x + 62.0}]
 for {set tile 0} {$tile < 4} {incr tile} {
   set names [list "user_irq\[$tile\]"]
   for {set bit [expr {16 * $tile}]} {$bit < 16 * $tile + 16} {incr bit} {
@@ -143,9 +169,6 @@ for {set tile 0} {$tile < 4} {incr tile} {
   set_io_pin_constraint -pin_names $names -region bottom:$pin_x-[expr {$pin_x + 80.0}]
   set pin_x [expr {$pin_x + 82.0}]
 }
-set control [get_ports {clk rst_n cfg_phase test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $control -region bottom:$pin_x-[expr {$pin_x + 60.0}]
-set pin_x [expr {$pin_x + 62.0}]
 set_io_pin_constraint -pin_names [get_ports s_axi_*] \
   -region bottom:$pin_x-[expr {$die_width - 10.0}]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 1.38 \

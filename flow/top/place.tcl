@@ -6,7 +6,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Taps
+# The gaps of the RAM column are held free of cells by hard blockages, and
+# their rows need no taps.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![string match TAP_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "$removed taps removed from the gaps"
 global_connect
 
 # Tie cells
@@ -62,104 +78,110 @@ for {set tile 0} {$tile < 4} {incr tile} {
   puts "I/O tile $tile: [llength $cells] sequential cells held"
 }
 
-# RAM tile word pointers
-# The RAM column's word pointer is one chain from the controller in the leg
-# through the four tiles and back, and it drew the pointer flops and row clock
-# gates of the upper tiles down by up to 1.3 mm. Each tile's pointer flops
-# and clock gates are set in a line in the gap under its own SRAM and held
-# through global placement.
+# RAM tiles in the west strip
+# Over an SRAM only met5 runs, across it, and its 64 crossing tracks take
+# two thirds of that. Every RAM tile is therefore kept in the strip west of
+# the SRAMs, so that nothing but the crossing tracks crosses an SRAM: the
+# track selects of both directions, the input selects, the registers and the
+# configuration rows. Split over both strips, their select codes, read data
+# and readback crossed too, and with alternate tiles in alternate strips the
+# readback and word pointer crossed from tile to tile (runs/top_route.rst).
+# The east strip is left to the column's vertical wiring, and the gaps hold
+# only the wiring of the SRAM pins.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set tile [lindex [split [$inst getName] .] 0]
-  set box [$inst getBBox]
-  set rows $tile.u_config_rows
-  set separator .
-  if {[$block findInst [format {%s/pointer\[0\]$_DFFE_PN0P_} $rows]] ne "NULL"} { set separator / }
-  set cells {}
-  for {set row 0} {[set pointer [$block findInst [format {%s%spointer\[%d\]$_DFFE_PN0P_} $rows $separator $row]]] ne "NULL"} {incr row} {
-    lappend cells $pointer [$block findInst [format {%s%sg_row\[%d\].u_clock_gate.u_gate} $rows $separator $row]]
-  }
-  if {[llength $cells] == 0 || "NULL" in $cells} { error "$tile: word pointer cells not found" }
-  set x [expr {[$box xMin] + round(100 * $dbu)}]
-  set y [expr {[$box yMin] - 6 * $row_height}]
-  foreach cell $cells {
-    $cell setLocation $x $y
-    $cell setPlacementStatus FIRM
-    lappend held $cell
-    incr x [expr {round(20 * $dbu)}]
-  }
-  puts "$tile: [llength $cells] pointer flops and clock gates held under [$inst getName]"
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+set srams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $srams]
+set column [[lindex $srams 0] getBBox]
+set west_edge 0
+dict for {name partition} $partitions {
+  if {[$partition xMax] <= [$column xMin]} { set west_edge [expr {max($west_edge, [$partition xMax])}] }
 }
 
-# Local configuration buses of the RAM tiles
-# The write bus and the configuration reset reach every latch of the fabric,
-# and as single nets they drew the latches of the upper RAM tiles down to the
-# partitions' bus pins at the channel, far from the selects that they set.
-# Each RAM tile's latches get their own buffered copy of these nets, driven
-# from the gap under the tile's SRAM and held there through global placement.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set tile [lindex [split [$inst getName] .] 0]
-  set loads [dict create]
-  foreach latch [get_cells $tile.u_config_rows*g_latch.u_latch.u_latch] {
-    foreach pin [get_pins -of_objects $latch] {
-      if {[get_property $pin lib_pin_name] ni {D RESET_B}} continue
-      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  set box [$inst getBBox]
-  set x [expr {double([$box xMin]) / $dbu + 100.0}]
-  set y [expr {double([$box yMin] - 10 * $row_height) / $dbu}]
-  set index 0
-  dict for {net pins} $loads {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] \
-      -load_pins $pins -location [list $x $y] -buffer_name ${tile}_config_buffer_$index
-    set x [expr {$x + 15.0}]
-    incr index
-  }
-  foreach buffer [$block getInsts] {
-    if {![string match ${tile}_config_buffer_* [$buffer getName]]} continue
-    $buffer setPlacementStatus FIRM
-    lappend held $buffer
-  }
-  puts "$tile: [dict size $loads] configuration nets buffered beside [$inst getName]"
-}
-
-# RAM track selects
-# Each crossing track passes one 2:1 select in the strip beside the partition
-# that receives it, so that the select drives a short stub and the long run
-# over the SRAM is a plain buffered wire. The select driving each
-# partition track input that faces the RAM column is set beside that pin and
-# held through global placement.
-set receivers [list \
-  u_part_sw track_east_in 1 u_part_nw track_east_in 1 \
-  u_part_se track_west_in 0 u_part_ne track_west_in 0]
-foreach {name bus east} $receivers {
+# Track selects
+# The select of each crossing track drives a partition track input that
+# faces the column. It is set at that pin's height at the west partition's
+# edge: beside the receiving pin for westbound tracks, and beside the
+# sending pin for eastbound ones, since the partitions' pins face each other
+# at the same heights.
+set receivers [list u_part_sw track_east_in u_part_nw track_east_in u_part_se track_west_in u_part_ne track_west_in]
+foreach {name bus} $receivers {
   set inst [$block findInst $name]
   set count 0
   foreach iterm [$inst getITerms] {
     if {![string match "$bus*" [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       set select [$driver getInst]
       if {[[$select getMaster] isBlock]} continue
-      lassign [$iterm getAvgXY] found x y
-      set width [[$select getMaster] getWidth]
-      if {$east} {
-        set x [expr {[[$inst getBBox] xMax] + round(2 * $dbu)}]
-      } else {
-        set x [expr {[[$inst getBBox] xMin] - round(2 * $dbu) - $width}]
-      }
-      $select setLocation $x [expr {$y - $row_height / 2}]
+      $select setLocation [expr {$west_edge + round(2 * $dbu)}] [expr {$y - $row_height / 2}]
       $select setPlacementStatus FIRM
       lappend held $select
       incr count
     }
   }
   puts "$name: $count track selects held beside $bus"
+}
+
+# Configuration rows
+# Each row's pointer flop and clock gate are held in the middle of the
+# strip, spread over its SRAM's height, so that the row's latches gather
+# round them. Each tile gets its own buffered copy of the write bus and
+# configuration reset.
+set middle [expr {($west_edge + [$column xMin]) / 2}]
+foreach sram $srams {
+  set name [lindex [split [$sram getName] .] 0]
+  set box [$sram getBBox]
+  set rows $name.u_config_rows
+  set separator .
+  if {[$block findInst [format {%s/pointer\[0\]$_DFFE_PN0P_} $rows]] ne "NULL"} { set separator / }
+  set pairs {}
+  for {set row 0} {[set pointer [$block findInst [format {%s%spointer\[%d\]$_DFFE_PN0P_} $rows $separator $row]]] ne "NULL"} {incr row} {
+    lappend pairs [list $pointer [$block findInst [format {%s%sg_row\[%d\].u_clock_gate.u_gate} $rows $separator $row]]]
+  }
+  if {[llength $pairs] == 0 || "NULL" in [join $pairs]} { error "$name: word pointer cells not found" }
+  set pitch [expr {[$box getDY] / [llength $pairs]}]
+  set y [expr {[$box yMin] + $pitch / 2}]
+  foreach pair $pairs {
+    lassign $pair pointer gate
+    set row_y [expr {$y - $y % $row_height}]
+    $pointer setLocation [expr {$middle - round(12 * $dbu)}] $row_y
+    $gate setLocation [expr {$middle + round(2 * $dbu)}] $row_y
+    foreach cell $pair {
+      $cell setPlacementStatus FIRM
+      lappend held $cell
+    }
+    incr y $pitch
+  }
+
+  set loads [dict create]
+  foreach latch [get_cells $name.u_config_rows*g_latch.u_latch.u_latch] {
+    foreach pin [get_pins -of_objects $latch] {
+      if {[get_property $pin lib_pin_name] ni {D RESET_B}} continue
+      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set pitch [expr {double([$box getDY]) / $dbu / [dict size $loads]}]
+  set x [expr {double($middle) / $dbu + 12.0}]
+  set y [expr {double([$box yMin]) / $dbu + $pitch / 2}]
+  set index 0
+  dict for {net pins} $loads {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -location [list $x $y] -buffer_name ${name}_config_buffer_$index
+    set y [expr {$y + $pitch}]
+    incr index
+  }
+  foreach buffer [$block getInsts] {
+    if {![string match ${name}_config_buffer_* [$buffer getName]]} continue
+    $buffer setPlacementStatus FIRM
+    lappend held $buffer
+  }
+  puts "$name: [llength $pairs] rows and [dict size $loads] configuration nets held in the west strip"
 }
 
 # Global placement
@@ -194,7 +216,9 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 
 # Detailed placement
-detailed_placement
+# Repair buffers that land in the empty gaps of the RAM column are up to
+# 340 um from a row, beyond the legalizer's stock reach of 500 sites.
+detailed_placement -max_displacement {1600 100}
 optimize_mirroring
 check_placement -verbose
 
