@@ -94,12 +94,57 @@ shorts, and it converged over 24 passes::
 That took about 45 minutes on ten threads. The check that follows found
 307 antenna violations, and the repair inserted 434 diodes (it could not
 repair the nets that already had diodes from global routing). The detailed
-router then routed the design again from its first pass: 35,415, 18,476,
-16,627, 6,424, 2,890, 1,484, 869 and 581 violations in its first eight
-passes, and it had not finished when this round ended, so there is no final
-database, GDS, extracted timing or sign-off run of the partition yet. The
-stage now saves the route before the antenna rounds, and antennas are no
-longer repaired at global routing.
+router then routed the design again from its first pass, and that run had
+not finished when the round ended. The stage now saves the route before
+the antenna rounds, and antennas are no longer repaired at global routing.
+
+Route to GDS
+------------
+
+The next round ran the stages from global route again on the same clock
+tree database (setup -0.08 ns and hold +0.18 ns at global-route parasitics,
+as before). The detailed router reached no violations after its passes
+(about 1 h 50 min on eight threads with the machine shared), and the check
+then found 427 nets that break an antenna rule. One round of repair
+(``repair_antennas -ratio_margin 10``) made the router start over from
+49,271 violations, and it converged again to none in 1 h 37 min, with 69
+nets still over the rule. Each round costs a full route here, so the
+partition now takes one round (``LEVEL_ANTENNA_ROUNDS = 1``), and the 69
+nets stand in ``signoff/pending``.
+
+The first sign-off run of the routed partition (``signoff run
+signoff/efpga_partition.toml`` with every layout, timing and deck item,
+``build/signoff/partition_layout``) passed size, structure, placement,
+grid, equivalence with the synthesized netlist and with the RTL,
+parasitics, corners, routing, DRC, LVS, power (5.34 mW on the workload at
+tt) and static IR drop (0.007% of VDD, fed at the partition's own met4
+pins), and it failed on these:
+
+- electrical: 388 pins over the 1.5 ns slew limit at ss, up to 6.1 ns. The
+  write strobe's decode into the word-row clock gates is held constant by
+  case analysis in the flow constraints, and repair_design leaves such nets
+  alone.
+- slack: ``cfg_rdata_out`` leaves 0.36 ns late at ss, ``cfg_rst_n``
+  reaches the latches' reset pins 0.65 ns after recovery at ss in the
+  ``config`` mode, and in ``config`` a few pointer-to-clock-gate paths and
+  ``cfg_token_out`` miss hold by up to 0.42 ns.
+- clocks: in ``config`` the configuration latches count as port registers,
+  since they drive the track outputs through the switch boxes. They are
+  clocked through the word-row gates at 4.3 ns against 1.9 ns for the
+  pointer flops at ss, 2.4 ns of port skew against 0.51 ns. Ten clock pins
+  have 157 ps of slew at tt against 150 ps.
+- crossings: 4,608 paths from the latches (``cfg_clk``) to the track
+  outputs (``clk``) had no entry. The two clocks keep a fixed phase, since
+  ``cfg_clk`` is ``clk`` divided by two at the top, and the configuration
+  now says so (``related_clocks``).
+- gatesim: from a random start the latches hold a random fabric whose
+  inverting loops stop the zero-delay simulator before ``rst_n`` clears
+  them. The two loop-cut cells now get 50 ps in netlist runs.
+- antenna (69 nets) and the loops ``tool:`` row, as before.
+
+An ECO stage (``flow/partition/eco.tcl``) now repairs the routed partition
+on its own extraction, with the write strobe and ``test_mode`` released for
+repair_design, and routes the touched nets again before the final stage.
 
 Not checked
 -----------

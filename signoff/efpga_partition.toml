@@ -2,6 +2,9 @@
 include = "signoff/efpga_partition.limits.toml"
 design = "designs/efpga_partition.json"
 
+# cfg_clk is clk divided by two at the top, so the two keep a fixed phase.
+related_clocks = [["cfg_clk", "clk"]]
+
 [[mode]]
 name = "user"
 sdc = ["constraints/efpga_partition/user.sdc"]
@@ -31,6 +34,13 @@ reason = "configuration bits are latches written a word row at a time; a lockup 
 what = "loop"
 names = ["*u_turn", "*u_bypass"]
 reason = "every fabric loop passes a switch-box turn or a tile output bypass, where the constraints cut it"
+
+# From a random start the configuration latches hold a random fabric, whose
+# inverting loops through tracks and bypassed LUTs run until rst_n clears
+# the latches. The two loop-cut cells get a delay in netlist runs, so that
+# such a loop oscillates in time instead of stopping the simulator.
+[sim]
+delay_ps = {"*u_turn" = 50, "*u_bypass" = 50}
 
 # Scan chains are stitched after global placement, so the final netlist's
 # scan paths and lockup latches are not in the synthesized one.

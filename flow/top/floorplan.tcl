@@ -130,17 +130,40 @@ cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 # Nothing routes upward over an SRAM. Logic that the placer spread over the
 # gaps above and below one SRAM was joined straight over it, and global
 # route put about 89,000 edges over capacity there, however wide the strips
-# (runs/top_route.rst). The gaps are kept free of cells and carry only the
-# wiring of the SRAM pins out to the strips, where the RAM tiles sit.
-set sram_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} \
-  [lmap name $srams { [$block findInst $name] getBBox }]]
+# (runs/top_route.rst). The rows are cut out of the gaps, which carry only
+# the wiring of the SRAM pins out to the strips, where the RAM tiles sit.
+set column_left [um $sram_x]
+set column_right [expr {$column_left + [$sram getWidth]}]
 set gap_bottom [um $lower_y]
-foreach box $sram_boxes {
-  odb::dbBlockage_create $block [$box xMin] $gap_bottom [$box xMax] [$box yMin]
-  set gap_bottom [$box yMax]
+set gap_top [um [expr {$core_y + $core_height}]]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $gap_bottom || [$box yMax] > $gap_top} continue
+  if {[$box xMin] >= $column_right || [$box xMax] <= $column_left} continue
+  set inside 1
+  foreach name $srams {
+    set sram_box [[$block findInst $name] getBBox]
+    if {[$box yMax] > [$sram_box yMin] && [$box yMin] < [$sram_box yMax]} { set inside 0 }
+  }
+  if {!$inside} continue
+  set site [$row getSite]
+  set width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set right_end [$box xMax]
+  odb::dbRow_destroy $row
+  if {$column_left - $x >= 10 * $width} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL [expr {($column_left - $x) / $width}] $width
+  }
+  set east_x [expr {$x + (($column_right - $x + $width - 1) / $width) * $width}]
+  if {$right_end - $east_x >= 10 * $width} {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL [expr {($right_end - $east_x) / $width}] $width
+  }
+  incr cut
 }
-odb::dbBlockage_create $block [[lindex $sram_boxes 0] xMin] $gap_bottom \
-  [[lindex $sram_boxes 0] xMax] [um [expr {$core_y + $core_height}]]
+puts "$cut rows cut at the RAM column gaps"
 
 # Channel mouths
 # The placer would fill the 30 um channels between lower and upper partitions

@@ -6,23 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Taps
-# The gaps of the RAM column are held free of cells by hard blockages, and
-# their rows need no taps.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
-set removed 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {![string match TAP_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-}
-puts "$removed taps removed from the gaps"
 global_connect
 
 # Tie cells
