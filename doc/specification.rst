@@ -348,8 +348,8 @@ total, against a period of 12.82            12.0
 
 The hop is split into 0.25 ns inside the sending partition, 1.0 ns between
 partition pins and 0.25 ns inside the receiving one. Across the RAM column
-the middle part covers the SRAM and its two select strips, 683.1 + 2 x 60 =
-803 um of met5, and the RAM select, which is a strong inverting select
+the middle part covers the SRAM and its two strips, 683.1 + 200 + 60 =
+943 um of met5, and the RAM select, which is a strong inverting select
 followed by a buffer. We expect this hop near 1.2 ns. Between the lower and
 upper partitions the wire is only the 30 um channel.
 
@@ -454,13 +454,15 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
        the vertical layers fill first and only a wider core adds to them.
        At 40% it still did not converge, and at 33% it left 38 edges over.
    * - RAM column
-     - 803 x 1,906
+     - 943 x 1,906
      - Four SRAMs of 683.1 x 416.5 um, all R0, with 59.6 um gaps between
-       them and 60 um strips on each side for the selects and latches. The
-       strips were planned at 40 um, and each 20 um adds about 40 vertical
-       tracks on met2 and met4 where the column has no others.
-       4 x 416.5 + 3 x 59.6 = 1,845 um matches two partitions and the
-       channel, so SRAM r lies beside tile row r.
+       them, a 200 um strip on the west side that holds all four RAM tiles
+       and the clock spine, and a 60 um strip on the east side for the
+       other wiring up the column. Nothing routes upward over an SRAM or a
+       partition, and only met5 crosses an SRAM, so the strips carry every
+       vertical wire of the column. 4 x 416.5 + 3 x 59.6 = 1,845 um
+       matches two partitions and the channel, so SRAM r lies beside tile
+       row r.
    * - bottom strip and leg
      - at least 150 high
      - About 230 signals cross under the notch (132 user I/O, the
@@ -469,8 +471,8 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
        need 130 um even if fully used. With straps and buffers we set at
        least 150 um.
    * - upright
-     - 2,125 x 2,154
-     - Width 2 x 641 + 803 = 2,085 um plus two 20 um edge strips for the
+     - 2,265 x 2,154
+     - Width 2 x 641 + 943 = 2,225 um plus two 20 um edge strips for the
        tie cells of the outer track inputs. Height 201 um of bottom strip,
        1,933 um of partitions and channel, and a 20 um edge strip.
    * - leg
@@ -479,9 +481,15 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
        beneath the notch.
 
 The channel between lower and upper partitions is 30 um, the most the
-requirements allow. A RAM tile's registers sit in the gaps, port 0 below
-its SRAM and port 1 above, matching the macro's pin sides, and its selects
-and latches in the side strips. The I/O registers sit in the bottom strip
+requirements allow. Every part of a RAM tile sits in the west strip beside
+its SRAM: its input selects, registers and configuration rows, and the
+2:1 selects of its 64 crossing tracks, which are set at the west
+partition's edge, beside the receiving pin of a westbound track and the
+sending pin of an eastbound one. So only the crossing tracks cross an
+SRAM, on met5. The gaps between SRAMs have no rows and carry only the
+wiring from the SRAM pins to the strip. Global routing overflowed by
+84,117 with the tiles spread over both strips and the gaps, and by 2,556
+in this arrangement (``runs/top_route.rst``). The I/O registers sit in the bottom strip
 under their tiles. The top's utilization comes out below the 45% start,
 because the leg and strip are sized by routing, and the floorplan check
 reports the figure.
@@ -521,7 +529,7 @@ Clock tree
 
 We build the clock tree from the data flow rather than from stock settings.
 A trunk runs from the ``clk`` pin along the bottom strip and up the RAM
-column, with branches to the sinks below.
+column's west strip, with branches to the sinks below.
 
 .. list-table::
    :header-rows: 1
@@ -535,11 +543,12 @@ column, with branches to the sinks below.
        Balanced with the RAM tiles, counting the partition's own insertion
        delay.
    * - RAM tiles
-     - SRAM clock pins and the register groups in the gaps, balanced with
-       the partitions.
+     - SRAM clock pins and the register groups in the west strip,
+       balanced with the partitions.
    * - I/O registers and ``cfg_phase``
-     - An early tap in the bottom strip, at most 3.4 ns at the slow
-       corner, all within 500 ps of their mean.
+     - Early taps at the root and the bottom strip's nodes only, at most
+       3.4 ns at the slow corner, all within 500 ps of their mean. The
+       ``clk`` pin sits at the leg's end nearest the upright.
    * - ``cfg_clk``
      - From the divider in the leg to the controller, the RAM column's
        word-row clock gates and the partitions' ``cfg_clk`` pins.
@@ -552,8 +561,8 @@ budget above.
 
 The trunk is built by script (``flow/top/cts.tcl``). Each clock gets a root
 buffer and ``clkbuf_16`` nodes at most 600 um apart along the bottom strip,
-one climbing the RAM column to the gap nearest the channel, and one in each
-gap above and below. ``cfg_clk`` starts at the divider and the test
+one climbing the RAM column's west strip to the gap nearest the channel,
+and one beside each gap above and below. ``cfg_clk`` starts at the divider and the test
 multiplexer, which stay on the port net. Every sink moves to a tap buffer
 at its nearest node, with separate taps for clock gates and for the I/O
 registers, and the stock builder makes the leaf trees below the taps alone.

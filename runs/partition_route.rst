@@ -142,15 +142,29 @@ pins), and it failed on these:
   them. The two loop-cut cells now get 50 ps in netlist runs.
 - antenna (69 nets) and the loops ``tool:`` row, as before.
 
-An ECO stage (``flow/partition/eco.tcl``) now repairs the routed partition
-on its own extraction, with the write strobe and ``test_mode`` released for
-repair_design, and routes the touched nets again before the final stage.
+An ECO round on the routed partition was tried as a stage of its own:
+extraction at the slow and fast corners, repair_design with the write
+strobe and ``test_mode`` released, setup and hold repair, and the wires of
+every net of a new, moved, flipped or resized cell destroyed for an
+incremental route. At its extraction the flow constraints read -0.55 ns of
+setup and +0.18 ns of hold. The repair fixed 112 slew and 10 capacitance
+violations and took setup to -0.207 ns (``track_west_out[43]``), leaving
+1,521 nets to route again. Both times the detailed router then stopped
+with ``DRT-1010`` (unsupported non-orthogonal wire) on nets that the repair
+had not touched, such as ``cfg_rdata_out[1]`` and a ``cfg_clk`` leaf net.
+The stage was taken out of the flow again, so the final database is the
+route itself and the items above stay open.
+
+The sign-off run that ``runs/signoff.csv`` records (``signoff run
+signoff/efpga_partition.toml --record``, ``build/signoff/efpga_partition``)
+ran on that database with the new crossing and simulation settings.
 
 Not checked
 -----------
 
-No extraction, sign-off run, IR drop or hand-off views of the routed
-partition. The views that the top used came from the clock-tree database
-with placement parasitics. The scan shift and four-state simulations ran
-on the netlist after global routing, which has the clock trees and the
-repair buffers but not the router's diodes.
+The IR drop figure feeds the grid at the partition's own met4 pins, not
+through the top's straps. The scan shift and four-state simulations ran on
+the netlist after global routing of the previous round, not on the final
+netlist. The top has not been rebuilt on the routed partition's views,
+whose ``clk`` insertion is 0.915 ns at ss against 0.838 ns in the
+clock-tree views that it used.

@@ -209,6 +209,12 @@ registers held to the root and the band nodes, a run of the clock-tree
 stage alone on the last placement (``build/scratch/cts_io``) gives 3.46 ns
 at ss for every port register tap, 0.06 ns over.
 
+The floorplan check's chain trace stopped on the new placement, where a
+scan flop's output fed a buffer tree shared with functional loads before
+the next scan input (chain 5 traced as -1). It now searches buffer trees
+breadth first, passes on the last placement and fails on a copy of it with
+one scan input taken off its net (chain 6 traced as -1).
+
 ``runs/top_global_route.png`` shows the floorplan of the last run
 (``flow/common/picture.tcl`` on its global-route database).
 
