@@ -90,10 +90,12 @@ status.
        38,000 um2 of strips, and mirrored SRAMs put 136 pins against one
        60 um gap.
      - high
-     - 8:1 input selects over fixed track groups, registers in the gaps,
-       every SRAM in R0.
+     - 8:1 input selects over fixed track groups, every SRAM in R0. The
+       RAM tiles later moved from the gaps into a 200 um strip west of
+       the SRAMs, and the gaps carry only the SRAM pins' wiring.
      - Top placement with legal RAM tiles and no overflow in the gaps.
-     - fixed in the specification
+     - legal placement; global route 2,556 over at the SRAMs' west edges
+       (``runs/top_route.rst``), open
    * - R8
      - The clock gate samples its enable while ``cfg_clk`` is low, so a
        strobe in the second cycle opens row k in the third, when word k+1
@@ -144,7 +146,8 @@ status.
        checked.
      - Top global route with no overflow over the RAM column. IR drop
        within 2% at the top.
-     - fixed in the specification
+     - met5 43% used over the die at the last global route, 22 edges over;
+       top IR drop not run, open
    * - R13
      - Port 0 writes with byte mask 0001 while port 1 reads the same
        address. Forwarding the whole word returns three bytes that were
@@ -185,7 +188,8 @@ status.
      - Output registers clocked from an early tap of the trunk with their
        own latency target.
      - Flat timing after the clock tree.
-     - not built yet, the clock tree comes after placement
+     - early taps built; 3.46 ns at ss in a clock-tree run against 3.4 ns,
+       flat timing not run, open
    * - R17
      - After an unfinished load or readback the word pointer cannot be
        restarted. A second token reads back the OR of two rows, or a load

@@ -2,8 +2,11 @@ Runs
 ====
 
 Setup WNS and TNS are at the slow corner and hold at the fast corner, in
-user mode, with ideal clocks and placement parasitics. TD marks
-timing-driven global placement. Each run's record is in the last column.
+user mode. Runs up to placement use ideal clocks and placement parasitics,
+runs after a clock tree use propagated clocks and the stage's parasitics,
+and a final row gives the worst of sign-off's modes and corners on
+extracted parasitics. TD marks timing-driven global placement. Each run's
+record is in the last column.
 
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============
 run                             stage         WNS (ns)         TNS (ns)         hold    overflow  DRC     area (um2) record
@@ -50,4 +53,7 @@ top, gaps free of cells         global route  -0.12            -0.12            
 top, one strip a tile           global route  -0.25            -0.54            -0.07   27,279    n/a     n/a        top_route
 top, all tiles west             global route  +0.06            0                -0.20   21,351    n/a     n/a        top_route
 top, west strip 200 um          global route  -0.64            -0.64            -0.05   2,556     n/a     n/a        top_route
+top, west strip 200 um          detail route  n/a              n/a              n/a     2,556     21,855  n/a        top_route
+                                (stopped)
+partition 33%, route and ant.   final         -0.65 (signoff)  n/a              -0.42   67        0       239,300    partition_route
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============

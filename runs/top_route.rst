@@ -218,8 +218,16 @@ one scan input taken off its net (chain 6 traced as -1).
 ``runs/top_global_route.png`` shows the floorplan of the last run
 (``flow/common/picture.tcl`` on its global-route database).
 
-Not checked in this round: the detailed route of the last global route
-was started with three passes allowed (see the runs table for its result),
-and the top still has no extracted parasitics, GDS or sign-off run. The
-clock figures rest on the partition's clock-tree views, not the routed
-partition's.
+The gaps were first held free by hard placement blockages, with their taps
+removed. The early sign-off run of CI then counted 12.4% of the rows as
+over 15 um from a tap, so the floorplan now cuts the gaps' rows instead
+(94 rows), and that floorplan passed the early run and the floorplan
+check in a clean checkout (``make ci-flow``). It has not been globally
+routed yet.
+
+The detailed router was started on the last global route with three
+passes allowed. Its first pass left 21,855 violations, against 824,592 in
+the previous round, and the run was stopped in its second pass to give
+the machine to the partition. So the top still has no routed database,
+extracted parasitics, GDS or sign-off run. The clock figures rest on the
+partition's clock-tree views, not the routed partition's.
