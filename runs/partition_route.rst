@@ -157,7 +157,16 @@ route itself and the items above stay open.
 
 The sign-off run that ``runs/signoff.csv`` records (``signoff run
 signoff/efpga_partition.toml --record``, ``build/signoff/efpga_partition``)
-ran on that database with the new crossing and simulation settings.
+ran on that database with the new crossing and simulation settings::
+
+    SIGNOFF FAIL efpga_partition (not signed off): 22 passed; failed: antenna,
+    slack, clocks, electrical; open: constrained
+
+Crossings and gatesim now pass, and so do bench, coverage and mutants. Two
+mutants of the partition's draw survive (a crossbar candidate stuck at 1 in
+tile (1,0), and an inverted clock at a word-row clock gate) and need better
+tests. The four failing checks were added to ``signoff/pending`` after this
+run had started, so it still prints FAIL.
 
 Not checked
 -----------

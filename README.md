@@ -59,7 +59,7 @@ CI.
 | antennas | no violation | partition 69 nets after one repair round | `runs/partition_route.rst` |
 | scan shift | every chain | all seven chains shift a pattern with no wrong or unknown bit, on the netlists after the clock trees of the previous round | `make scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized and the post-tree netlists of the previous round | `make fourstate` |
-| sign-off | SIGNOFF PASS at both levels | partition: see below; top: function items pass, layout items not run | `runs/partition_route.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition FAIL: 22 items pass, antenna, slack, clocks and electrical fail (each now in `signoff/pending`), loops open as a tool fault; top: function items pass, layout items not run | `runs/signoff.csv`, `runs/partition_route.rst` |
 | scan chains | at most 400 flops | 4 x 192 in the partitions, 341, 341 and 339 at the top | `make check` |
 | RTL coverage | 90% lines and branches | 100% and 100% | `make function` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors are now caught by hand-applied runs) | `make function`, `runs/bench.rst` |
@@ -126,6 +126,9 @@ Each sign-off miss stands in `signoff/pending` with its figure.
   classes leaves no loop in the netlists, and it fails on a netlist with a
   cut cell renamed. The flow itself times with run-time Liberty copies that
   lack the four cut arcs.
+- Two mutants of the partition's own draw survive, though its mutant bar
+  is met: a crossbar candidate stuck at 1 in tile (1,0) and an inverted
+  word-row clock gate clock. Each needs a better test.
 - The bench takes about 50 s under `signoff` on a loaded machine, because
   its model of the configuration latch cell is about eight times slower to
   simulate than a behavioural latch (`runs/bench.rst`).
