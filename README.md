@@ -20,8 +20,10 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 ## Status
 
 The design is **not signed off**. The figures below come from the runs
-named in each row, on the scripts of commit bb4a3ba (the bench, coverage
-and mutants on the RTL of commit da356be). `signoff/pending` lists every
+named in each row: the partition's on the scripts of commit be61075, the
+top's global route on those of commit 8f5c491 (its gap rows were cut
+afterwards, in bb4a3ba, and that floorplan is not yet routed), and the
+bench, coverage and mutants on the RTL and testbench of commit da356be. `signoff/pending` lists every
 open item with its figure.
 
 The partition is routed and streamed to GDS with its hand-off views
