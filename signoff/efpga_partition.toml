@@ -38,6 +38,22 @@ what = "loop"
 names = ["*u_turn", "*u_bypass"]
 reason = "every fabric loop passes a switch-box turn or a tile output bypass, where the constraints cut it"
 
+# Configuration latches to track outputs
+# A switch-box select code reaches the track drivers, so in the config mode
+# a latch that a frame writes changes a track output. Frames are written
+# only while user logic is held in reset, in the neighbouring partitions and
+# in the top's I/O registers too, and user reset holds every user flop's D
+# there (specification, sections "Clocks, resets and modes" and "User logic
+# release"), so the change is never captured. The constraints cut the path
+# for the same reason, and the top's assertions no_write_while_running and
+# release_after_last_write check it in every bench run.
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*_*.u_config.g_row[*].g_bit[*].g_latch.u_latch.u_latch"]
+to = ["track_east_out", "track_north_out", "track_south_out", "track_west_out"]
+modes = ["config"]
+reason = "configuration latches change only while every flop that a track output reaches is held by user reset"
+
 # From a random start the configuration latches hold a random fabric, whose
 # inverting loops through tracks and bypassed LUTs run until rst_n clears
 # the latches. The two loop-cut cells get a delay in netlist runs, so that

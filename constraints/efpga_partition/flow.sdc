@@ -1,6 +1,12 @@
 # Logic partition, implementation flow
 source constraints/efpga_partition/clocks.sdc
 
+# The clock ports get the sign-off modes' driver. Without it the tree's root
+# net had an ideal edge, and the flow read the cfg_clk tree 0.14 ns early at
+# ff: hold repair saw +0.12 ns where sign-off found -0.005 ns from scan_in
+# to the reset stage (first sign-off run of the tiled partition).
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk cfg_clk}]
+
 # Modes
 # Repair works on one set of constraints that holds the paths of both the
 # user and the config mode: the write strobe, user reset and bypass enable

@@ -32,8 +32,10 @@ detailed_placement
 # both trees must lie within 0.8 ns of their mean. The tree builder delays
 # the cfg_clk flops to the latches behind the word-row clock gates, about
 # 1.5 ns after the tile flops of clk at ss, so delay cells go in at the root
-# of clk until the two trees' mean flop latencies at ss are within 0.2 ns.
-# Each tree scales alike between the corners. Both clocks count from their
+# of clk while the two trees' mean flop latencies at ss lie further apart
+# than half of what one more cell would add (about 1.3 ns a cell), so that
+# the last cell never overshoots by more than it closes. Each tree scales
+# alike between the corners. Both clocks count from their
 # own pins, so the flow constraints serve for the measure.
 proc tree_means {} {
   set latencies [::clock_arrival::latencies]
@@ -57,13 +59,24 @@ set pin_box [lindex [$clock_pin getBPins] 0]
 set pin_location [list [expr {double([[$pin_box getBBox] xMin]) / [$block getDbUnitsPerMicron]}] \
   [expr {double([[$pin_box getBBox] yMax]) / [$block getDbUnitsPerMicron] + 12.0}]]
 set root_net clk
+set step 1.3e-9
 for {set stage 1} {$stage <= 8} {incr stage} {
   lassign [tree_means] clk_mean cfg_mean
   puts [format "Tree balance: clk flops %.3f ns, cfg_clk flops %.3f ns at ss" [expr {$clk_mean * 1e9}] [expr {$cfg_mean * 1e9}]]
-  if {$cfg_mean - $clk_mean < 0.2e-9} break
+  if {$stage > 1} { set step [expr {$clk_mean - $previous}] }
+  if {$cfg_mean - $clk_mean < $step / 2} break
+  set previous $clk_mean
+  # insert_buffer appends a number to the names that it is given, so the new
+  # root net is found from the buffer on the old one.
+  set old_net [[ord::get_db_block] findNet $root_net]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net $root_net -location $pin_location \
     -buffer_name clk_balance_$stage -net_name clk_balanced_$stage
-  set root_net clk_balanced_$stage
+  set found {}
+  foreach iterm [$old_net getITerms] {
+    if {[string match clk_balance_${stage}* [[$iterm getInst] getName]]} { lappend found [$iterm getInst] }
+  }
+  if {[llength $found] != 1} { error "clock balance stage $stage: [llength $found] buffers on $root_net" }
+  set root_net [[[[lindex $found 0] findITerm X] getNet] getName]
   estimate_parasitics -placement
 }
 

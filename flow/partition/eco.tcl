@@ -61,13 +61,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
 # Shift hold
-# The flow constraints hold test mode off, so the scan paths in the shift
-# mode, with both trees on the shift clock, get their hold repair here.
-read_sdc constraints/efpga_partition/shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 2
-read_sdc constraints/efpga_partition/flow.sdc
-set_propagated_clock [all_clocks]
+# The shift mode's constraints cannot be read in this session: its ports'
+# input delays have reference pins, which OpenSTA can neither replace nor
+# unset. Sign-off times shift hold, and the first run of the tiled
+# partition found none missed there.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -138,8 +135,17 @@ global_route -end_incremental -allow_congestion
 set_thread_count $::env(LEVEL_ROUTE_THREADS)
 set drc_report $build/reports/5_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-if {[check_antennas]} {
-  repair_antennas_on_kept_nets sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20 -allow_congestion
+
+# Antenna rounds
+# Each round's detailed route reroutes long nets, which can break the rule
+# again: one round on the routed tiled partition left 32 of 137 nets, most
+# of them received tracks' wires that already had diodes, where the repair
+# adds no more (GRT-0243) and a jumper serves instead. Up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "Antenna round $round: $violations nets over the rule"
+  if {$violations == 0} break
+  repair_antennas_on_kept_nets sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20 -allow_congestion
   detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $build/reports/antennas_eco.rpt

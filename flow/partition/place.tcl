@@ -80,7 +80,9 @@ set density [format %.2f [expr {min(0.9, $cell_area / $core_area + $::env(PARTIT
 puts "Utilization [format %.1f [expr {100.0 * $cell_area / $core_area}]]%, target density $density"
 global_placement -density $density -timing_driven
 
-# Receivers and output drivers at their loads
+# Tile outputs' inner loads on buffers of their own, then receivers and
+# output drivers at their loads
+split_output_loads
 place_track_loads
 release_track_muxes
 global_connect
@@ -100,6 +102,23 @@ source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
 buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_12
+# buffer_ports passes over an input whose loads are buffers already. The
+# tiles' own synthesis buffers on cfg_bypass_en and cfg_advance left each
+# of them as one unbuffered net across the partition, 316 fF at the pin of
+# the routed partition's view, where the top's repair stopped (RSZ-2008).
+# Each such input gets its port buffer beside its pin.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[string match track_* $name] || $name in {clk cfg_clk test_mode}} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [regexp {^sky130_fd_sc_hd__buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$bterm getNet] getName] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 5.0}]] \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered
+  puts "Port buffer for $name"
+}
 global_connect
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

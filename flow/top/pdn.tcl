@@ -97,6 +97,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Macros clear of the core grid's met4
+# The run-time abstracts carry no met4 obstruction, so the core grid's met4
+# straps ran on over the partitions, with their via stacks down to the
+# rails, and touched the partitions' own met4 (2,542 wires in the first
+# top sign-off run's LVS). A temporary obstruction over each macro cuts
+# them there; the met5 straps still land on the macros' met4 pins.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "efpga_partition" && $master ne $sram} continue
+  set box [$inst getBBox]
+  lappend temporary [odb::dbObstruction_create $block $met4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 pdngen
 
 foreach obstruction $temporary {

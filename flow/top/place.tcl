@@ -364,6 +364,37 @@ foreach {inst x} $io_registers {
 }
 puts "$repeaters repeaters on the I/O runs"
 
+# SRAM read data
+# A dout pin is rated for 27.6 fF, and its read data runs to the RAM tile in
+# the west strip: the first top sign-off run found up to 146 fF on it. Each
+# dout pin drives one buffer held just outside its edge, in the gap, and the
+# buffer drives the rest of the net. The buffers are kept once placed, so
+# that repair neither removes nor moves them.
+set read_buffers {}
+foreach inst $srams {
+  set sram_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads [sta::find_pin [$load getName]] }
+    }
+    if {![llength $loads]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {[$pin yMin] <= [$sram_box yMin] ? [$sram_box yMin] - 3 * $row_height : [$sram_box yMax] + 2 * $row_height}]
+    set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]read_buffer
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
+    set cell [$block findInst [get_full_name $buffer]]
+    $cell setPlacementStatus FIRM
+    lappend held $cell
+    lappend read_buffers $cell $iterm
+  }
+}
+if {![llength $read_buffers]} { error "no SRAM read data buffered" }
+puts "[expr {[llength $read_buffers] / 2}] SRAM read data pins buffered at the pin"
+
 set held_names [lmap inst $held { $inst getName }]
 
 # Global placement
@@ -415,6 +446,7 @@ dict for {name master} $select_masters {
   $cell setDoNotTouch 1
 }
 puts "crossing selects kept, $restored sizes restored"
+foreach {cell iterm} $read_buffers { $cell setDoNotTouch 1 }
 
 # Detailed placement
 # Repair buffers that land in the empty gaps of the RAM column are up to
@@ -422,6 +454,18 @@ puts "crossing selects kept, $restored sizes restored"
 detailed_placement -max_displacement {1600 100}
 optimize_mirroring
 check_placement -verbose
+
+# Each read buffer within 15 um of its SRAM pin
+set far 0
+foreach {cell iterm} $read_buffers {
+  lassign [$cell getLocation] x y
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > [um 15.0]} {
+    puts "[$cell getName] stands [format %.1f [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]] um from its pin"
+    incr far
+  }
+}
+if {$far > 0} { error "$far SRAM read buffers more than 15 um from their pins" }
 
 write_db $::env(TOP_BUILD)/4_place.odb
 
