@@ -38,20 +38,13 @@ file mkdir $::env(PARTITION_BUILD)/reports
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(PARTITION_BUILD)/reports/congestion.rpt
 
-# Repair at global-route parasitics
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 5
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(PARTITION_BUILD)/reports/congestion_repair.rpt
+# No repair here
+# Repair inside an incremental global route reroutes each changed net by
+# maze routing. With 176 edges over capacity after the tiles' output split,
+# the first repair_design had not passed its first thousand nets after 50
+# minutes (runs/partition_route.rst, sixth round), as at the top in an
+# earlier round. The clock-tree stage repairs at placement parasitics and
+# the ECO stage at extracted ones, so the global route is kept as it is.
 
 # Antennas
 # Diodes and jumpers go in on the global routes, ahead of the detailed

@@ -367,8 +367,8 @@ puts "$repeaters repeaters on the I/O runs"
 # SRAM read data
 # A dout pin is rated for 27.6 fF, and its read data runs to the RAM tile in
 # the west strip: the first top sign-off run found up to 146 fF on it. Each
-# dout pin drives one buffer held just outside its edge, in the gap, and the
-# buffer drives the rest of the net. The buffers are kept once placed, so
+# dout pin drives one buffer held in the gap about 17 um off its edge, clear
+# of the edge's pin-access rows, and the buffer drives the rest of the net. The buffers are kept once placed, so
 # that repair neither removes nor moves them.
 set read_buffers {}
 foreach inst $srams {
@@ -382,7 +382,7 @@ foreach inst $srams {
     if {![llength $loads]} continue
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {[$pin yMin] <= [$sram_box yMin] ? [$sram_box yMin] - 3 * $row_height : [$sram_box yMax] + 2 * $row_height}]
+    set y [expr {[$pin yMin] <= [$sram_box yMin] ? [$sram_box yMin] - 7 * $row_height : [$sram_box yMax] + 6 * $row_height}]
     set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]read_buffer
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
@@ -455,17 +455,17 @@ detailed_placement -max_displacement {1600 100}
 optimize_mirroring
 check_placement -verbose
 
-# Each read buffer within 15 um of its SRAM pin
+# Each read buffer within 30 um of its SRAM pin
 set far 0
 foreach {cell iterm} $read_buffers {
   lassign [$cell getLocation] x y
   lassign [$iterm getAvgXY] found pin_x pin_y
-  if {abs($x - $pin_x) + abs($y - $pin_y) > [um 15.0]} {
+  if {abs($x - $pin_x) + abs($y - $pin_y) > [um 30.0]} {
     puts "[$cell getName] stands [format %.1f [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]] um from its pin"
     incr far
   }
 }
-if {$far > 0} { error "$far SRAM read buffers more than 15 um from their pins" }
+if {$far > 0} { error "$far SRAM read buffers more than 30 um from their pins" }
 
 write_db $::env(TOP_BUILD)/4_place.odb
 
