@@ -23,6 +23,9 @@ export PARTITION_CORE_SITES
 PARTITION_DENSITY_MARGIN ?= 0.05
 export PARTITION_DENSITY_MARGIN
 PARTITION_ROUTE_THREADS = 8
+# Antenna rounds of the ECO stage, each a detailed route of 35 to 45 minutes
+PARTITION_ECO_ANTENNA_ROUNDS ?= 0
+export PARTITION_ECO_ANTENNA_ROUNDS
 # Antennas are repaired on the global routes, and what the detailed route
 # leaves is repaired in the ECO stage, so the route stage has no round.
 PARTITION_LEVEL = LEVEL_BUILD=$(PARTITION_BUILD) LEVEL_DESIGN=efpga_partition LEVEL_ROUTING_LAYERS=met1-met4 \
@@ -62,6 +65,7 @@ PARTITION_INPUTS_synth = $(PARTITION_SOURCES) flow/partition/config.mk flow/part
 PARTITION_INPUTS_floorplan = $(PARTITION_BUILD)/1_synth.v flow/partition/floorplan.tcl flow/partition/tiles.tcl flow/common/scan_replace.tcl $(PARTITION_COMMON)
 PARTITION_SETTINGS_floorplan = core_sites=$(PARTITION_CORE_SITES)
 PARTITION_SETTINGS_place = density_margin=$(PARTITION_DENSITY_MARGIN)
+PARTITION_SETTINGS_eco = antenna_rounds=$(PARTITION_ECO_ANTENNA_ROUNDS)
 PARTITION_INPUTS_pdn = $(PARTITION_BUILD)/2_floorplan.odb flow/partition/pdn.tcl
 PARTITION_INPUTS_place = $(PARTITION_BUILD)/3_pdn.odb flow/partition/place.tcl flow/common/scan_stitch.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl
 PARTITION_INPUTS_cts = $(PARTITION_BUILD)/4_place.odb flow/partition/cts.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl

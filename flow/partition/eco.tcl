@@ -138,10 +138,13 @@ detailed_route -output_drc $drc_report -verbose 1
 
 # Antenna rounds
 # Each round's detailed route reroutes long nets, which can break the rule
-# again: one round on the routed tiled partition left 32 of 137 nets, most
-# of them received tracks' wires that already had diodes, where the repair
-# adds no more (GRT-0243) and a jumper serves instead. Up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
+# again. On the tiled partition the ECO's route left 130 nets over the
+# rule; a round took 35 to 45 minutes and left 47, then 10, and the third
+# round's detailed route stopped without a message in pin access
+# (runs/partition_route.rst, sixth round). PARTITION_ECO_ANTENNA_ROUNDS
+# sets the number of rounds.
+set rounds $::env(PARTITION_ECO_ANTENNA_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas]
   puts "Antenna round $round: $violations nets over the rule"
   if {$violations == 0} break
