@@ -518,3 +518,57 @@ and from seed 1 they gave no verdict in 20 minutes; seeds 2 and 3 passed.
 That bench change is taken out again (``runs/bench.rst``), and the runs
 are not repeated yet. The record check fails because ``runs/signoff.csv``
 still holds the first layout's figures.
+
+Sixth round: output split, port buffers and the ECO stage
+---------------------------------------------------------
+
+Read from the first sign-off run of the routed tiled partition, and from a
+trial of the ECO stage on that database (scratch build, before the changes
+below):
+
+- The kept ``buf_16`` of a tile output drove the switch-box NANDs of all four
+  edges and the crossbar candidates on one net, up to 531 fF with 0.79 ns of
+  slew; the NAND behind it took 0.67 ns of the track output's 3.24 ns
+  against its 2.9 ns budget. The placement stage now moves the crossbar
+  candidates (420 loads in all, with the synthesis buffers on that branch)
+  to a ``buf_8`` of their own, ``u_feedback_drive``, beside the bypass
+  multiplexer (``split_output_loads`` in ``flow/partition/tiles.tcl``).
+- ``buffer_ports`` passes over an input whose loads are buffers already, so
+  ``cfg_bypass_en`` and ``cfg_advance`` ran unbuffered to a synthesis buffer
+  in each tile; the routed view gave ``cfg_bypass_en`` 316 fF, and the top's
+  repair stopped on it (RSZ-2008). Both now get a port buffer at the pin.
+- Hold from ``scan_in`` to the reset stage missed by 5 ps at sign-off while
+  the flow read +0.12 ns: the flow constraints had no driver on the clock
+  ports, so the ``cfg_clk`` root had an ideal edge and its tree read 0.14 ns
+  early at ff. ``flow.sdc`` now sets the sign-off modes' ``clkbuf_8``.
+- The ECO's second read of the shift-mode constraints stopped with the
+  reference-pin error of the signoff SDC helper; that block is gone, and the
+  trial ECO repaired setup from -1.11 to -0.18 ns (flow view) and left 32 of
+  137 antenna nets after one round, most of them received-track wires that
+  already carried diodes (GRT-0243). The stage now runs up to three rounds.
+- The tree balance inserted a second delay cell by the name it had asked
+  for, which ``insert_buffer`` does not keep (it appends a number); it now
+  finds the new root from the cell, and stops when the trees lie closer than
+  half a cell's delay (one ``clkdlybuf4s50_2``: 1.20 against 2.71 ns before,
+  2.49 against 2.71 after).
+- With the split, global route left 176 edges over (61 before), and the
+  repair inside the incremental route then had not passed its first
+  thousand nets after 50 minutes, each repaired net being maze-routed again.
+  The global-route stage no longer repairs; the tree stage repairs at
+  placement parasitics and the ECO at extracted ones. Setup at global-route
+  parasitics was -1.97 ns, on tile-internal paths through the synthesis
+  buffers of the inner branch (a ``clkbuf_2`` into 268 fF).
+
+The clean build (``make partition-gds`` from synthesis, 1,700 sites):
+placement +0.05 ns, tree +0.04 / +0.07 ns (setup / hold), global route 176
+edges over and -1.97 ns, detailed route 0 violations in 14 passes (48
+minutes, 8 threads). The ECO repaired setup from -2.91 to -0.59 ns in the
+flow view (453 cells resized, 7 buffers), with a track output as the worst
+endpoint, routed 2,079 nets again, and took the antenna nets from 130 to 47
+in its first round.
+
+Its second antenna round left 10 nets, and the third round's detailed route
+stopped in pin access without a message, so the stage wrote no database
+after two hours. The antenna rounds are now set by
+``PARTITION_ECO_ANTENNA_ROUNDS``, none by default, and the ECO was run again
+without them on the same detailed route.

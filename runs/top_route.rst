@@ -466,3 +466,50 @@ about 3.0 ns, so the output paths themselves are long. In shift, hold
 misses by up to 0.91 ns across the levels, which the top's flow has not
 repaired against. This top is not the committed flow's, and the final
 top's flat timing is still to be run.
+
+Top on the tiled partition
+--------------------------
+
+This round took the top from the floorplan on views of the tiled 1,700-site
+partition (802.24 x 952 um). Two changes answer the first top sign-off run
+(``runs/top_signoff.rst``):
+
+- LVS: the run-time abstracts carry no met4 obstruction, so the core grid's
+  met4 straps ran on over the partitions, with their via stacks down to the
+  rails, and touched the partitions' own met4. A temporary met4
+  obstruction over each macro now cuts them there during ``pdngen``
+  (``flow/top/pdn.tcl``); the met5 straps still land on the macros' met4
+  pins (about 1,950 via shapes a partition, against 3,700 with the core
+  straps' stacks), and both supplies check connected.
+- SRAM read data: each ``dout`` pin now drives one ``buf_4`` held in the
+  gap, and the buffer drives the rest of the net (256 pins). With the
+  buffers one or two rows off the macro edge, global route took SRAM 1's
+  ``clk1`` net across the die and hold read -1.65 ns at ff; about 17 um off
+  the edge, clear of its pin-access rows, hold read -0.15 ns.
+
+Global routes (30 congestion iterations, views written one corner a session):
+
+====================================== ========== ======= ======= ===========================
+partition views, read buffers          overflow   setup   hold    crossings straight on met5,
+                                                  (ns)    (ns)    worst pin to pin (ns)
+====================================== ========== ======= ======= ===========================
+placed, at the macro edge              313        -2.66   -1.65   103 of 256, 2.97
+placed, 17 um off the edge             443        -2.54   -0.15   107 of 256, 2.74
+clock-tree stage, 17 um off the edge   286        -2.71   -0.09   121 of 256, 2.91
+====================================== ========== ======= ======= ===========================
+
+Most of the overflow is single wires on capacity-0 vertical edges along the
+SRAM edges (243 of 286 on met4 in the last run). The setup misses are the
+crossings that leave their row over an SRAM, where no vertical layer is
+free: a crossing that is not straight on met5 detours through a gap and
+takes up to 2.9 ns from pin to pin against the 0.8 ns between the
+partition budgets. Assigning each crossing a met5 track by script (route
+guides) is the step still to take. The detailed route of the last run was
+started on seven threads; it stood at 1,332 violations after 17 passes,
+about 10 minutes and 90 violations a pass. Its report after the tenth pass
+lists 1,547 shorts and 338 spacing faults, 903 of them on met5 and 553 on
+met3, 1,719 of the 1,887 between x = 1,000 and 1,300 um: over the west part
+of the SRAMs and the strip beside them, among crossing wires, the read
+buffers' nets and the westbound gap wires, where the crossings leave met5
+for the strip. So the same cause as the setup misses, the crossing wires'
+layer and row, also keeps the top's route from converging.

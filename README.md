@@ -32,21 +32,28 @@ NAND-NAND crossing select that drives the wire over the SRAM (commit
 606fc5c, `doc/specification.rst`, "Track interface"). The partition's
 flow holds each tile's switch-box cells along the edges of its quarter, and
 the top's flow puts the I/O registers on the leg and each crossing select
-beside the partition that drives it. The partition of that layout is routed
-and has had its first sign-off run, before its ECO stage; the top has been
-taken through global route only, on placed views of the partition, so its
-figures below are estimates, and those of a routed top still come from the
-first layout with its older RTL.
+beside the partition that drives it.
+
+In this round the partition was built again from a clean folder with the
+committed flow (commits 4f316bc to 60091ef): the tile outputs' crossbar
+loads on a buffer of their own, port buffers on every switching input,
+the clock ports' driver in the flow constraints, and an ECO stage that
+repairs at extracted parasitics (`runs/partition_route.rst`, sixth round).
+The top was taken from its floorplan through global route on views of that
+partition, with the core's met4 straps kept off the macros and a buffer at
+each SRAM read-data pin, and its detailed route was started
+(`runs/top_route.rst`, "Top on the tiled partition").
 
 Where the figures come from:
 
-- New design: partition global routes of the flows of commits e7d6361 to
-  5db88cc, and the detailed route and sign-off run of the 1,700-site
-  partition (`build/signoff/partition_tiled`, `runs/partition_route.rst`,
-  fifth round); top global route on placed
-  views of that partition (commit 679a5ed); hop table on placement
-  parasitics of both (commit aaee8ef, estimate); bench and mutants on the
-  RTL and bench of commit 2c7ab15.
+- New design: the clean partition build of commits 4f316bc to 60091ef
+  (`runs/partition_route.rst`, sixth round), the first sign-off run of the
+  routed tiled partition before any ECO (`build/signoff/partition_tiled`,
+  fifth round), and the top's global routes of commit 110faff
+  (`runs/top_route.rst`); hop table on placement parasitics of both
+  (commit aaee8ef, estimate); bench and mutants on the RTL and bench of
+  commit 2c7ab15; the partition's gate-level runs on the earlier routed
+  partition's netlist with the current bench (2,055 s, pass).
 - First layout: the partition's sign-off run on the flow of commit 41ae2e7
   (`runs/signoff.csv`); the first routed top, whose first sign-off run is
   `runs/top_signoff.rst` (RTL of commit 606fc5c against the older layout).
@@ -72,16 +79,24 @@ What is open, in order of size:
   um2 goal: at 1,400 sites global route left 6,816 edges over. Each
   received track spans its tile to reach the three turn multiplexers on
   the other edges, which adds about 290,000 um of placed wire a partition.
-- The partition before its ECO: track outputs up to 0.37 ns after their
-  2.9 ns budget, readback up to 0.90 ns (user) and 1.09 ns (config) late,
-  183 slew and up to 29 capacitance pins, 114 antenna nets, and 4,608
-  latch to track-output crossings in config without a crossing entry.
+- The partition's timing: before any ECO its sign-off run found track
+  outputs up to 0.37 ns after their 2.9 ns budget, readback up to 0.90 ns
+  (user) and 1.09 ns (config) late, 183 slew and up to 29 capacitance
+  pins; the ECO of the clean build repaired the flow's view from -2.91 to
+  -0.59 ns, with the kept track cells' outputs left. Its antenna rounds
+  cost 35 to 45 minutes each, so the ECO runs none and the antenna nets
+  stay open. The 4,608 latch to track-output crossings in config are
+  listed as static, not yet judged by a sign-off run.
 - The top of the new design is not routed, so there is no flat timing or
-  hop table on extracted parasitics.
-- The first sign-off run of the top (older layout) fails LVS where the top
-  routes met4 over the macros, DRC at SRAM 3's pins, antennas, slew and the
-  SRAM read-data pins' capacitance, recovery into RAM tile 3, hold of the
-  AXI inputs in shift, and gate-level runs from random starts
+  hop table on extracted parasitics. At global route on the partition's
+  clock-tree views it reads -2.71 ns setup and -0.09 ns hold, the setup on
+  crossings that leave their row over an SRAM (up to 2.91 ns pin to pin
+  against 0.8 ns), with 286 edges over.
+- The first sign-off run of the top (older layout) fails LVS where the core
+  grid's met4 straps ran over the macros (cut there now), DRC at SRAM 3's
+  pins, antennas, slew and the SRAM read-data pins' capacitance (each pin
+  now buffered in the gap), recovery into RAM tile 3, hold of the AXI
+  inputs in shift, and gate-level runs from random starts
   (`runs/top_signoff.rst`).
 - Across the RAM column at placement estimates: hops up to 1.89 ns, with
   the driver, the select and the receiver each near 0.55 to 0.65 ns.
@@ -167,7 +182,9 @@ Each sign-off miss stands in `signoff/pending` with its figure.
 - The tiled partition routes only at 29% utilization, in a 1,700-site
   core; less wire in each tile is the way to a smaller die. The widths
   tried and the wire by kind are in `runs/partition_route.rst`, fifth
-  round. Its ECO stage has not run on the routed database yet.
+  round. Its ECO stage runs no antenna round: each took 35 to 45 minutes
+  on the routed database, and the third stopped without a message in the
+  router's pin access (sixth round).
 - The top's gate-level runs from random starts stop before time 0, where
   random configuration latches close inverting loops: the delay that the
   partition's own netlist runs give the two loop-cut cells does not reach
