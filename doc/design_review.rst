@@ -364,9 +364,11 @@ against the requirements and the whole plan.
      - ``u_bypass`` and ``u_output_drive`` in the RTL, line at about
        0.95 ns (F6). On the routed tiled partition before its ECO the
        ``buf_16`` drove up to 531 fF and track outputs left up to 0.37 ns
-       late; the flow now gives the crossbar candidates a ``buf_8`` of
-       their own (commit 4f316bc). Open: the clean build's ECO ended with
-       a track output at -0.59 ns in the flow's view
+       late. A ``buf_8`` of their own for the crossbar candidates (commit
+       4f316bc) left the ``buf_16`` 452 fF, most of it the wire to the
+       four edges, and the track outputs missed by up to 0.54 ns after the
+       ECO, so it was taken out again (runs/partition_route.rst, sixth
+       round). Open
    * - S3
      - All 132 user I/O runs lie side by side under the notch, which is
        blocked on every layer. On met5 (3.4 um pitch) they need about 450

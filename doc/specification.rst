@@ -466,14 +466,9 @@ three parts, each sized for its own wire and kept from resizing.
      - At the centroid of its loads.
    * - output stage
      - The cut bypass multiplexer (``u_bypass``, ``mux2_4``) and a
-       ``buf_16`` (``u_output_drive``), which drives the tile output's
-       switch-box inputs on all four sides. The flow gives the crossbar
-       candidates inside the tile a ``buf_8`` of their own
-       (``u_feedback_drive``), driven by the multiplexer beside the
-       ``buf_16``: on one net the ``buf_16`` drove up to 531 fF with 0.79
-       ns of slew in the first routed tiled partition.
-     - At the centroid of its loads, the ``buf_8`` at that of the crossbar
-       candidates.
+       ``buf_16`` (``u_output_drive``), which drives the whole tile output
+       net, the switch-box inputs of all four sides and the crossbar.
+     - At the centroid of its loads.
 
 A partition track pin meets its driver or its receiver directly, with no
 port buffer in between. Sign-off's electrical check wants a buffer at every

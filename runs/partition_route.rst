@@ -572,3 +572,29 @@ stopped in pin access without a message, so the stage wrote no database
 after two hours. The antenna rounds are now set by
 ``PARTITION_ECO_ANTENNA_ROUNDS``, none by default, and the ECO was run again
 without them on the same detailed route.
+
+Sign-off run of the clean build
+-------------------------------
+
+``signoff run --record`` (1.6d) on the clean build's final database, with
+the ECO above and no antenna round. Register setup and hold, recovery and
+removal now pass in every mode and corner, the readback too; routing, LVS
+and the crossings pass, the latch-to-track crossings in config taken as
+static on their listed reason. What fails:
+
+- Track outputs: -0.54 ns at ss, 58 of 291 output endpoints, in user and
+  config. The worst runs from an output flop whose Q carries 160 fF (1.27
+  ns) through the bypass multiplexer to the ``buf_16``, which still drives
+  452 fF, most of it the wire to the switch-box NANDs on the four edges.
+- Equivalence (``equiv`` and ``rtl``): 64 output flops' next states and
+  64 bypass outputs differ, and 420 loop-cut nets, exactly the 64 split
+  tile outputs and their 420 moved loads. The split gave the crossbar a
+  net that the RTL does not name, so the loops through it are cut at
+  other points than in the RTL and the comparison does not close. With no
+  gain in the track outputs' timing either, the split is taken out of the
+  flow again and the partition is being built once more without it.
+- Antennas: 130 nets, worst ratio 948 on the new port buffer's net of
+  ``cfg_bypass_en``, which runs from the pin to all four tiles.
+- Electrical: 38 pins over the slew limit at ss, all on diodes' nets
+  (worst 2.73 ns), and 5 over capacitance (worst 184 fF against 101 on a
+  repair buffer).

@@ -79,4 +79,13 @@ partition, no regions, 29%      global route  0.00 (tree)      0                
 partition, no regions, 29%      global route  -0.21            -2.52            +0.10   0         n/a     n/a        partition_route
                                 (repaired)
 partition, no regions, 29%      detail route  n/a              n/a              n/a     0         0       n/a        partition_route
+partition, output split        global route  -1.97            -28.20           +0.10   176       n/a     n/a        partition_route
+                                (no repair)
+partition, output split        detail route  n/a              n/a              n/a     176       0       n/a        partition_route
+partition, output split, ECO   detail route  -0.59 (flow)     -2.1             n/a     n/a       0       n/a        partition_route
+top, tiled, placed views       global route  -2.66            -32.94           -1.65   313       n/a     n/a        top_route
+top, read buffers off the edge global route  -2.54            n/a              -0.15   443       n/a     n/a        top_route
+top, partition tree views      global route  -2.71            n/a              -0.09   286       n/a     n/a        top_route
+top, partition tree views      detail route  n/a              n/a              n/a     286       1,332   n/a        top_route
+                                (17 passes)
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============

@@ -178,58 +178,6 @@ proc place_track_loads {} {
   puts "Track loads: $moved receivers and output drivers at their loads, $diodes input diodes"
 }
 
-# Tile output loads
-# A tile output reaches two switch-box NANDs on each of the four edges and
-# its crossbar candidates inside the tile. On one net the kept buf_16 drove
-# up to 531 fF with 0.79 ns of slew, and 138 of the 256 track outputs left
-# the routed partition up to 0.37 ns after their 2.9 ns budget (first
-# sign-off run of the tiled partition, runs/partition_route.rst). The inner
-# loads get a buffer of their own beside the bypass mux, placed at their
-# centroid and left to repair, so that the kept driver drives only the
-# edges. Synthesis buffers on the inner branch go with it.
-proc split_output_loads {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  set split 0
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match *.u_output_drive $name]} continue
-    set output_net [[$inst findITerm X] getNet]
-    set value_net [[$inst findITerm A] getNet]
-    set inner {}
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[string match *.u_switch_box.* [[$iterm getInst] getName]]} continue
-      lappend inner $iterm
-    }
-    if {[llength $inner] == 0} { error "$name drives no load inside its tile" }
-    set feedback [string map {.u_output_drive .u_feedback_drive} $name]
-    set buffer [odb::dbInst_create $block $master $feedback]
-    set net [odb::dbNet_create $block "${feedback}_X"]
-    $output_net setDoNotTouch false
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $inner {
-      set load [$iterm getInst]
-      lassign [$load getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $net
-      incr moved
-    }
-    $output_net setDoNotTouch true
-    [$buffer findITerm A] connect $value_net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation [expr {$sum_x / [llength $inner]}] [expr {$sum_y / [llength $inner]}]
-    $buffer setPlacementStatus PLACED
-    incr split
-  }
-  if {$split != 64} { error "$split tile outputs split, 64 expected" }
-  puts "Tile outputs: $split inner branches with $moved loads on buffers of their own"
-}
-
 # Kept track cells
 # The bypass mux moves beside its output driver, so that the short net
 # between them needs no repair, and the three kinds of track cell are then
