@@ -17,11 +17,12 @@ set_dont_use {sky130_fd_sc_hd__a222oi_1 sky130_fd_sc_hd__mux2_* sky130_fd_sc_hd_
 # gates, whose gated nets each load the 32 latches of one row. The sinks lie
 # evenly over the tile grid, so the stock builder with clustering serves.
 # Clusters of 20 left ten pointer flops at 157 ps of clock slew at the
-# typical corner, against 150 ps, so they hold 12.
+# typical corner, against 150 ps, and clusters of 12 still two at 150.36 ps
+# on the clean tiled build, so they hold 10.
 repair_clock_inverters
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 50 \
   -balance_levels -repair_clock_nets
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
