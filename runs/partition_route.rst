@@ -576,11 +576,16 @@ without them on the same detailed route.
 Sign-off run of the clean build
 -------------------------------
 
-``signoff run --record`` (1.6d) on the clean build's final database, with
-the ECO above and no antenna round. Register setup and hold, recovery and
-removal now pass in every mode and corner, the readback too; routing, LVS
-and the crossings pass, the latch-to-track crossings in config taken as
-static on their listed reason. What fails:
+``signoff run --record`` (1.6d, ``-j 8``, 41 minutes) on the clean build's
+final database, with the ECO above and no antenna round: SIGNOFF FAIL with
+19 groups passing, among them the bench, the gate-level runs (8 of 8, with
+the bench as it stands), mutants, coverage, LVS, DRC, routing, parasitics,
+power (7.15 mW) and IR drop. Register setup and hold, recovery and removal
+pass in every mode and corner, the readback too (hold +0.061 ns). The
+crossings and record groups failed only on pending rows that no longer
+covered a miss (the latch-to-track crossings in config are taken as static
+on their listed reason; ``runs/signoff.csv`` now holds this run's figures),
+and both rows are removed. What fails or stays open:
 
 - Track outputs: -0.54 ns at ss, 58 of 291 output endpoints, in user and
   config. The worst runs from an output flop whose Q carries 160 fF (1.27
@@ -598,3 +603,11 @@ static on their listed reason. What fails:
 - Electrical: 38 pins over the slew limit at ss, all on diodes' nets
   (worst 2.73 ns), and 5 over capacitance (worst 184 fF against 101 on a
   repair buffer).
+- Clocks: two pointer flops of tile (1,0) at 150.36 ps of clock slew at tt
+  against 150 ps. The tree's clusters are now 10 sinks, not 12.
+- The die-area goal and the loop item of ``constrained`` (the OpenSTA
+  fault), as before.
+
+The partition is being built again from its placement with the split
+taken out and clusters of 10; that build had reached its detailed route
+when this was written.

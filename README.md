@@ -46,8 +46,9 @@ each SRAM read-data pin, and its detailed route was started
 
 Where the figures come from:
 
-- New design: the clean partition build of commits 4f316bc to 60091ef
-  (`runs/partition_route.rst`, sixth round), the first sign-off run of the
+- New design: the clean partition build of commits 4f316bc to 60091ef and
+  its sign-off run (`runs/signoff.csv`, `runs/partition_route.rst`, sixth
+  round), the first sign-off run of the
   routed tiled partition before any ECO (`build/signoff/partition_tiled`,
   fifth round), and the top's global routes of commit 110faff
   (`runs/top_route.rst`); hop table on placement parasitics of both
@@ -65,11 +66,12 @@ What is closed:
 - Every tile in its own quarter: the switch-box cells held along the
   quarter's edges keep 97 to 100% of each tile's cells within 20 um of its
   quarter.
-- The tiled partition routes with no violation, and its first sign-off
-  run passes routing, DRC, LVS, equivalence, the bench, coverage, the
-  constraints and every clock item, the shift mode's port skew included,
-  now that the two trees are balanced for it. Register paths meet setup in
-  every mode before any ECO.
+- The tiled partition routes with no violation. The sign-off run of the
+  clean build after its ECO passes routing, DRC, LVS, the bench, the
+  gate-level runs from random starts, mutants, coverage, power, IR drop and
+  the constraints, and register setup and hold, readback, recovery and
+  removal in every mode and corner; the config crossings are taken on
+  their listed scheme.
 - The `test_mode` mutant at the reset synchronizer's bypass is caught.
 
 What is open, in order of size:
@@ -79,14 +81,14 @@ What is open, in order of size:
   um2 goal: at 1,400 sites global route left 6,816 edges over. Each
   received track spans its tile to reach the three turn multiplexers on
   the other edges, which adds about 290,000 um of placed wire a partition.
-- The partition's timing: before any ECO its sign-off run found track
-  outputs up to 0.37 ns after their 2.9 ns budget, readback up to 0.90 ns
-  (user) and 1.09 ns (config) late, 183 slew and up to 29 capacitance
-  pins; the ECO of the clean build repaired the flow's view from -2.91 to
-  -0.59 ns, with the kept track cells' outputs left. Its antenna rounds
-  cost 35 to 45 minutes each, so the ECO runs none and the antenna nets
-  stay open. The 4,608 latch to track-output crossings in config are
-  listed as static, not yet judged by a sign-off run.
+- The partition's sign-off run of the clean build (SIGNOFF FAIL, 19 groups
+  passing): track outputs up to 0.54 ns after their 2.9 ns budget (58 of
+  291), behind the kept `buf_16` into 452 fF; equivalence fails where the
+  tile-output split of that build moved 64 outputs' loop cuts away from
+  the RTL's (the split is taken out again and the partition is being built
+  once more); 130 antenna nets, since the ECO runs no antenna round (each
+  took 35 to 45 minutes); 38 slew pins on diodes' nets and 5 capacitance
+  pins; two pointer flops 0.36 ps over the clock-slew limit.
 - The top of the new design is not routed, so there is no flat timing or
   hop table on extracted parasitics. At global route on the partition's
   clock-tree views it reads -2.71 ns setup and -0.09 ns hold, the setup on
@@ -106,12 +108,12 @@ What is open, in order of size:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | new partition: register paths met in every mode, track outputs -0.37 ns against 2.9 ns (sign-off, before its ECO); first layout: -1.03 ns | `runs/partition_route.rst` |
-| hold | 50 ps at ff | new partition: -0.005 ns at one scan input, before its ECO; first layout: met in user and config, `scan_out` -0.12 ns in shift | same |
+| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | clean tiled partition after its ECO: register paths met in every mode, track outputs -0.54 ns against 2.9 ns (58 of 291); first layout: -1.03 ns | sign-off run of commit 60091ef, `runs/partition_route.rst`, sixth round |
+| hold | 50 ps at ff | clean tiled partition: met in every mode, +0.061 ns; first layout: `scan_out` -0.12 ns in shift | same |
 | hop, switch-box output to next switch box | 1.5 ns | estimate on placement parasitics: inside a partition 0.91 ns, channel 0.93 ns, RAM column 1.89 ns east and 1.75 ns west, 266 hops over; one-cycle path across the column -1.43 ns. First routed top: 4,161 over, worst 2.87 ns | `make hop-table` on placed `build/partition_u50` and `build/top_dev` (commit aaee8ef), `runs/top_route.rst` |
 | flat timing, both levels, extracted | every mode, ss and ff | not run on the new design; first routed top: user -3.39 ns, outputs from the clk pin -2.73 ns at ss | `runs/top_route.rst` |
 | user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O register taps from 1.28 ns at ss with the registers on the leg (top clock tree on placed partition views) | top clock-tree report, commit 679a5ed |
-| static IR drop | 3% per rail (1% partition, 2% top) | new partition passes (6.92 mW); first layout 0.0063%; first top passed with ideal supplies on its met5 pins | partition sign-off runs, `runs/top_signoff.rst` |
+| static IR drop | 3% per rail (1% partition, 2% top) | clean tiled partition passes (7.15 mW); first top passed with ideal supplies on its met5 pins | sign-off run of commit 60091ef, `runs/top_signoff.rst` |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
 | block-RAM read | at most 4 cycles | 3 cycles | bench, ram case |
 | cells | about 76,000 | 77,145 at N = 8 (Yosys, first synthesis); the flow's netlists 4 x 30,321 (partition) and 11,485 (top) | `runs/first_synthesis.rst`, flow synthesis of commit 606fc5c |
@@ -119,11 +121,11 @@ What is open, in order of size:
 | partition die area (goal) | 412,000 um2 | 763,732 um2 at 1,700 sites; first layout 610,023 um2 | same |
 | top die area (goal) | 5,330,000 um2 | 5,548,000 um2 on placed views of the 1,010-site partition; first routed top 6,223,700 um2 | top floorplan log, `runs/top_signoff.rst` |
 | channel between partitions | at most 30 um | 29.92 um | `flow/top/floorplan.tcl` |
-| global route | no overflow | new partition 61 edges at 1,700 sites, none after its repair; top 302 edges on placed views of the 1,010-site partition | `runs/partition_route.rst` |
-| detailed route, antennas | no violations | new partition 0 in 13 passes, 114 antenna nets before its ECO; first layout: partition 0 and 18, top 6 and 72 | `runs/partition_route.rst`, `runs/top_signoff.rst` |
+| global route | no overflow | clean tiled partition 176 edges, detailed route clean; top 286 edges on the partition's clock-tree views | `runs/partition_route.rst`, `runs/top_route.rst` |
+| detailed route, antennas | no violations | clean tiled partition 0 in 14 passes, 130 antenna nets after its ECO; top on the tiled partition 1,332 after 17 passes (stopped); first layout: top 6 and 72 | `runs/partition_route.rst`, `runs/top_route.rst` |
 | scan shift | every chain | last passed on the netlists of an earlier round | `make scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized netlists in CI | `make fourstate` |
-| sign-off | SIGNOFF PASS at both levels | new partition before its ECO: SIGNOFF FAIL with 19 groups passing (gatesim, crossings and record fail; slack, electrical, antenna, loops and goal open); first layout: partition SIGNOFF FAIL, top SIGNOFF FAIL (18 groups pass) | `runs/signoff.csv`, `runs/top_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | clean tiled partition: SIGNOFF FAIL with 19 groups passing (bench, gate-level runs, mutants, coverage, LVS, DRC, routing, power, IR among them); equivalence fails on the tile-output split, since taken out; clocks 0.36 ps over at two pointer flops; slack, electrical, antenna, loops and goal open; top: first layout SIGNOFF FAIL (18 groups pass), the tiled top not routed | `runs/signoff.csv` (commit 60091ef), `runs/top_signoff.rst` |
 | scan chains | at most 400 flops | 225 a partition | placement log |
 | RTL coverage | 90% lines and branches | 100% and 100% at the top's first sign-off run | `runs/top_signoff.rst` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | `signoff run --only mutants` on commit 2c7ab15 |
