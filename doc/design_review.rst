@@ -232,7 +232,7 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        (latch outputs into flops, latch data inputs) have their reasons in
        the file.
      - Partition sign-off in all three modes on the routed database.
-     - recovery, removal and hold pass in every mode; the slew and capacitance misses left sit behind a buffer that the ECO inserted (L5), open. The ECO stage now keeps clock buffers and ``buf_1`` out of data repair and repairs slew and capacitance again after timing, not yet run
+     - recovery, removal and hold pass in every mode; the slew and capacitance misses left sit behind a buffer that the ECO inserted (L5), open. The ECO stage now keeps clock buffers and ``buf_1`` out of data repair and repairs slew and capacitance again after timing; on the clean tiled build (sign-off run of commit 60091ef) register paths, recovery, removal and hold pass in every mode, and 38 slew pins on diodes' nets and 5 capacitance pins remain, open
    * - L2
      - In ``config`` the configuration latches were port registers of the
        write bus, clocked 2.4 ns after the pointer flops against 0.51 ns of
@@ -348,7 +348,9 @@ against the requirements and the whole plan.
      - Partition sign-off with the new budgets. Hop table on the extracted
        top, every crossing within 1.5 ns, each part reported.
      - budgets in the partition constraints and sign-off configuration;
-       not yet run on the tiled layout
+       the clean tiled build's sign-off run meets the inputs and misses
+       the outputs by up to 0.54 ns (58 of 291); the hop table is not yet
+       run extracted, open
    * - S2
      - The output stage had no time in the one-cycle path. A small cut
        multiplexer into about 123 fF over the tile's half perimeter takes
@@ -380,7 +382,10 @@ against the requirements and the whole plan.
      - Top global route with no overflow under the notch. Flat timing of
        the boundary register to every edge-tile flop.
      - band sized for met3 in the floorplan script; runs and repeaters in
-       the top placement script, not yet run
+       the top placement script; the top's global route on the tiled
+       partition's clock-tree views has no edge over under the notch and
+       52 of its 286 in the band under the upright (most of the rest along
+       the SRAM edges); flat timing not yet run, open
    * - S4
      - Two tile rows at the 476 um SRAM pitch are about 952 um, not 910
        um, and at the first layout's 33% the partitions make the upright
@@ -482,7 +487,9 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - Partition placement, which stops on a track pin that meets any
        other cell. Partition sign-off ``electrical`` item (a buffer at
        every port).
-     - in the flow scripts, not yet run
+     - in the flow scripts; the clean tiled build's placement checks
+       every track pin, and its sign-off ``electrical`` item finds no
+       port without a buffer, fixed
    * - F5
      - The budget models were out of date. The partition's constraints
        loaded track outputs with 10 fF, where the driver takes 0.18 ns

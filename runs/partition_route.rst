@@ -608,6 +608,10 @@ and both rows are removed. What fails or stays open:
 - The die-area goal and the loop item of ``constrained`` (the OpenSTA
   fault), as before.
 
+The picture ``runs/partition_tiled_route.png`` shows the clean build's
+final database (``flow/common/picture.tcl``); the channels between the four
+tile quarters are visible as lighter bands.
+
 The partition is being built again from its placement with the split
 taken out and clusters of 10; that build had reached its detailed route
 when this was written.
