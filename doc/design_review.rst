@@ -383,9 +383,9 @@ against the requirements and the whole plan.
        the boundary register to every edge-tile flop.
      - band sized for met3 in the floorplan script; runs and repeaters in
        the top placement script; the top's global route on the tiled
-       partition's clock-tree views has no edge over under the notch and
-       52 of its 286 in the band under the upright (most of the rest along
-       the SRAM edges); flat timing not yet run, open
+       partition's clock-tree views reports no congested edge under the
+       notch and 52 of its 275 in the band under the upright (most of the
+       rest along the SRAM edges); flat timing not yet run, open
    * - S4
      - Two tile rows at the 476 um SRAM pitch are about 952 um, not 910
        um, and at the first layout's 33% the partitions make the upright
