@@ -84,6 +84,8 @@ if {[llength $chains] != [llength $scan_chains]} {
 # Stitch
 set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
 set lockup_count 0
+set scan_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set scan_buffer_count 0
 set report [open $scan_chain_file w]
 foreach ports $scan_chains chain $chains {
   lassign $ports in_port out_port
@@ -117,7 +119,18 @@ foreach ports $scan_chains chain $chains {
       incr lockups
     }
     [$flop findITerm SCD] connect $net
-    set net [[$flop findITerm Q] getNet]
+    # Each flop's scan output leaves through a buffer of its own beside it,
+    # so that the link to the next flop, which can run across a tile, does
+    # not load Q on the functional path: on the clean tiled partition an
+    # output flop's Q carried 160 fF (a 300 um link with four diodes), the
+    # first 1.27 ns of the worst track output.
+    set buffer [odb::dbInst_create $block $scan_buffer_master scan_buffer_[incr scan_buffer_count]]
+    set buffer_net [odb::dbNet_create $block scan_buffer_${scan_buffer_count}_x]
+    [$buffer findITerm A] connect [[$flop findITerm Q] getNet]
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    set net $buffer_net
     set previous $flop
   }
   if {$lockups > 1} { error "$in_port changes clock tree $lockups times" }
@@ -146,6 +159,7 @@ foreach ports $scan_chains chain $chains {
   puts $report "$in_port $out_port [llength $chain] $lockups"
 }
 close $report
+global_connect
 
 # Every scan flop on a chain
 foreach flop [dict keys $roots] {
