@@ -612,6 +612,12 @@ The picture ``runs/partition_tiled_route.png`` shows the clean build's
 final database (``flow/common/picture.tcl``); the channels between the four
 tile quarters are visible as lighter bands.
 
+The worst track output's output flop drove 160 fF on Q: the bypass
+multiplexer 110 um away, and the scan link to the next flop of the chain,
+300 um into the neighbouring tile with four diodes and a hold delay cell,
+which took its clock to Q to 1.27 ns. The scan stitch now gives each
+flop's scan output a ``buf_2`` of its own beside the flop (commit 0b66eaf).
+
 The partition is being built again from its placement with the split
-taken out and clusters of 10; that build had reached its detailed route
-when this was written.
+taken out, clusters of 10 and the scan buffers (placement +0.08 ns, tree
++0.05 / +0.07 ns); it had not reached its ECO when this was written.
