@@ -83,7 +83,8 @@ What is open, in order of size:
   the other edges, which adds about 290,000 um of placed wire a partition.
 - The partition's sign-off run of the clean build (SIGNOFF FAIL, 19 groups
   passing): track outputs up to 0.54 ns after their 2.9 ns budget (58 of
-  291), behind the kept `buf_16` into 452 fF; equivalence fails where the
+  291), behind an output flop whose Q also carried a 300 um scan link (now
+  behind a buffer of its own) and the kept `buf_16` into 452 fF; equivalence fails where the
   tile-output split of that build moved 64 outputs' loop cuts away from
   the RTL's (the split is taken out again and the partition is being built
   once more); 130 antenna nets, since the ECO runs no antenna round (each
