@@ -38,11 +38,16 @@ In this round the partition was built again from a clean folder with the
 committed flow (commits 4f316bc to 60091ef): the tile outputs' crossbar
 loads on a buffer of their own, port buffers on every switching input,
 the clock ports' driver in the flow constraints, and an ECO stage that
-repairs at extracted parasitics (`runs/partition_route.rst`, sixth round).
-The top was taken from its floorplan through global route on views of that
-partition, with the core's met4 straps kept off the macros and a buffer at
-each SRAM read-data pin, and its detailed route was started
-(`runs/top_route.rst`, "Top on the tiled partition").
+repairs at extracted parasitics (`runs/partition_route.rst`, sixth round),
+and signed off as far as it goes. Its sign-off run led to three flow
+changes since (the output split taken out again, clock clusters of 10, a
+buffer on each flop's scan output, commits 18babf4 to 0b66eaf), and the
+partition is being built once more with them; figures below are of the
+earlier build. The top was taken from its floorplan through global route
+on views of that partition, with the core's met4 straps kept off the
+macros and a buffer at each SRAM read-data pin; its detailed route did not
+converge and was stopped (`runs/top_route.rst`, "Top on the tiled
+partition").
 
 Where the figures come from:
 
@@ -84,10 +89,10 @@ What is open, in order of size:
 - The partition's sign-off run of the clean build (SIGNOFF FAIL, 19 groups
   passing): track outputs up to 0.54 ns after their 2.9 ns budget (58 of
   291), behind an output flop whose Q also carried a 300 um scan link (now
-  behind a buffer of its own) and the kept `buf_16` into 452 fF; equivalence fails where the
-  tile-output split of that build moved 64 outputs' loop cuts away from
-  the RTL's (the split is taken out again and the partition is being built
-  once more); 130 antenna nets, since the ECO runs no antenna round (each
+  behind a buffer of its own) and the kept `buf_16` into 452 fF;
+  equivalence fails where the tile-output split of that build moved 64
+  outputs' loop cuts away from the RTL's (the split is taken out again);
+  130 antenna nets, since the ECO runs no antenna round (each
   took 35 to 45 minutes); 38 slew pins on diodes' nets and 5 capacitance
   pins; two pointer flops 0.36 ps over the clock-slew limit.
 - The top of the new design is not routed, so there is no flat timing or
