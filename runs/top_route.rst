@@ -506,7 +506,8 @@ takes up to 2.9 ns from pin to pin against the 0.8 ns between the
 partition budgets. Assigning each crossing a met5 track by script (route
 guides) is the step still to take. The detailed route of the last run was
 started on seven threads; it stood at 1,332 violations after 17 passes,
-about 10 minutes and 90 violations a pass. Its report after the tenth pass
+about 10 minutes and 90 violations a pass, and was stopped there to give
+the machine to the partition. Its report after the tenth pass
 lists 1,547 shorts and 338 spacing faults, 903 of them on met5 and 553 on
 met3, 1,719 of the 1,887 between x = 1,000 and 1,300 um: over the west part
 of the SRAMs and the strip beside them, among crossing wires, the read
