@@ -88,4 +88,6 @@ top, read buffers off the edge global route  -2.54            n/a              -
 top, partition tree views      global route  -2.71            n/a              -0.09   286       n/a     n/a        top_route
 top, partition tree views      detail route  n/a              n/a              n/a     286       1,332   n/a        top_route
                                 (17 passes)
+partition, split out, scan buf global route  -0.58            -12.24           +0.08   113       n/a     n/a        partition_route
+                                (no repair)
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============
