@@ -621,5 +621,6 @@ flop's scan output a ``buf_2`` of its own beside the flop (commit 0b66eaf).
 The partition is being built again from its placement with the split
 taken out, clusters of 10 and the scan buffers (placement +0.08 ns, tree
 +0.05 / +0.07 ns, global route 113 edges over and -0.58 ns at its
-parasitics, against 176 and -1.97 ns with the split); it had not reached
-its ECO when this was written.
+parasitics, against 176 and -1.97 ns with the split) and a detailed route
+with 0 violations in 17 passes (50 minutes); it had not finished its ECO
+when this was written.

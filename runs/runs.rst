@@ -90,4 +90,5 @@ top, partition tree views      detail route  n/a              n/a              n
                                 (17 passes)
 partition, split out, scan buf global route  -0.58            -12.24           +0.08   113       n/a     n/a        partition_route
                                 (no repair)
+partition, split out, scan buf detail route  n/a              n/a              n/a     113       0       n/a        partition_route
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============
