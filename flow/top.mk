@@ -72,7 +72,7 @@ $(TOP_STAMPS)/cts.sum: $(TOP_BUILD)/4_place.odb FORCE
 	  $(PARTITION_VIEWS)/efpga_partition_clock.tcl)
 
 $(TOP_STAMPS)/groute.sum: $(TOP_BUILD)/5_cts.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl flow/top/load.tcl $(TOP_SDC))
+	$(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl flow/top/antennas.tcl flow/top/load.tcl $(TOP_SDC))
 
 $(TOP_STAMPS)/route.sum: $(TOP_BUILD)/5_global_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_global_route.odb flow/common/detail_route.tcl)
@@ -163,8 +163,11 @@ $(TOP_BUILD)/reports/4_place.done: $(TOP_STAMPS)/report.sum
 $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(call openroad_stage,top/cts)
 
+# The crossings get their own guides in the global route stage, and the
+# antenna repair and reports run on its saved database (flow/top/antennas.tcl).
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/groute.sum
 	$(call openroad_stage,top/global_route)
+	$(call openroad_stage,top/antennas)
 
 # Antennas are repaired on the global routes, and up to two rounds follow
 # the detailed route for what it leaves.

@@ -514,3 +514,40 @@ of the SRAMs and the strip beside them, among crossing wires, the read
 buffers' nets and the westbound gap wires, where the crossings leave met5
 for the strip. So the same cause as the setup misses, the crossing wires'
 layer and row, also keeps the top's route from converging.
+
+Crossings routed by script
+--------------------------
+
+The crossings were taken out of the global router's hands. A trial on the
+clock-tree database of the last round (``build/top/5_cts.odb``, the same
+views) showed why the router could not be left to it: with the 256
+crossing nets routed alone, nothing else on the die and no overflow at
+all, 139 of them still left their row or ran on met1 or met3 beside the
+SRAMs; one crossing routed by itself ran straight. The capacity dump of
+that trial showed met5 free in the crossings' own rows (two or three
+tracks a 6.9 um row, one of them taken where a strap runs).
+
+``flow/top/global_route.tcl`` now gives each crossing its own guides: up
+the via stack in its driver's cell, across on met5 in the receiver pin's
+row, and down to the pin on met3. The met5 capacity of those rows is taken
+from every other net (a region adjustment of 1.0 a row), and the global
+router routes every other net. The antenna repair, the parasitics and the
+reports run in a second step on the saved database
+(``flow/top/antennas.tcl``), where the router reads every net's guides in
+as routes: in the same run, legalizing the antenna diodes moved a cell on
+a net that the router had not routed, and OpenROAD stopped with a
+segmentation fault in its net callback.
+
+Trial on the last round's clock-tree database (four threads):
+
+====================================== ========== ======= ======= ===========================
+global route                           overflow   setup   hold    crossings straight on met5,
+                                                  (ns)    (ns)    worst pin to pin (ns)
+====================================== ========== ======= ======= ===========================
+router's own crossings (last round)    286        -2.71   -0.09   121 of 256, 2.91
+crossings by script                    9          -0.62   -0.14   256 of 256, 0.793
+====================================== ========== ======= ======= ===========================
+
+The pin-to-pin figure is the delay from the sending partition's pin to the
+receiving one at ss with global-route parasitics, against the 0.8 ns
+between the partition port budgets.

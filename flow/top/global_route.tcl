@@ -1,123 +1,114 @@
 # Fabric top global route of the clock-tree database
 source [file join [file dirname [info script]] load.tcl]
-load_database 5_cts
-set ::clock_tree_built 1
-read_sdc constraints/efpga_top/flow.sdc
-set_propagated_clock [all_clocks]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+load_routing_database 5_cts
 
 proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 set reports $::env(TOP_BUILD)/reports
-file mkdir $reports
 
-# Layers
-# Clock nets stay off met1 and met2, which the cell pins crowd.
-set_routing_layers -signal met1-met5 -clock met3-met5
-# met1 is derated most, since the cell pins leave little of it. The band
-# under the partitions carries every signal between the leg and the fabric
-# east to west on met1 and met3, and with 0.6 and 0.2 on them it kept about
-# 130 edges over capacity (runs/top_route.rst, fourth round).
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+route_layers
 
-# A 6.9 um gcell holds only two met5 tracks, so a 0.2 derating costs whole
-# tracks there: it took 35% of met5 against 22% of the other layers. met5
-# carries the crossings over the SRAMs and has no cell pins, so it is routed
-# at its full count.
-set_global_routing_layer_adjustment met5 0.0
-
-# Repair at global-route parasitics ran for two hours without ending in an
-# earlier round, so the top is repaired after the tree and by ECO after
-# routing.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $reports/5_global_route_congestion.rpt
-
-# Antennas
-# Diodes go in on the global routes, as in the partition. An earlier repair
-# here routed its nets again without -allow_congestion, which marked the
-# guides congested and stopped the detailed router (DRT-0352); the flag keeps
-# the congestion that the route above allowed. The run-time abstracts give
-# the SRAM and partition input pins a gate area, so the nets into them count.
-# Jumpers to a higher layer go first, since they need no cell. With diodes
-# at a ratio margin of 30 over five passes, seven of them found no place
-# (DPL-0036), so the diodes get a margin of 10 over three passes, and the
-# rounds after the detailed route take what is left.
-repair_antennas -jumper_only -iterations 3 -allow_congestion
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 10 -allow_congestion
-check_placement -verbose
-
-# Slack at global-route parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
-# Crossings over the RAM column
-# Each crossing wire should run straight over its SRAM on met5, within one
-# gcell row of its pins. The report gives each crossing's guides over the
-# column and its delay from pin to pin at ss, against the 0.8 ns that the
-# partition port budgets leave between the pins.
+# Crossing wires
+# Each crossing over the RAM column runs from its select's kept driver,
+# level with the sending partition's pin, to the far partition's receiver
+# pin at the same height (runs/top_route.rst). Routed by the global router
+# among the other nets, more than half of them left their row or took met1
+# or met3 beside the SRAMs, and so did 139 of 256 with no other net routed
+# and no overflow at all; a crossing routed alone ran straight. So the
+# crossings are not given to the global router. Each gets a route of its
+# own: up from its driver in the driver's cell, across on met5 in the
+# receiver pin's global-route row, and down to the receiver pin on met3.
+# The met5 capacity of those rows is taken from every other net, so nothing
+# else runs on met5 where a crossing does, and the detailed router gets the
+# crossings' guides from here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set column_left 0
-set column_right 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
-  set column_left [[$inst getBBox] xMin]
-  set column_right [[$inst getBBox] xMax]
-}
-set crossings [open $reports/5_global_route_crossings.txt w]
-puts $crossings [format "%-40s %-28s %8s %8s %s" crossing receiver layers rows "pin to pin (ns)"]
-set straight 0
-set count 0
-set worst 0.0
+set gcell [um 6.9]
+proc gcell_index {value} { return [expr {$value / $::gcell}] }
+set crossing_routes {}
 foreach inst [$block getInsts] {
   if {![regexp {u_crossing_select\.u_crossing_drive$} [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
+  set driver [$inst findITerm Y]
+  set net [$driver getNet]
   set receiver ""
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "efpga_partition"} { set receiver $iterm }
   }
-  set sender ""
-  foreach iterm [[[[$block findInst [regsub {u_crossing_drive$} [$inst getName] u_pass]] findITerm B] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "efpga_partition"} { set sender $iterm }
+  if {$receiver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    error "[$net getName]: a crossing net joins its driver to one partition pin only"
   }
-  if {$receiver eq "" || $sender eq ""} continue
-  set layers {}
-  set low {}
-  set high {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[$box xMax] <= $column_left || [$box xMin] >= $column_right} continue
-    lappend layers [[$guide getLayer] getName]
-    lappend low [$box yMin]
-    lappend high [$box yMax]
-  }
-  set layers [lsort -unique $layers]
-  set rows [expr {[llength $low] ? round(double([tcl::mathfunc::max {*}$high] - [tcl::mathfunc::min {*}$low]) / [um 6.9]) : 0}]
-  if {$layers eq "met5" && $rows <= 2} { incr straight }
-  set from [get_full_name [sta::find_pin [$sender getName]]]
-  set to [get_full_name [sta::find_pin [$receiver getName]]]
-  set delay 0.0
-  foreach path [find_timing_paths -through [sta::find_pin [$sender getName]] -through [sta::find_pin [$receiver getName]] \
-    -path_delay max -scenes ss -group_path_count 1] {
-    foreach point [get_property $path points] {
-      set name [get_full_name [get_property $point pin]]
-      if {$name eq $from} { set start [get_property $point arrival] }
-      if {$name eq $to} { set delay [expr {[get_property $point arrival] - $start}] }
-    }
-  }
-  set worst [expr {max($worst, $delay)}]
-  incr count
-  puts $crossings [format "%-40s %-28s %8s %8d %.3f" [$sender getName] [$receiver getName] [join $layers ,] $rows $delay]
+  set box [$driver getBBox]
+  set driver_column [gcell_index [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set driver_row [gcell_index [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set box [$receiver getBBox]
+  set receiver_column [gcell_index [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set receiver_row [gcell_index [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend crossing_routes [list $net $driver_column $driver_row $receiver_column $receiver_row]
 }
-puts $crossings [format "%d crossings, %d straight on met5, worst pin to pin %.3f ns" $count $straight $worst]
-close $crossings
-puts [format "crossings: %d, %d straight on met5, worst pin to pin %.3f ns at ss" $count $straight $worst]
+if {[llength $crossing_routes] != 256} { error "expected 256 crossing nets, found [llength $crossing_routes]" }
+set rows {}
+foreach route $crossing_routes {
+  lassign $route net driver_column driver_row receiver_column receiver_row
+  if {$receiver_row in $rows} { error "two crossings share global-route row $receiver_row" }
+  lappend rows $receiver_row
+  set low [expr {min($driver_column, $receiver_column) * $gcell}]
+  set high [expr {(max($driver_column, $receiver_column) + 1) * $gcell}]
+  set bottom [expr {$receiver_row * $gcell}]
+  set_global_routing_region_adjustment [list [expr {($low + [um 0.5]) / double($dbu)}] \
+    [expr {($bottom + [um 0.5]) / double($dbu)}] [expr {($high - [um 0.5]) / double($dbu)}] \
+    [expr {($bottom + $gcell - [um 0.5]) / double($dbu)}]] -layer met5 -adjustment 1.0
+}
 
-write_db $::env(TOP_BUILD)/5_global_route.odb
+# Repair at global-route parasitics ran for two hours without ending in an
+# earlier round, so the top is repaired after the tree and by ECO after
+# routing.
+set crossing_nets [dict create]
+foreach route $crossing_routes { dict set crossing_nets [lindex $route 0] 1 }
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $crossing_nets $net]} continue
+  grt::add_net_to_route $net
+}
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_global_route_congestion.rpt
+
+# The crossing routes above count in 6.9 um cells from the origin.
+set grid_y [[$block getGCellGrid] getGridY]
+if {[lindex $grid_y 0] != 0 || [lindex $grid_y 1] != $gcell} { error "global-route cells are not 6.9 um from the origin" }
+
+# Crossing guides
+# The guides follow the global router's own form: one box a layer up the
+# via stack in the end cells, and one box along the row. A driver whose pin
+# lies in the next row up or down reaches the receiver's row on met4 in its
+# own column. The global router takes guides in as routes only when it
+# starts from a database, and a cell moved on a net that it has not routed
+# stopped it (a crash in its net callback while antenna diodes were
+# legalized), so antennas, parasitics and the reports follow in a run of
+# their own on the saved database (flow/top/antennas.tcl).
+set tech [ord::get_db_tech]
+proc cell_box {column row {last_column ""} {last_row ""}} {
+  if {$last_column eq ""} { set last_column $column }
+  if {$last_row eq ""} { set last_row $row }
+  return [odb::new_Rect [expr {min($column, $last_column) * $::gcell}] [expr {min($row, $last_row) * $::gcell}] \
+    [expr {(max($column, $last_column) + 1) * $::gcell}] [expr {(max($row, $last_row) + 1) * $::gcell}]]
+}
+foreach route $crossing_routes {
+  lassign $route net driver_column driver_row receiver_column receiver_row
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set stack {li1 met1 met2 met3 met4 met5}
+  for {set level 0} {$level < 4} {incr level} {
+    set layer [lindex $stack $level]
+    set above [lindex $stack [expr {$level + 1}]]
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] [cell_box $driver_column $driver_row] 0
+  }
+  if {$driver_row != $receiver_row} {
+    odb::dbGuide_create $net [$tech findLayer met4] [$tech findLayer met4] \
+      [cell_box $driver_column $driver_row $driver_column $receiver_row] 0
+  }
+  odb::dbGuide_create $net [$tech findLayer met4] [$tech findLayer met5] [cell_box $driver_column $receiver_row] 0
+  odb::dbGuide_create $net [$tech findLayer met5] [$tech findLayer met5] \
+    [cell_box $driver_column $receiver_row $receiver_column $receiver_row] 0
+  odb::dbGuide_create $net [$tech findLayer met4] [$tech findLayer met5] [cell_box $receiver_column $receiver_row] 0
+  odb::dbGuide_create $net [$tech findLayer met3] [$tech findLayer met4] [cell_box $receiver_column $receiver_row] 0
+}
+
+write_db $::env(TOP_BUILD)/5_global_route_guides.odb

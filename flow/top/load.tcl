@@ -36,3 +36,34 @@ proc load_database {stage} {
   source $platform/setRC.tcl
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
 }
+
+# Database of a stage after the clock trees, with the constraints read again
+# for built trees, and the stage's report folder
+proc load_routing_database {stage} {
+  load_database $stage
+  set ::clock_tree_built 1
+  read_sdc constraints/efpga_top/flow.sdc
+  set_propagated_clock [all_clocks]
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  file mkdir $::env(TOP_BUILD)/reports
+}
+
+# Routing layers and derating of the global routes
+proc route_layers {} {
+  # Clock nets stay off met1 and met2, which the cell pins crowd.
+  set_routing_layers -signal met1-met5 -clock met3-met5
+  # met1 is derated most, since the cell pins leave little of it. The band
+  # under the partitions carries every signal between the leg and the fabric
+  # east to west on met1 and met3, and with 0.6 and 0.2 on them it kept about
+  # 130 edges over capacity (runs/top_route.rst, fourth round).
+  set_global_routing_layer_adjustment met1 0.5
+  set_global_routing_layer_adjustment met2 0.2
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+
+  # A 6.9 um gcell holds only two met5 tracks, so a 0.2 derating costs whole
+  # tracks there: it took 35% of met5 against 22% of the other layers. met5
+  # carries the crossings over the SRAMs and has no cell pins, so it is routed
+  # at its full count.
+  set_global_routing_layer_adjustment met5 0.0
+}
