@@ -42,6 +42,17 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked around the legalization, so that only new and
 # resized cells move.
 remove_fillers
+
+# Antennas of the detailed routes
+# The detailed route leaves nets over the antenna rule that the global
+# route's diodes did not cover: 125 after the ECO of the clean build, 58 of
+# them a track's receiver net and 37 a repair buffer's net, over the
+# side-area ratio on met2 and met3. Their diodes go in here, on
+# the routed database, so that the ECO's one detailed route also routes
+# the nets that got one, where a round of its own took 35 to 45 minutes.
+puts "ECO: [check_antennas] nets over the antenna rule before the repair"
+repair_antennas_on_kept_nets sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20 -allow_congestion
+
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.6
 set_global_routing_layer_adjustment met2 0.2

@@ -80,7 +80,9 @@ set density [format %.2f [expr {min(0.9, $cell_area / $core_area + $::env(PARTIT
 puts "Utilization [format %.1f [expr {100.0 * $cell_area / $core_area}]]%, target density $density"
 global_placement -density $density -timing_driven
 
-# Receivers and output drivers at their loads
+# Each tile output's edge loads on buffers of their own, then receivers
+# and output drivers at their loads
+split_output_sides
 place_track_loads
 release_track_muxes
 global_connect

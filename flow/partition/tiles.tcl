@@ -178,6 +178,59 @@ proc place_track_loads {} {
   puts "Track loads: $moved receivers and output drivers at their loads, $diodes input diodes"
 }
 
+# Tile output edges
+# A tile output reaches its crossbar candidates inside the tile and two
+# switch-box NANDs on each of the four edges. On one net the kept buf_16
+# drove 597 fF, 540 of it wire, and the NAND at the far edge switched 1.41
+# ns after it, so track outputs left up to 0.91 ns after their 2.9 ns
+# budget (sign-off run of the clean build without the split of commit
+# 4f316bc). Each edge's two NANDs now hang on a buf_8 of their own at
+# their centroid, fed from the tile output net, which keeps the crossbar
+# loads and its name: the loops through the crossbar stay cut on that net
+# as in the RTL, where the earlier split, which fed the crossbar from a
+# parallel buffer, moved them.
+proc split_output_sides {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *.u_output_drive $name]} continue
+    set output_net [[$inst findITerm X] getNet]
+    set sides [dict create]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {\.u_switch_box\.g_side\\?\[(\d)\\?\]\.} [[$iterm getInst] getName] -> side]} {
+        dict lappend sides $side $iterm
+      }
+    }
+    if {[dict size $sides] != 4} { error "$name reaches [dict size $sides] edges, 4 expected" }
+    $output_net setDoNotTouch false
+    dict for {side loads} $sides {
+      set buffer_name [string map [list .u_output_drive .u_side_drive_$side] $name]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set net [odb::dbNet_create $block "${buffer_name}_X"]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $output_net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    $output_net setDoNotTouch true
+  }
+  if {$buffers != 256} { error "$buffers edge buffers, 256 expected" }
+  puts "Tile outputs: $buffers edge buffers"
+}
+
 # Kept track cells
 # The bypass mux moves beside its output driver, so that the short net
 # between them needs no repair, and the three kinds of track cell are then
