@@ -624,3 +624,49 @@ taken out, clusters of 10 and the scan buffers (placement +0.08 ns, tree
 parasitics, against 176 and -1.97 ns with the split) and a detailed route
 with 0 violations in 17 passes (50 minutes); it had not finished its ECO
 when this was written.
+
+Seventh round: the rebuild's sign-off, edge buffers and antennas in the ECO
+---------------------------------------------------------------------------
+
+The rebuild without the output split finished its ECO (flow view from
+-1.57 to -0.21 ns, 1,665 nets rerouted, 0 route violations, 125 antenna
+nets left) and went through final and GDS. Its sign-off run (signoff
+1.6d, ``build/signoff/efpga_partition``, ``runs/signoff.csv``) ends SIGNOFF
+FAIL with 20 groups passing: lock, design, size, grid, structure,
+placement, parasitics, corners, crossings, routing, exceptions, sdc, lvs,
+drc, bench, coverage, power (6.98 mW), gatesim, ir and mutants.
+``equiv``, ``rtl`` and ``clocks`` now pass; they failed only on their
+pending rows, which are removed. Register setup and hold (+0.057 ns),
+readback, recovery and removal pass in every mode and corner. Open:
+
+- Track outputs: -0.91 ns at ss, 66 of 291 output endpoints. The worst
+  path runs from the output flop (0.87 ns clock to Q) through the bypass
+  multiplexer (0.61 ns) and the kept ``buf_16``, which drives 597 fF, 540
+  of it wire, to the switch-box NAND on the far edge, which switches 1.41
+  ns after the ``buf_16``. The scan buffers did not touch this path.
+- Antennas: 125 nets, worst ratio 1,528 against 400 on met3; 58 are a
+  track's receiver net and 37 a repair buffer's net, all over the side-area
+  ratio on met2 or met3.
+- Electrical: 64 pins over the slew limit at ss (worst 3.03 ns behind a
+  ``nor3b_4`` into 189 fF in tile (0,0)), among them the tile output nets
+  at their far edges (up to 1.93 ns), and 7 over capacitance.
+- The loop item of ``constrained`` (the OpenSTA fault) and the die-area
+  goal, as before.
+
+Two changes follow (commit 6db159a):
+
+- Each tile output's two NANDs on each edge hang on a ``buf_8`` of their
+  own at their centroid, fed from the kept output net
+  (``split_output_sides``, ``flow/partition/tiles.tcl``). The crossbar
+  loads stay on the output net, which keeps its RTL name, so the loops
+  through the crossbar stay cut where the RTL's are; the split of the
+  sixth round fed the crossbar from a parallel buffer and moved them.
+  Before the partition was built with it, the 256 buffers were added by
+  script to the rebuild's final database and ``signoff run --only equiv``
+  was run on that netlist (``build/signoff/split_equiv``): it failed only
+  on the pending row that has since been removed.
+- The ECO puts antenna diodes on the detailed routes before its timing
+  repair, so that its one detailed route also routes the nets that got a
+  diode.
+
+The partition is being built again with both from its floorplan.
