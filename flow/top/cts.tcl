@@ -404,6 +404,7 @@ proc tap_group {tap} {
   if {[string match *_io $tap]} { return io }
   return [expr {[string match cfg_clk_* $tap] ? "cfg_clk" : "clk"}]
 }
+set io_insertion 3.0
 for {set round 1} {$round <= 2} {incr round} {
   sta::worst_slack_cmd max
   set arrivals {}
@@ -424,6 +425,13 @@ for {set round 1} {$round <= 2} {incr round} {
     set group [tap_group $tap]
     dict set targets $group [expr {max([dict get $targets $group], [mean $times])}]
   }
+  # The I/O registers capture the output track selects from the
+  # partitions, whose registers sit a partition tree (2.8 ns at ss) behind
+  # their pins. Clocked at 1.35 ns, the user_out registers missed setup by
+  # up to 1.43 ns at global route, the worst from the south-east partition.
+  # They are taken to 3.0 ns, under the 3.4 ns that the output budget allows
+  # them (design review R16).
+  dict set targets io [expr {max([dict get $targets io], $io_insertion)}]
   foreach {clock name} $partition_taps {
     set pin [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"]
     set time [expr {[arrival $pin ss] + $partition_insertion($clock,ss)}]
@@ -485,7 +493,9 @@ set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+# With 0.05 ns of hold margin here, scan_in and s_axi_wdata read -0.03 ns
+# at global-route parasitics.
+repair_timing -hold -hold_margin 0.1 -max_utilization 70
 dict for {name master} $select_masters {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
