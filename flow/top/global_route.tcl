@@ -17,9 +17,8 @@ route_layers
 # crossings are not given to the global router. Each gets a route of its
 # own: up from its driver in the driver's cell, across on met5 in the
 # receiver pin's global-route row, and down to the receiver pin on met3.
-# The met5 capacity of those rows is taken from every other net, so nothing
-# else runs on met5 where a crossing does, and the detailed router gets the
-# crossings' guides from here.
+# The met5 capacity of those rows is taken from the other nets (below), and
+# the detailed router gets the crossings' guides from here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gcell [um 6.9]
@@ -45,6 +44,22 @@ foreach inst [$block getInsts] {
   lappend crossing_routes [list $net $driver_column $driver_row $receiver_column $receiver_row]
 }
 if {[llength $crossing_routes] != 256} { error "expected 256 crossing nets, found [llength $crossing_routes]" }
+# Over an SRAM nothing else may run in a crossing's row, and met5 there is
+# taken whole. Beside the SRAMs and in the gaps between them, met5 also
+# carries other nets across the column: taken whole there too, it pushed a
+# gap wire of the westbound selects round the foot of the column (806 fF,
+# -2.95 ns at global route), so there other nets keep half of it, the
+# track that the crossing does not use.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} { lappend srams [$inst getBBox] }
+}
+proc adjust_met5 {low bottom high adjustment} {
+  if {$high - $low < [um 2.0]} return
+  set_global_routing_region_adjustment [list [expr {($low + [um 0.5]) / double($::dbu)}] \
+    [expr {($bottom + [um 0.5]) / double($::dbu)}] [expr {($high - [um 0.5]) / double($::dbu)}] \
+    [expr {($bottom + $::gcell - [um 0.5]) / double($::dbu)}]] -layer met5 -adjustment $adjustment
+}
 set rows {}
 foreach route $crossing_routes {
   lassign $route net driver_column driver_row receiver_column receiver_row
@@ -53,9 +68,17 @@ foreach route $crossing_routes {
   set low [expr {min($driver_column, $receiver_column) * $gcell}]
   set high [expr {(max($driver_column, $receiver_column) + 1) * $gcell}]
   set bottom [expr {$receiver_row * $gcell}]
-  set_global_routing_region_adjustment [list [expr {($low + [um 0.5]) / double($dbu)}] \
-    [expr {($bottom + [um 0.5]) / double($dbu)}] [expr {($high - [um 0.5]) / double($dbu)}] \
-    [expr {($bottom + $gcell - [um 0.5]) / double($dbu)}]] -layer met5 -adjustment 1.0
+  set over ""
+  foreach box $srams {
+    if {$bottom + $gcell > [$box yMin] && $bottom < [$box yMax]} { set over $box }
+  }
+  if {$over eq ""} {
+    adjust_met5 $low $bottom $high 0.5
+  } else {
+    adjust_met5 $low $bottom [$over xMin] 0.5
+    adjust_met5 [$over xMin] $bottom [$over xMax] 1.0
+    adjust_met5 [$over xMax] $bottom $high 0.5
+  }
 }
 
 # Repair at global-route parasitics ran for two hours without ending in an
