@@ -670,3 +670,45 @@ Two changes follow (commit 6db159a):
   diode.
 
 The partition is being built again with both from its floorplan.
+
+Eighth round: edge buffers at their loads
+-----------------------------------------
+
+The partition of commit 16b4e2d was built from synthesis to GDS on a
+fresh build folder (``make -f flow/partition.mk partition-gds``), and its
+views written one corner a session (``partition-views``).
+
+- Global route: 473 edges over, setup -0.64 ns, hold +0.09 ns at ss.
+- Detailed route: 0 violations; the ECO then found 115 nets over the
+  antenna rule, put in 251 diodes, repaired timing (setup -0.575 ns on
+  ``track_south_out[42]``, 112 endpoints) and routed 3,485 nets again to
+  0 violations.
+- Sign-off (``signoff run signoff/efpga_partition.toml --record -j 6``,
+  about 21 minutes): SIGNOFF FAIL with 22 groups passing, equiv, rtl,
+  lvs, drc, power (7.30 mW), ir, bench, gatesim, mutants and coverage
+  among them. Open: track outputs up to 0.59 ns after their budget (119
+  of 291), 47 antenna nets (worst ratio 904 on met3), 36 slew pins (worst
+  2.13 ns) and 5 capacitance pins at ss, the loop item of ``constrained``
+  and the die-area goal. Failed: 12 of 226 ``clk`` pins at 245 ps of clock
+  slew at tt, against 150 ps; the build before passed this.
+
+The worst output path, read on the final database with its ss parasitics:
+
+::
+
+  u_output_stage.registered_value/Q   sdfxtp_4   65 fF   0.869 ns
+  u_output_stage.u_bypass/X           mux2_4     18 fF   0.633 ns
+  u_output_stage.u_output_drive/X     buf_16    424 fF   0.350 ns
+  u_output_stage.u_side_drive_2/X     buf_12     84 fF   1.064 ns
+  u_switch_box...u_own/Y              nand2_4            0.142 ns
+  u_switch_box...u_merge/Y            nand2_4            0.107 ns
+  u_switch_box...u_drive/X            buf_8      68 fF   0.328 ns
+
+The ``buf_16`` still drives 374 fF of wire: each edge buffer stood at the
+centroid of its own loads, near its edge, so that the net from the
+``buf_16`` was a tree to all four edges, and the far buffer's input sees
+its slope 0.7 ns late. The edge buffers now stand beside the output
+driver (``split_output_sides``), so that each edge's wire has a driver of
+its own. At global route that read setup -0.51 ns against -0.64 ns and
+a total of -19.8 ns against -29.7 ns, with 535 edges over against 473;
+it is being routed (``build/partition_side``).

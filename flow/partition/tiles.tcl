@@ -210,18 +210,19 @@ proc split_output_sides {} {
       set buffer_name [string map [list .u_output_drive .u_side_drive_$side] $name]
       set buffer [odb::dbInst_create $block $master $buffer_name]
       set net [odb::dbNet_create $block "${buffer_name}_X"]
-      set sum_x 0
-      set sum_y 0
       foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
         $iterm disconnect
         $iterm connect $net
       }
       [$buffer findITerm A] connect $output_net
       [$buffer findITerm X] connect $net
-      $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      # Beside the output driver, so that each edge's wire has a driver of
+      # its own: set at the centroid of its loads, the four buffers left the
+      # buf_16 with a tree to all four edges (374 fF of wire, 1.06 ns to the
+      # far buffer's input at ss).
+      lassign [$inst getLocation] x y
+      set offset [expr {($side - 1.5) * 2 * [$master getWidth]}]
+      $buffer setLocation [expr {int($x + $offset)}] $y
       $buffer setPlacementStatus PLACED
       incr buffers
     }
