@@ -712,3 +712,6 @@ driver (``split_output_sides``), so that each edge's wire has a driver of
 its own. At global route that read setup -0.51 ns against -0.64 ns and
 a total of -19.8 ns against -29.7 ns, with 535 edges over against 473;
 it is being routed (``build/partition_side``).
+
+``runs/partition_final.png`` is the final database of this build (drawn
+by ``flow/common/final.tcl``).

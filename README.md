@@ -23,103 +23,75 @@ run records in `runs/`.
 The design is **not signed off**, and release 1.0 has not been made.
 `signoff/pending` lists every open item with its figure and cause.
 
-The first layout of both levels (the partition's fourth round and the
-first routed top) measured hops of up to 2.87 ns against 1.5 ns and track
-outputs up to 1.03 ns late, so the tracks were redesigned. Each track is
-now a kept `buf_8` driver, a kept `buf_16` receiver as the wire's only load,
-and a `buf_16` output driver behind each tile output's bypass mux, with a
-NAND-NAND crossing select that drives the wire over the SRAM (commit
-606fc5c, `doc/specification.rst`, "Track interface"). The partition's
-flow holds each tile's switch-box cells along the edges of its quarter, and
-the top's flow puts the I/O registers on the leg and each crossing select
-beside the partition that drives it.
-
-In this round the partition was built again from a clean folder with the
-committed flow (commits 4f316bc to 60091ef): the tile outputs' crossbar
-loads on a buffer of their own, port buffers on every switching input,
-the clock ports' driver in the flow constraints, and an ECO stage that
-repairs at extracted parasitics (`runs/partition_route.rst`, sixth round),
-and signed off as far as it goes. Its sign-off run led to three flow
-changes since (the output split taken out again, clock clusters of 10, a
-buffer on each flop's scan output, commits 18babf4 to 0b66eaf), and the
-partition is being built once more with them; figures below are of the
-earlier build. The top was taken from its floorplan through global route
-on views of that partition, with the core's met4 straps kept off the
-macros and a buffer at each SRAM read-data pin; its detailed route did not
-converge and was stopped (`runs/top_route.rst`, "Top on the tiled
-partition").
+The first layout of both levels measured hops of up to 2.87 ns against
+1.5 ns and track outputs up to 1.03 ns late, so the tracks were
+redesigned: each track is a kept `buf_8` driver, a kept `buf_16` receiver
+as the wire's only load, and a `buf_16` output driver behind each tile
+output's bypass mux, with a NAND-NAND crossing select that drives the wire
+over the SRAM (`doc/specification.rst`, "Track interface"). The
+partition's flow holds each tile's switch-box cells along the edges of its
+quarter and puts each tile output's edge loads on a buffer of their own;
+the top's flow puts the I/O registers on the leg, each crossing select
+beside the partition that drives it, and routes the 256 crossings on met5
+by script.
 
 Where the figures come from:
 
-- New design: the clean partition build of commits 4f316bc to 60091ef and
-  its sign-off run (`runs/signoff.csv`, `runs/partition_route.rst`, sixth
-  round), the first sign-off run of the
-  routed tiled partition before any ECO (`build/signoff/partition_tiled`,
-  fifth round), and the top's global routes of commit 110faff
-  (`runs/top_route.rst`); hop table on placement parasitics of both
-  (commit aaee8ef, estimate); bench and mutants on the RTL and bench of
-  commit 2c7ab15; the partition's gate-level runs on the earlier routed
-  partition's netlist with the current bench (2,055 s, pass).
-- First layout: the partition's sign-off run on the flow of commit 41ae2e7
-  (`runs/signoff.csv`); the first routed top, whose first sign-off run is
-  `runs/top_signoff.rst` (RTL of commit 606fc5c against the older layout).
+- Partition: built from synthesis to GDS on a clean folder with the flow
+  of commit 16b4e2d, and its sign-off run with `--record`
+  (`runs/signoff.csv`, `runs/partition_route.rst`, eighth round).
+  Commit 19a25a9 moves the edge buffers beside the output driver; that
+  build reads -0.51 ns at global route against -0.64 ns and is not yet
+  through sign-off.
+- Top: global route of commit 16b4e2d on the partition's views of the
+  run above (`runs/top_route.rst`); its detailed route on those views had
+  not converged at the time of this README (over 40 passes, 230 to 330
+  violations).
+- Hop table on placement parasitics (commit aaee8ef, estimate); the first
+  layout's figures from its own runs (`runs/top_signoff.rst`).
 
 What is closed:
 
 - The track interface in the RTL, reviewed once more before it was built
   (`doc/design_review.rst`, F1 to F6), with the bench passing on it.
-- Every tile in its own quarter: the switch-box cells held along the
-  quarter's edges keep 97 to 100% of each tile's cells within 20 um of its
-  quarter.
-- The tiled partition routes with no violation. The sign-off run of the
-  clean build after its ECO passes routing, DRC, LVS, the bench, the
-  gate-level runs from random starts, mutants, coverage, power, IR drop and
-  the constraints, and register setup and hold, readback, recovery and
-  removal in every mode and corner; the config crossings are taken on
-  their listed scheme.
+- Every tile in its own quarter of the partition.
+- The partition's sign-off run of commit 16b4e2d passes 22 groups:
+  equivalence with the RTL and the synthesized netlist, rtl, lvs, drc,
+  routing, placement, grid, parasitics, corners, crossings, exceptions,
+  sdc, power (7.30 mW), IR drop, the bench, the gate-level runs from random
+  starts, mutants and coverage; register setup (+0.78 ns) and hold
+  (+0.06 ns), readback, recovery and removal in every mode and corner.
 - The `test_mode` mutant at the reset synchronizer's bypass is caught.
 
 What is open, in order of size:
 
-- The partition with the track interface routes only in a much wider
-  core, 1,700 sites (29%), with a die of 763,732 um2 against the 412,000
-  um2 goal: at 1,400 sites global route left 6,816 edges over. Each
-  received track spans its tile to reach the three turn multiplexers on
-  the other edges, which adds about 290,000 um of placed wire a partition.
-- The partition's sign-off run of the clean build (SIGNOFF FAIL, 19 groups
-  passing): track outputs up to 0.54 ns after their 2.9 ns budget (58 of
-  291), behind an output flop whose Q also carried a 300 um scan link (now
-  behind a buffer of its own) and the kept `buf_16` into 452 fF;
-  equivalence fails where the tile-output split of that build moved 64
-  outputs' loop cuts away from the RTL's (the split is taken out again);
-  130 antenna nets, since the ECO runs no antenna round (each
-  took 35 to 45 minutes); 38 slew pins on diodes' nets and 5 capacitance
-  pins; two pointer flops 0.36 ps over the clock-slew limit.
-- The top of the new design is not routed, so there is no flat timing or
-  hop table on extracted parasitics. At global route on the partition's
-  clock-tree views it reads -2.71 ns setup and -0.09 ns hold, the setup on
-  crossings that leave their row over an SRAM (up to 2.91 ns pin to pin
-  against 0.8 ns), with 286 edges over.
-- The first sign-off run of the top (older layout) fails LVS where the core
-  grid's met4 straps ran over the macros (cut there now), DRC at SRAM 3's
-  pins, antennas, slew and the SRAM read-data pins' capacitance (each pin
-  now buffered in the gap), recovery into RAM tile 3, hold of the AXI
-  inputs in shift, and gate-level runs from random starts
-  (`runs/top_signoff.rst`).
-- Across the RAM column at placement estimates: hops up to 1.89 ns, with
-  the driver, the select and the receiver each near 0.55 to 0.65 ns.
+- The partition's die: the track interface routes only in a 1,700-site
+  core (29%), a die of 763,732 um2 against the 412,000 um2 goal.
+- Partition track outputs up to 0.59 ns after their 2.9 ns budget at ss
+  (119 of 291), caused by the tile output's wire (above); 47 antenna nets
+  (worst ratio 904 on met3); 36 slew pins and 5 capacitance pins at ss;
+  12 `clk` pins at 245 ps of clock slew at tt against 150 ps.
+- The top on the new partition: detailed route not converged, so no final
+  database, no top sign-off run, no flat timing and no hop table on
+  extracted parasitics. At global route (commit 16b4e2d) it read 22 edges
+  over, setup -0.45 ns, hold +0.04 ns, 254 of 256 crossings straight on
+  met5, worst crossing 0.879 ns pin to pin.
+- The first sign-off run of the top (older layout) failed LVS, DRC at
+  SRAM 3's pins, antennas, slew, recovery into RAM tile 3 and hold of the
+  AXI inputs in shift (`runs/top_signoff.rst`); each has a flow change
+  since that has not yet been through a routed top.
 - The die-area goals of both levels.
 - `signoff`'s `constrained` item on loops, a fault of OpenSTA 3.1.0
   (below), tried again in this round and still reproduced.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | clean tiled partition after its ECO: register paths met in every mode, track outputs -0.54 ns against 2.9 ns (58 of 291); first layout: -1.03 ns | sign-off run of commit 60091ef, `runs/partition_route.rst`, sixth round |
-| hold | 50 ps at ff | clean tiled partition: met in every mode, +0.061 ns; first layout: `scan_out` -0.12 ns in shift | same |
+| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths +0.78 ns in every mode, track outputs -0.59 ns against 2.9 ns (119 of 291); top at global route -0.45 ns; first layout: -1.03 ns | partition sign-off run of commit 16b4e2d, `runs/partition_route.rst` eighth round, `runs/top_route.rst` |
+| hold | 50 ps at ff | partition +0.060 ns in every mode; top at global route +0.04 ns; first layout: `scan_out` -0.12 ns in shift | same |
 | hop, switch-box output to next switch box | 1.5 ns | estimate on placement parasitics: inside a partition 0.91 ns, channel 0.93 ns, RAM column 1.89 ns east and 1.75 ns west, 266 hops over; one-cycle path across the column -1.43 ns. First routed top: 4,161 over, worst 2.87 ns | `make hop-table` on placed `build/partition_u50` and `build/top_dev` (commit aaee8ef), `runs/top_route.rst` |
 | flat timing, both levels, extracted | every mode, ss and ff | not run on the new design; first routed top: user -3.39 ns, outputs from the clk pin -2.73 ns at ss | `runs/top_route.rst` |
 | user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O register taps from 1.28 ns at ss with the registers on the leg (top clock tree on placed partition views) | top clock-tree report, commit 679a5ed |
-| static IR drop | 3% per rail (1% partition, 2% top) | clean tiled partition passes (7.15 mW); first top passed with ideal supplies on its met5 pins | sign-off run of commit 60091ef, `runs/top_signoff.rst` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.004% VDD, 0.006% VSS (7.30 mW); first top passed with ideal supplies on its met5 pins | partition sign-off run of commit 16b4e2d, `runs/top_signoff.rst` |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
 | block-RAM read | at most 4 cycles | 3 cycles | bench, ram case |
 | cells | about 76,000 | 77,145 at N = 8 (Yosys, first synthesis); the flow's netlists 4 x 30,321 (partition) and 11,485 (top) | `runs/first_synthesis.rst`, flow synthesis of commit 606fc5c |
@@ -127,11 +99,11 @@ What is open, in order of size:
 | partition die area (goal) | 412,000 um2 | 763,732 um2 at 1,700 sites; first layout 610,023 um2 | same |
 | top die area (goal) | 5,330,000 um2 | 5,548,000 um2 on placed views of the 1,010-site partition; first routed top 6,223,700 um2 | top floorplan log, `runs/top_signoff.rst` |
 | channel between partitions | at most 30 um | 29.92 um | `flow/top/floorplan.tcl` |
-| global route | no overflow | clean tiled partition 176 edges, detailed route clean; top 286 edges on the partition's clock-tree views | `runs/partition_route.rst`, `runs/top_route.rst` |
-| detailed route, antennas | no violations | clean tiled partition 0 in 14 passes, 130 antenna nets after its ECO; top on the tiled partition 1,332 after 17 passes (stopped); first layout: top 6 and 72 | `runs/partition_route.rst`, `runs/top_route.rst` |
+| global route | no overflow | partition 473 edges (commit 16b4e2d; 535 with the edge buffers beside the driver, commit 19a25a9); top 22 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
+| detailed route, antennas | no violations | partition 0 violations, 47 antenna nets after its ECO; top on that partition not converged (230 to 330 after 40 passes); first layout: top 6 and 72 | `runs/partition_route.rst`, `runs/top_route.rst` |
 | scan shift | every chain | last passed on the netlists of an earlier round | `make scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized netlists in CI | `make fourstate` |
-| sign-off | SIGNOFF PASS at both levels | clean tiled partition: SIGNOFF FAIL with 19 groups passing (bench, gate-level runs, mutants, coverage, LVS, DRC, routing, power, IR among them); equivalence fails on the tile-output split, since taken out; clocks 0.36 ps over at two pointer flops; slack, electrical, antenna, loops and goal open; top: first layout SIGNOFF FAIL (18 groups pass), the tiled top not routed | `runs/signoff.csv` (commit 60091ef), `runs/top_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL with 22 groups passing; failed clocks (245 ps at tt on 12 pins); slack, electrical, antenna, loops and goal open; top: first layout SIGNOFF FAIL (18 groups pass), the new top not routed | `runs/signoff.csv` (commit 16b4e2d), `runs/top_signoff.rst` |
 | scan chains | at most 400 flops | 225 a partition | placement log |
 | RTL coverage | 90% lines and branches | 100% and 100% at the top's first sign-off run | `runs/top_signoff.rst` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | `signoff run --only mutants` on commit 2c7ab15 |
