@@ -551,3 +551,32 @@ crossings by script                    9          -0.62   -0.14   256 of 256, 0.
 The pin-to-pin figure is the delay from the sending partition's pin to the
 receiving one at ss with global-route parasitics, against the 0.8 ns
 between the partition port budgets.
+
+Top on the partition of commit 16b4e2d
+--------------------------------------
+
+``make -f flow/top.mk top-gds`` on the views of the partition built from
+a clean folder (``runs/partition_route.rst``, eighth round). Floorplan to
+global route took about ten minutes. Global route: 22 edges over, setup
+-0.45 ns, hold +0.04 ns at ss, 254 of 256 crossings straight on met5,
+worst crossing 0.879 ns pin to pin.
+
+The detailed route (eight threads) did not converge: from the 10th to the
+41st pass it stayed between 230 and 330 violations. Its report after the
+40th pass (253 violations), read by layer and place:
+
+- 246 on met5: 183 shorts and 63 spacing faults; 4 on met4, 2 on met2,
+  1 on via4.
+- 281 of the nets named in them are crossing nets, 26 supply nets, 193
+  others.
+- 120 lie between x = 1,000 and 1,050 um, where the crossings of all four
+  rows meet the column's west edge and turn onto the partitions' pins;
+  the rest spread along the column (x = 1,050 to 1,750 um).
+
+The crossing guides hold one met5 track for each crossing, and other nets
+may still take half of met5 beside and between the SRAMs (the region
+adjustment of 0.5). The detailed router then routes other nets across
+those tracks at the column's edge, where the crossings leave met5 for the
+pins, and rips them up again each pass. The next step is to keep met5
+free of other nets over the crossings' own tracks and their way down to
+the pins, rather than by a share of the whole band.
