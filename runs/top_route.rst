@@ -580,3 +580,26 @@ those tracks at the column's edge, where the crossings leave met5 for the
 pins, and rips them up again each pass. The next step is to keep met5
 free of other nets over the crossings' own tracks and their way down to
 the pins, rather than by a share of the whole band.
+
+Trial: met5 taken whole at the crossings' ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To keep other nets off the crossings' via stacks, the met5 adjustment of
+two global-route cells at each end of every crossing row was set to 1.0
+(the rest as before), and global route was run again from the same
+clock-tree database. The crossing rows cover nearly the whole height of
+the column, so this took met5 from every net along both of the column's
+edges:
+
+=============================== ========== ======= ======= ===========================
+global route                    overflow   setup   hold    crossings straight,
+                                           (ns)    (ns)    worst pin to pin (ns)
+=============================== ========== ======= ======= ===========================
+half of met5 at the ends        22         -0.45   +0.04   254 of 256, 0.879
+met5 taken whole at the ends    22         -1.27   +0.02   254 of 256, 0.894
+=============================== ========== ======= ======= ===========================
+
+The worst path then ran from SRAM 1's ``dout1[9]`` through its read buffer,
+which drove 926 fF (3.65 ns of slew) on a way round the column's edge. The
+change was taken back. What the detailed router needs is room at the via
+stacks themselves, a cell or a track, not a band along the whole edge.

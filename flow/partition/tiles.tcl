@@ -248,7 +248,19 @@ proc keep_track_cells {} {
       }
       if {$source eq "NULL"} { error "[$inst getName] has no driver" }
       lassign [$inst getLocation] x y
-      $source setLocation [expr {$x - [[$source getMaster] getWidth]}] $y
+      set x [expr {$x - [[$source getMaster] getWidth]}]
+      $source setLocation $x $y
+      # The output flop goes beside the mux too: left where the placer put
+      # it, its Q carried 152 fF to the mux (1.19 ns of slew, 1.53 ns clock
+      # to Q at ss), the worst track output's first stage.
+      set flop NULL
+      foreach iterm [[[$source findITerm A0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set flop [$iterm getInst] }
+      }
+      if {$flop eq "NULL" || ![string match *registered_value* [$flop getName]]} {
+        error "[$source getName] has no output flop on A0"
+      }
+      $flop setLocation [expr {$x - [[$flop getMaster] getWidth]}] $y
     }
     $inst setDoNotTouch true
     incr kept
