@@ -715,3 +715,39 @@ it is being routed (``build/partition_side``).
 
 ``runs/partition_final.png`` is the final database of this build (drawn
 by ``flow/common/final.tcl``).
+
+Ninth round: edge buffers beside the driver
+-------------------------------------------
+
+The flow of commit 19a25a9 (edge buffers beside the output driver) was
+built in ``build/partition_side`` and signed off without ``--record``
+(``build/signoff/partition_side``).
+
+- Global route: 535 edges over, setup -0.51 ns at ss.
+- ECO: setup -0.441 ns at its own estimate (31 endpoints), 73 antenna nets
+  left after its diodes.
+- Sign-off: SIGNOFF FAIL with 22 groups passing. Track outputs -1.09 ns
+  (103 of 291), worse than the eighth round's -0.59 ns; 73 antenna nets
+  (worst ratio 1,191 on met3, on a buffered ``cfg_bypass_en``); 16 slew
+  pins at ss (worst 3.05 ns) and 7 capacitance pins; the clock slew of the
+  eighth round did not recur (the clocks group failed only on its pending
+  row, which matched nothing).
+
+The worst output path, from sign-off's report:
+
+::
+
+  clk_balance (clkdlybuf4s50_2) ... leaf clkbuf_16     2.98 ns at the flop
+  registered_value/Q      sdfxtp_2   152 fF   slew 1.19   1.529 ns
+  u_bypass/X              mux2_4      15 fF               0.844 ns
+  u_output_drive/X        buf_16     239 fF               0.436 ns
+  u_side_drive_1/X        buf_8      107 fF               0.503 ns
+  u_own, u_merge          nand2_1                         0.367 ns
+  u_drive/X               buf_8       67 fF               0.306 ns
+
+The edge buffer did its part (0.50 ns against 1.06 ns in the eighth
+round, and the ``buf_16`` now drives 239 fF against 424), but the output
+flop now stood away from its bypass mux, and its Q carried 152 fF. The
+placement script moved the mux beside the output driver and left the flop
+where the placer put it. From commit 6562c98 the flop goes beside the mux
+too; that build is under way in ``build/partition_flop``.
