@@ -40,9 +40,11 @@ Where the figures come from:
 - Partition: built from synthesis to GDS on a clean folder with the flow
   of commit 16b4e2d, and its sign-off run with `--record`
   (`runs/signoff.csv`, `runs/partition_route.rst`, eighth round).
-  Commit 19a25a9 moves the edge buffers beside the output driver; that
-  build reads -0.51 ns at global route against -0.64 ns and is not yet
-  through sign-off.
+  Commit 19a25a9 moved the edge buffers beside the output driver; that
+  build signed off (without `--record`) at -1.09 ns on track outputs,
+  since the output flop then stood away from its bypass mux
+  (`runs/partition_route.rst`, ninth round). A build with the flop beside
+  the mux (commit 6562c98) was under way at the time of this README.
 - Top: global route of commit 16b4e2d on the partition's views of the
   run above (`runs/top_route.rst`); its detailed route on those views had
   not converged at the time of this README (over 40 passes, 230 to 330
