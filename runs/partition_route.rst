@@ -751,3 +751,34 @@ flop now stood away from its bypass mux, and its Q carried 152 fF. The
 placement script moved the mux beside the output driver and left the flop
 where the placer put it. From commit 6562c98 the flop goes beside the mux
 too; that build is under way in ``build/partition_flop``.
+
+Tenth round: where the output stage stands
+------------------------------------------
+
+Three placements of the output stage were compared at global route, each
+from synthesis on its own build folder (setup at ss, global-route
+parasitics, after the stage's repair):
+
+==================================================== ======= ========= ==========
+output stage                                         setup   total     edges over
+                                                     (ns)    (ns)
+==================================================== ======= ========= ==========
+edge buffers at their loads (commit 16b4e2d)         -0.64   -29.7     473
+edge buffers beside the driver, driver at the        -0.51   -19.8     535
+centroid of its loads (commit 19a25a9)
+as above, output flop moved beside the mux           -1.83   -19.4     n/r
+(commit 6562c98)
+driver left where the placer put it, edge buffers    -0.62   -6.2      n/r
+beside it, flop where the placer put it
+==================================================== ======= ========= ==========
+
+Moving the flop to the driver lengthened its D path from the LUTs: the
+worst path ran from ``track_south_in[25]`` through a ``nand2_1`` into
+145 fF (2.29 ns of slew) to an output flop, -1.83 ns; that build was
+stopped in its detailed route. With the driver left where the placer put
+it, between its flop and its loads, the worst track output read -0.21 ns
+and the worst register path -0.29 ns; the worst figure, -0.62 ns, is the
+configuration read-data pass-through (``cfg_rdata_in`` to
+``cfg_rdata_out``), which passed at sign-off in the eighth round. This
+placement is the flow from commit after 6562c98 and is being built
+through sign-off. "n/r": not read.

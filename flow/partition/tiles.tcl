@@ -159,9 +159,15 @@ proc place_track_loads {} {
   set diodes 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {\.(u_receive|u_output_drive)$} $name]} continue
+    if {![regexp {\.(u_receive|u_output_drive)$} $name -> kind]} continue
     set output [$inst findITerm X]
-    lassign [load_centroid $output] x y
+    if {$kind eq "u_output_drive"} {
+      # The output driver stays where the placer put it, between its flop
+      # and its loads, with its edge buffers beside it.
+      lassign [$inst getLocation] x y
+    } else {
+      lassign [load_centroid $output] x y
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr moved
@@ -250,17 +256,6 @@ proc keep_track_cells {} {
       lassign [$inst getLocation] x y
       set x [expr {$x - [[$source getMaster] getWidth]}]
       $source setLocation $x $y
-      # The output flop goes beside the mux too: left where the placer put
-      # it, its Q carried 152 fF to the mux (1.19 ns of slew, 1.53 ns clock
-      # to Q at ss), the worst track output's first stage.
-      set flop NULL
-      foreach iterm [[[$source findITerm A0] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set flop [$iterm getInst] }
-      }
-      if {$flop eq "NULL" || ![string match *registered_value* [$flop getName]]} {
-        error "[$source getName] has no output flop on A0"
-      }
-      $flop setLocation [expr {$x - [[$flop getMaster] getWidth]}] $y
     }
     $inst setDoNotTouch true
     incr kept
