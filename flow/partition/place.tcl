@@ -81,7 +81,7 @@ puts "Utilization [format %.1f [expr {100.0 * $cell_area / $core_area}]]%, targe
 global_placement -density $density -timing_driven
 
 # Each tile output's edge loads on buffers of their own, then receivers
-# and output drivers at their loads
+# at their loads
 split_output_sides
 place_track_loads
 release_track_muxes

@@ -148,9 +148,12 @@ proc place_track_muxes {die_width die_height} {
   puts "Switch-box cells: $placed held along their tile edges"
 }
 
-# Receivers and output drivers at the centroid of their loads
-# Each is the only driver of a wire that spreads over its tile, so it sits
-# where the loads are. A partition track input gets an antenna diode beside
+# Receivers at the centroid of their loads, output drivers where placed
+# A receiver is the only driver of a wire that spreads over its tile, so it
+# sits where the loads are. An output driver's loads are its edge buffers,
+# which stand beside it, and crossbar inputs over the tile: the placer puts
+# it between them and its flop, and moved to their centroid it drew the
+# flop's Q out to 152 fF. A partition track input gets an antenna diode beside
 # its receiver, where the long wire from the pin ends.
 proc place_track_loads {} {
   set block [ord::get_db_block]
@@ -190,8 +193,8 @@ proc place_track_loads {} {
 # drove 597 fF, 540 of it wire, and the NAND at the far edge switched 1.41
 # ns after it, so track outputs left up to 0.91 ns after their 2.9 ns
 # budget (sign-off run of the clean build without the split of commit
-# 4f316bc). Each edge's two NANDs now hang on a buf_8 of their own at
-# their centroid, fed from the tile output net, which keeps the crossbar
+# 4f316bc). Each edge's two NANDs now hang on a buf_8 of their own beside
+# the output driver, fed from the tile output net, which keeps the crossbar
 # loads and its name: the loops through the crossbar stay cut on that net
 # as in the RTL, where the earlier split, which fed the crossbar from a
 # parallel buffer, moved them.
