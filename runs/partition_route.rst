@@ -782,3 +782,18 @@ configuration read-data pass-through (``cfg_rdata_in`` to
 ``cfg_rdata_out``), which passed at sign-off in the eighth round. This
 placement is the flow from commit after 6562c98 and is being built
 through sign-off. "n/r": not read.
+
+The build of commit c112a31 (``build/partition_b`` in a worktree of that
+commit; the comment-only commit 5bbaaed followed) went through detailed
+route (0 violations), the ECO (setup -0.069 ns at its estimate, 5
+endpoints) and a sign-off run without ``--record``: SIGNOFF FAIL with 22
+groups passing (equiv, lvs, drc, routing, bench, gatesim, mutants,
+coverage, power 7.21 mW, ir among them), hold +0.041 ns. Open: output
+setup -0.57 ns on the configuration read-data pass-through
+(``cfg_rdata_in[26]`` to ``cfg_rdata_out[26]``), 14 of 291 output
+endpoints, 1.69 ns in all; the worst track output -0.17 ns
+(``track_north_out[4]``, against -0.59 in the eighth round); 43 antenna
+nets (worst ratio 568); 2 slew and 2 capacitance pins at ss around one
+gate in tile (0,0) (``_06605_``, 181 fF); clock slew clean (the clocks
+group failed only on the eighth round's pending row); the loop item and
+the die-area goal as before.

@@ -43,8 +43,14 @@ Where the figures come from:
   Commit 19a25a9 moved the edge buffers beside the output driver; that
   build signed off (without `--record`) at -1.09 ns on track outputs,
   since the output flop then stood away from its bypass mux
-  (`runs/partition_route.rst`, ninth round). A build with the flop beside
-  the mux (commit 6562c98) was under way at the time of this README.
+  (`runs/partition_route.rst`, ninth round). Moving the flop to the mux
+  (commit 6562c98) read -1.83 ns at global route and was stopped. With
+  the driver left where the placer put it (commit c112a31) the partition
+  signed off (without `--record`) at -0.57 ns on outputs, the worst on the
+  configuration read-data pass-through, with the worst track output at
+  -0.17 ns, hold +0.041 ns, 43 antenna nets, 2 slew and 2 capacitance
+  pins, and clock slew clean (`runs/partition_route.rst`, tenth round).
+  Its views have not yet been taken to the top.
 - Top: global route of commit 16b4e2d on the partition's views of the
   run above (`runs/top_route.rst`); its detailed route on those views had
   not converged at the time of this README (over 40 passes, 230 to 330
