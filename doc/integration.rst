@@ -14,12 +14,14 @@ Views
 
 ``make handoff`` builds both levels through their routed databases and
 gathers the views into ``build/handoff/efpga_top/`` and
-``build/handoff/efpga_partition/``. The folder also holds ``SHA256SUMS``
-over every file and ``commit.txt`` with the source revision. A view that is
-missing or empty stops the target, so a folder from a run that ended
-without error is complete. Liberty and SPEF come for the slow
-(``ss_100C_1v60``), typical (``tt_025C_1v80``) and fast (``ff_n40C_1v95``)
-corners.
+``build/handoff/efpga_partition/``. The partition's views come from its
+database after its two ECO rounds, and the top's from its detailed route,
+because the top's ECO stage is off unless ``TOP_ECO = yes`` is given. The
+folder also holds ``SHA256SUMS`` over every file and ``commit.txt`` with
+the source revision. A view that is missing or empty stops the target, so
+a folder from a run that ended without error is complete. Liberty and SPEF
+come for the slow (``ss_100C_1v60``), typical (``tt_025C_1v80``) and fast
+(``ff_n40C_1v95``) corners.
 
 ========= ======================================= =================================
 view      file (efpga_top)                        note
@@ -42,16 +44,24 @@ The partition's folder has the same views under its own name, with
 ``efpga_partition_pins.txt`` (every pin in order along each edge) and
 ``efpga_partition_abstract.rst``, the table of pin groups and port budgets
 that is also kept in the document "Partition abstract". The SoC needs the
-partition's views only for a flat timing run of its own.
+partition's views only for a flat timing run of its own. The partition's
+abstract has no met5 shape, so that the top's straps and routes can cross
+it. It gives each input pin the gate area behind it, and a track input the
+diffusion of its diode too, and each output pin the diffusion of its
+driver, so that the top's antenna repair sees the nets into and out of
+the partitions.
 
-The Liberty views stand for the user mode and carry no OCV, because the SoC
-derates the block as a whole. The SDC files are the block's own
-constraints. They count port budgets from the mean clock arrival at the
-block's registers through the ``at_mean_arrival`` procedure that the
-sign-off installs, and the partition's mode files source their shared
-files by their path in the project, so they are read from the project's
-root as the block's own runs read them. The SoC's timing uses the Liberty
-views instead.
+The top's Liberty views stand for the user mode and carry no OCV, because
+the SoC derates the block as a whole. The partition's Liberty views are
+written from its port budgets without case analysis, with its built tree
+and extracted parasitics, so that they serve every mode at the top, and
+they carry no OCV either, since the top derates them. The SDC files are
+the block's own constraints. They count port budgets from the mean clock
+arrival at the block's registers through the ``at_mean_arrival`` procedure
+that the sign-off installs, and the partition's mode files source their
+shared files by their path in the project, so they are read from the
+project's root as the block's own runs read them. The SoC's timing uses the
+Liberty views instead.
 
 Partition ports
 ---------------
@@ -70,26 +80,26 @@ output pin is driven by the ``buf_8`` track driver of its tile's switch
 box, and an input pin loads the ``buf_16`` track receiver of its tile and a
 ``diode_2`` beside it, whose diffusion the abstract declares as
 ``ANTENNADIFFAREA`` on the pin. The interface specification, section
-"Track pins", names these cells. The other pins, clocks apart, have port
-buffers, a ``buf_4`` on each input and a ``buf_12`` on each output.
+"Track pins", names these cells. The other pins, the clocks and
+``test_mode`` apart, get a port buffer at placement, a ``buf_4`` on each
+input and a ``buf_12`` on each output, which later repair may resize.
+``test_mode`` is constant in every mode.
 
 Outline and pins
 ----------------
 
-The figures in this section come from the top's floorplan database
-(``build/top/2_floorplan.odb``, written by ``flow/top/floorplan.tcl``),
-which holds the partition of the first layout, 640.78 um wide. The tiled
-partition's width is chosen at its global route
-(``runs/partition_route.rst``), and the upright's width, the notch's left
-edge and the pin positions below move with it.
+The outline follows from the top's floorplan script and the partition's
+die of 802.24 x 952.00 um (specification, section "Floorplan"). The pin
+positions below are those of the routed top, which keeps the pins that its
+floorplan placed.
 
-The die is 2,874.54 x 2,165.12 um. The SoC's ADC sits in a notch at its
-upper right, from x = 2,270.10 um to the right edge and from y = 206.72 um
+The die is 3,197.46 x 2,165.12 um. The SoC's ADC sits in a notch at its
+upper right, from x = 2,593.02 um to the right edge and from y = 206.72 um
 to the top, so the notch is 604.44 x 1,958.40 um. The fabric fills the
 upright on the left, and the leg runs 604.44 um beneath the notch with a
 height of 206.72 um (a band of 74 cell rows, 201.28 um, and the die
-margin). In the floorplan script the band's height comes from the 230 or so
-signals that cross under the notch on met3.
+margin). The band's height comes from the 230 or so signals that cross
+under the notch on met3.
 
 A hard placement blockage and routing obstructions on met1 to met5 hold the
 notch empty up to the die edge. The LEF abstract obstructs the upright and
@@ -103,8 +113,8 @@ edges and the other edges carry no pins. Pins are met2, 0.14 um wide and
 0.485 um deep, at a pitch of 1.38 um. The floorplan script gives each group
 a region, and the pin placer chooses the order inside it, so the order
 within a group can change from one floorplan run to the next. The position
-of every pin is in the LEF abstract. The groups of the current floorplan
-database, from the upright's end of the leg:
+of every pin is in the LEF abstract. The groups, from the upright's end of
+the leg:
 
 .. list-table::
    :header-rows: 1
@@ -118,36 +128,36 @@ database, from the upright's end of the leg:
    * - ``clk``, ``rst_n``, ``cfg_phase``, ``test_mode``, ``scan_en``,
        ``scan_in[6:0]``, ``scan_out[6:0]``
      - 19
-     - 2,281.37
-     - 2,306.21
-     - 2,280.10 to 2,340.10
+     - 2,604.29
+     - 2,629.13
+     - 2,603.02 to 2,663.02
    * - I/O tile 0: ``user_in[15:0]``, ``user_out[15:0]``, ``user_irq[0]``
      - 33
-     - 2,343.47
-     - 2,387.63
-     - 2,342.10 to 2,422.10
+     - 2,666.39
+     - 2,710.55
+     - 2,665.02 to 2,745.02
    * - I/O tile 1: ``user_in[31:16]``, ``user_out[31:16]``, ``user_irq[1]``
      - 33
-     - 2,424.89
-     - 2,469.05
-     - 2,424.10 to 2,504.10
+     - 2,747.81
+     - 2,791.97
+     - 2,747.02 to 2,827.02
    * - I/O tile 2: ``user_in[47:32]``, ``user_out[47:32]``, ``user_irq[2]``
      - 33
-     - 2,506.31
-     - 2,550.47
-     - 2,506.10 to 2,586.10
+     - 2,829.23
+     - 2,873.39
+     - 2,829.02 to 2,909.02
    * - I/O tile 3: ``user_in[63:48]``, ``user_out[63:48]``, ``user_irq[3]``
      - 33
-     - 2,589.11
-     - 2,633.27
-     - 2,588.10 to 2,668.10
+     - 2,912.03
+     - 2,956.19
+     - 2,911.02 to 2,991.02
    * - AXI4-Lite, ``s_axi_*``
      - 112
-     - 2,670.53
-     - 2,823.71
-     - 2,670.10 to 2,864.54
+     - 2,993.45
+     - 3,146.63
+     - 2,993.02 to 3,187.46
 
-``clk`` is at x = 2,293.79 um and ``rst_n`` at 2,292.41 um. Clock, reset
+``clk`` is at x = 2,616.71 um and ``rst_n`` at 2,615.33 um. Clock, reset
 and test come first, nearest the upright, so that the I/O registers, which
 sit on the leg beside their pins, take their clock early from the root of
 the trunk. I/O tile 0 is next because its run to the bottom-left tile is
@@ -324,35 +334,36 @@ which ``cfg_phase`` is high.
 The output budget must hold the block's clock insertion delay as well,
 because the SoC times ``user_out`` from the ``clk`` pin. The specification
 (section "User I/O") therefore places the I/O registers on the leg beside
-their pins and clocks them from early taps of the trunk, at most 3.4 ns at
-the slow corner, and allows 3.0 ns for clock to Q and the path to the pin,
-within the 6.63 ns left inside the block. The flat timing after the clock
-tree checks it.
+their pins and clocks them from early taps of the trunk, at 3.0 to 3.4 ns
+at the slow corner, and allows 3.0 ns for clock to Q and the path to the
+pin, within the 6.63 ns left inside the block. The flat timing after the
+clock tree checks it from the ``clk`` pin.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, for the
 standard cells and the SRAMs. Their pins are the top's met5 straps, which
-run east to west, 1.6 um wide. The figures here come from the top's power
-grid script (``flow/top/pdn.tcl``) and the pins of an abstract written from
-the placed top (``build/top/4_place.odb``). A ``VDD`` and a ``VSS`` strap come every
-27.2 um, ``VSS`` 13.6 um below ``VDD``, from y = 19.04 um (``VSS``) to
-2,154.24 um (``VDD``), 79 straps of each. Over the SRAM column (x = 864.12
-to 1,550.42 um) every other pair is left out, so the pitch there is 54.4
-um. In the bottom band the straps run from x = 4.60 um to 2,869.94 um, and
-above it they end at x = 2,268.50 um, beside the notch. The partitions'
-met4 straps and the SRAMs' supply pins join them through vias.
+run east to west, 1.6 um wide, each on a met5 routing track. The figures
+here come from the top's power grid script and its routed database. A
+``VDD`` and a ``VSS`` strap come every 27.2 um, ``VSS`` 13.6 um below
+``VDD``, from y = 18.70 um (``VSS``) to 2,153.90 um (``VDD``), 79 straps of
+each. Over the SRAM column (x = 1,025.58 to 1,711.88 um) every other pair
+is left out, so the pitch there is 54.4 um. In the bottom band the straps
+run from x = 4.60 um to 3,192.86 um, and above it they end at
+x = 2,591.42 um, beside the notch. The partitions' met4 straps and the
+SRAMs' supply pins join them through vias.
 
 The static IR drop limit is 3% per rail, shared as 1% in the partition and
 2% at the top, because the two drops add along the path from the top's
 pins to a partition cell. The sign-off feeds each net over the whole length
 of its met5 pins. met5 is the top layer of the sky130 stack, so the SoC
 can join these straps only at their ends on the block's edges, and the
-drop along a strap to its end (up to 2,264 um of strap across the upright)
-comes on top of the block's 3% and must be budgeted by the SoC with its own
-drop up to the pins. The block's power is taken from the bench workload in
-its sign-off run, with 5 mW for each SRAM.
+drop along a strap to its end (up to 2,587 um of strap across the upright
+and 3,188 um along the band) comes on top of the block's 3% and must be
+budgeted by the SoC with its own drop up to the pins. The block's power is
+taken from the bench workload in its sign-off run, with 5 mW for each
+SRAM.
 
 Estimates
 ---------
@@ -369,69 +380,60 @@ Sign-off status
 
 The block is signed off when ``signoff`` passes at both levels and the
 project's own checks (flat timing, the hop table, scan shift, the
-four-state simulation and the floorplan check) pass. The README keeps the
-current sign-off status with its table of targets and measured results, and
-anything not yet met is listed there with its figure. Neither level has a
-final routed database yet, so the hand-off views are built again on the
-final ones. The partition is being built again with the track interface
-and the tiled floorplan, and the top with its I/O registers on the leg.
+four-state simulation and the floorplan check) pass. Both levels have been
+routed and run through ``signoff``, and neither is signed off yet. The
+hand-off views are built from the best routed databases (section
+"Views"). The README keeps the current sign-off status with its table of
+targets and measured results, and anything not yet met is listed there
+with its figure.
 
-Figures still to be measured
-----------------------------
+Figures for the SoC
+-------------------
 
-These figures come only from the final routed databases and their sign-off
-runs. The partition's come from its sign-off run on the routed database
-(signoff 1.6d, ``runs/signoff.csv``), which was laid out before the track
-interface and the tiled floorplan. Every figure that needs the new layout
-is not yet measured, and the older value is given where there is one. The
-top has no sign-off run yet.
+The figures below matter to the SoC. Their limits are those of the
+specification, and each is measured by the run named beside it. The
+measured values are kept in the README and the run records, not here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 25 20
+   :widths: 44 28 28
 
    * - figure
      - limit or target
-     - value
+     - measured by
    * - ``clk`` insertion delay at the pin, ss, tt and ff
      - given by the Liberty view
-     - not yet measured
+     - the Liberty views, ``make measure``
    * - ``cfg_clk`` insertion delay, ss and ff
      -
-     - not yet measured
+     - ``make measure``
    * - clock latency of the I/O registers' taps, ss
-     - at most 3.4 ns
-     - not yet measured with the registers on the leg (2.99 to 3.09 ns in
-       the clock-tree report with them under their tiles)
+     - 3.0 to 3.4 ns
+     - the top's clock-tree report, ``make measure``
    * - ``clk`` pin to ``user_out``, ``user_irq`` and ``cfg_phase``, ss
      - at most 6.63 ns (12.82 - 0.385 - 5.8)
-     - not yet measured
+     - ``make flat-timing``, from the ``clk`` pin
    * - setup and hold at the ``user_in`` and ``s_axi_*`` pins
      - 6.4 and 10.3 ns outside
-     - not yet measured
+     - the top's ``signoff`` run
    * - partition track outputs and inputs, ss, user and config
      - leave by 2.9 ns, arrive by 3.7 ns
-     - not yet measured on the tiled layout
+     - the partition's ``signoff`` run
    * - static IR drop in the partition, each rail
      - at most 1%
-     - not yet measured on the tiled layout (0.0063%, 0.114 mV, before
-       it, fed at the partition's own met4 pins)
+     - the partition's ``signoff`` run
    * - static IR drop at the top, each rail
      - at most 2%
-     - not yet measured
+     - the top's ``signoff`` run
    * - drop along the met5 straps when fed at their ends
+     - budgeted by the SoC
+     - not measured by the block's runs
+   * - one partition's power and the block's power at the bench workload
      -
-     - not yet measured
-   * - one partition's power at the bench workload
-     -
-     - not yet measured on the tiled layout (6.13 mW before it, 1.86 mW
-       of it in the clock tree)
-   * - block power at the bench workload
-     -
-     - not yet measured
+     - each level's ``signoff`` run
    * - setup and hold slack, every mode, ss and ff, flat across both levels
      - no negative slack
-     - not yet measured
+     - ``make flat-timing``
    * - hop delay, every boundary crossing
      - at most 1.5 ns
-     - not yet measured
+     - ``make hop-table``

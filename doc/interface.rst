@@ -1,12 +1,12 @@
 Interface
 =========
 
-This document gives everything that is seen at the ports and registers of
-``efpga_top`` and of the hardened partition ``efpga_partition``: the ports,
-the AXI4-Lite register map, the bitstream format and the behaviour of each
-reset. The testbench and the reference model are written from it. Sizes are
-given for the general cluster size N (``LUTS_PER_TILE``, 6 to 10) and worked
-out for the built value, N = 8. W = 32 tracks per tile edge and direction.
+The fabric meets the SoC at the ports and registers of ``efpga_top``, and
+the hardened partition ``efpga_partition`` meets the top at its own ports.
+What is seen there is specified here, and the testbench and the reference
+model are written from it. Sizes are given for the general cluster size N
+(``LUTS_PER_TILE``, 6 to 10) and worked out for the built value, N = 8.
+W = 32 tracks per tile edge and direction.
 
 Clocks and resets
 -----------------

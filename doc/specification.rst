@@ -15,15 +15,16 @@ in the lower leg of the L-shaped outline.
 The layout follows the replicated-tile, fixed-placement method of the
 tactical cell paper, *An improved "soft" eFPGA design and implementation
 strategy* (Aken'Ova, Lemieux and Saleh, section "Imposing Layout
-Structure"), which the review below summarizes in its section 3.5. One
-piece of the fabric is synthesized and laid out once and then repeated, and
-connections between tiles shrink to short hops of known length. The
-architecture-specific cells of that paper are not available to us, so every
-multiplexer here is built from sky130hd cells. The fabric is of the
-island-style (mesh) kind described in *A review on embedded field
+Structure"), which the review below summarizes in its section "Tactical
+eFPGA". One piece of the fabric is synthesized and laid out once and then
+repeated, and connections between tiles shrink to short hops of known
+length. The architecture-specific cells of that paper are not available to
+us, so every multiplexer here is built from sky130hd cells. The fabric is
+of the island-style (mesh) kind described in *A review on embedded field
 programmable gate array architectures and configuration tools* (Bouaziz,
-Obeid, Chtourou and Abid, section 2.1), with single-length tracks, a switch
-box in each tile and a crossbar in front of the LUTs.
+Obeid, Chtourou and Abid, section "eFPGA architectures and topologies"),
+with single-length tracks, a switch box in each tile and a crossbar in
+front of the LUTs.
 
 Ports, registers, the bitstream and frame layouts, reset behaviour and the
 outcome where requests meet are specified in the interface specification.
@@ -85,9 +86,9 @@ about 7,700 cells, which is why the crossbar is 16:1 and the switch box
 4:1.
 
 The table gives the planned tile at N = 8. Delays are slow-corner estimates
-with small loads, and the cell counts are estimates until the first
-synthesis gives them. The configuration bits follow the tile frame of the
-interface, 92N + 261 bits in all.
+with small loads, and the cell counts are the plan's estimates. The
+configuration bits follow the tile frame of the interface, 92N + 261 bits
+in all.
 
 .. list-table:: Tile at N = 8
    :header-rows: 1
@@ -141,17 +142,17 @@ interface, 92N + 261 bits in all.
 
 The track interface (section "Track interface") adds to each tile a
 receiver on each of its 128 incoming tracks, a merge cell ahead of each of
-its 128 track drivers and a driver on each of its 16 outputs, which the
-counts above leave out.
+its 128 track drivers and a driver on each of its 16 outputs, and the
+partition's placement adds four edge buffers to each output. The counts
+above leave these out.
 
 A partition is then about 18,500 cells and 170,000 um2 of cell area, and
 the whole design about 86,000 cells with the top's 12,000. Each step of N
 moves the total by about 7,000 cells (79,000 at N = 7, 72,000 at N = 6).
-The RTL is built at N = 8. The first synthesis gives the real count, and N
-is then set within 6 to 10 to bring the whole design nearest the 76,000
-cells of the requirements. On these estimates that is N = 7, which would
-change the ID register's reset value and the N = 8 figures of the
-interface.
+N is set within 6 to 10 to bring the whole design nearest the 76,000 cells
+of the requirements. The first synthesis, at N = 6, 7 and 8, put N = 8
+nearest, so the RTL is built at N = 8 (run record *First synthesis and the
+cluster size*).
 
 Top-level units
 ---------------
@@ -196,10 +197,10 @@ The SRAM has a typical-corner Liberty model only, so all SRAM timing
 figures are estimates, taken with a 10% derate. When port 0 writes and
 port 1 reads one address in the same cycle, the macro gives no defined
 result, so the tile compares the registered addresses, leaves port 1 idle
-and forwards the write data. For the same
-reason there is no byte mask. Forwarding a whole word after a masked write
-would return bytes that were never stored, so each write stores the whole
-word, and no requirement asks for byte writes.
+and forwards the write data. For the same reason there is no byte mask.
+Forwarding a whole word after a masked write would return bytes that were
+never stored, so each write stores the whole word, and no requirement asks
+for byte writes.
 
 Configuration
 -------------
@@ -220,9 +221,8 @@ Each partition takes the write bus into a rank of 32 flops at its boundary
 (``g_wdata[j].u_rank``, ``dfxtp`` cells on ``cfg_clk``, the clock of the
 word pointers). The rank loads at every edge, so it takes the word at the
 edge that ends the ``cfg_write`` cycle, the same edge at which the row
-opens, and the latches follow the rank until they close half a cycle
-later. The
-timer checks a positive latch at its closing edge, so that half cycle is
+opens, and the latches follow the rank until they close half a cycle later.
+The timer checks a positive latch at its closing edge, so that half cycle is
 timed without an exception. With the rank and the reset stage (section
 "Configuration reset"), every configuration input of the partition ends on
 the ungated ``cfg_clk`` tree, at a rank flop, the reset stage, a pointer
@@ -320,26 +320,80 @@ last write strobe. The controller refuses ``CONTROL.RUN`` until the CRC
 word of the last frame has been taken, which is at least one word slot
 after the last strobe, and the testbench asserts the rule.
 
+The path exceptions of the sign-off modes are listed below. The case
+analysis of each mode is in the table above, and the loop cuts have a
+section of their own (section "Loop cuts"). The constraints give each
+reason again beside its exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - exception
+     - modes
+     - reason
+   * - multicycle path of 4 for setup and 3 for hold from the bypass
+       enable (partition port ``cfg_bypass_en``, at the top from
+       ``u_run_control.u_bypass_enable`` through the partition pins)
+     - ``user``, ``config``
+     - The enable rises four ``clk`` cycles before the user reset is
+       released and falls when it is asserted, and the user reset holds
+       every user flop's D at 0 meanwhile (section "User logic release").
+   * - false path from the partition's configuration latches to its track
+       outputs
+     - ``user``, ``config``
+     - The latches change only while user reset is held, so nothing that
+       they send out on a track is captured. The assertions
+       ``no_write_while_running`` and ``release_after_last_write`` check
+       it.
+   * - false path through a latch's D input to ``cfg_rdata_out``
+       (partition)
+     - ``config``
+     - A row is open in the cycle after its write strobe, and the
+       controller never samples readback in the strobe's cycle or the one
+       after it (assertion ``readback_outside_write``). Readback of a
+       closed latch stays timed from its gate.
+   * - false path from the RAM tiles' latches to the partitions' east and
+       west track inputs (top)
+     - ``config``
+     - A RAM frame being written passes its data through the crossing
+       selects, while the partitions' flops take only 0 under the user
+       reset, which is released at least two ``cfg_clk`` cycles after the
+       last write.
+   * - ``set_max_delay`` of 6.0 ns without clock latency and no hold
+       check on ``rst_n`` (top)
+     - every mode
+     - ``rst_n`` is asserted asynchronously and released through a
+       synchronizer in each domain.
+
 The placement, clock tree and routing stages repair against one flow
 constraint file at each level. The partition's holds only ``test_mode``,
 so that repair sees the paths of both the ``user`` and the ``config`` mode.
-It cuts
-two sets of latch paths that only the flow needs, each with its reason in
-the file: latch outputs into flops, which neither mode captures, and latch
-D inputs, because a latch that borrows reports no slack and setup repair
-made no progress on them. The sign-off modes time both under their own case
-analysis. The top's flow constraints are the ``user`` mode with ``scan_en``
-left free, so that the shift paths are repaired for hold as well.
+It cuts two sets of latch paths that only the flow needs, each with its
+reason in the file: latch outputs into flops, which neither mode captures,
+and latch D inputs, because a latch that borrows reports no slack and
+setup repair made no progress on them. The sign-off modes time both under
+their own case analysis. The top's flow constraints are the ``user`` mode
+with ``scan_en`` left free, so that the shift paths are repaired for hold
+as well. ``scan_en`` and ``scan_in`` then get three fabric periods for
+setup, since they carry data only under the 40 ns shift clock, and the
+partition views' arcs from the configuration latches to the track outputs
+are cut, because the held write strobe shuts every word row.
 
 The partition's ECO stage repairs the routed database against the same
-flow constraints. Clock buffers and ``buf_1`` are kept out of its data
-repair, because the first ECO split a 236 fF load with a ``clkbuf_1`` and
-left five register paths 1.03 ns late behind it. Electrical repair runs
-again after timing repair, and the scan paths get a hold repair of their
-own under the ``shift`` constraints. The router's pin access of an
-unchanged cell can change when a new cell lands beside it (``DRT-1231``),
-so the nets of every cell that abuts a changed cell are routed again with
-the changed nets.
+flow constraints, in two rounds. The first repairs the detailed route on
+its extraction, and the second repairs the first round's database on that
+database's own extraction, because repair times the nets that it changes
+without their wires and the first round's new routes came out slower.
+Each round puts antenna diodes on the routed nets first, then repairs
+slew, capacitance, setup and hold, with clock buffers and ``buf_1`` kept
+out of the data repair, and routes only the changed nets again. The
+router's pin access of an unchanged cell can change when a new cell lands
+beside it (``DRT-1231``), so the nets of every cell that abuts a changed
+cell are routed again too. The shift constraints cannot be read in the ECO
+session, so shift hold is left to sign-off. The top has an ECO stage of the
+same kind, which is off by default (``TOP_ECO = yes`` turns it on), so the
+top's final database is its detailed route's.
 
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
@@ -419,10 +473,11 @@ Timing model
 
 The fabric is timed as a bitstream tool would see it. The configuration
 tools in the review place and route a user design onto the fixed fabric and
-then check its timing (section 2.2), and the tactical cell paper times each
-programmed fabric with exceptions generated from its bitstream (section
-"Delay Results"). We have no fabric compiler, so we time the unprogrammed
-fabric once and guarantee two one-cycle paths in every tile.
+then check its timing (section "eFPGA CAD tools"), and the tactical cell
+paper times each programmed fabric with exceptions generated from its
+bitstream (section "Delay Results"). We have no fabric compiler, so we time
+the unprogrammed fabric once and guarantee two one-cycle paths in every
+tile.
 
 - Tile to tile. A tile flop drives its output stage and switch box, one
   hop and the neighbour's crossbar, and one LUT and the carry chain bring
@@ -432,19 +487,22 @@ fabric once and guarantee two one-cycle paths in every tile.
   switch box.
 
 A hop runs from a track driver to the multiplexer inputs that its track
-reaches in the next tile or RAM tile. It takes at most 1.5 ns, across
-partition boundaries and the RAM column too, and the hop table counts it
-from the driver's input, so that the driver's delay into its wire is part
-of it. The timing model fixes both paths, so neither can be pipelined.
+reaches in the next tile, in a RAM tile (through the crossing select's tap)
+or in an I/O tile. It takes at most 1.5 ns, across partition boundaries
+and the RAM column too, and the hop table counts it from the driver's
+input, so that the driver's delay into its wire is part of it. A hop
+across the RAM column includes the crossing select and the met5 wire over
+the SRAM. The timing model fixes both paths, so neither can be pipelined.
 
 Track interface
 ~~~~~~~~~~~~~~~
 
-The first routed top measured hops of 2.55 ns inside a partition and 2.87
-ns across the RAM column (``runs/top_route.rst``, fourth round). Each track
-was then one net from a ``nand2_4`` to every multiplexer input of the next
-tile, spread over the whole tile, with whatever buffers repair had added
-and with the partitions' port buffers in series. A track is now built from
+The first routed top missed the 1.5 ns hop inside the partitions and
+across the RAM column (design review, section "Second review: track
+interface, I/O registers and tiled partition"). Each track was then
+one net from a ``nand2_4`` to every multiplexer input of the next tile,
+spread over the whole tile, with whatever buffers repair had added and
+with the partitions' port buffers in series. A track is now built from
 three parts, each sized for its own wire and kept from resizing.
 
 .. list-table::
@@ -458,7 +516,8 @@ three parts, each sized for its own wire and kept from resizing.
      - In the switch box, a ``nand2_1`` (``u_merge``) joins the turn and
        the tile output, and a ``buf_8`` (``u_drive``) drives the wire to
        the next tile's receiver or to the RAM column's crossing select.
-     - At its tile edge, level with the partition pin of its track.
+     - At its tile edge, level with the partition pin of its track,
+       together with the track's turn and tile-output cells.
    * - receiver
      - A ``buf_16`` (``u_receive``) on each incoming track, the only load
        of the wire. It drives the track's three switch-box turn inputs and
@@ -466,18 +525,33 @@ three parts, each sized for its own wire and kept from resizing.
      - At the centroid of its loads.
    * - output stage
      - The cut bypass multiplexer (``u_bypass``, ``mux2_4``) and a
-       ``buf_16`` (``u_output_drive``), which drives the whole tile output
-       net, the switch-box inputs of all four sides and the crossbar.
-     - At the centroid of its loads.
+       ``buf_16`` (``u_output_drive``) on the tile output net, which
+       drives the crossbar candidates and four ``buf_8`` edge buffers
+       (``u_side_drive_0`` to ``u_side_drive_3``). Each edge buffer drives
+       the two switch-box NANDs (``u_own``) of its own tile edge.
+     - The driver stays where the placer put it, between its flop and
+       its loads. The multiplexer and the edge buffers stand beside it,
+       and the flop stays where it was placed.
+
+The edge buffers are not in the RTL. The partition's placement script
+adds them after global placement, because one ``buf_16`` that drove all
+four edges and the crossbar on one net left the track outputs late
+against their budget. The crossbar candidates stay on the net that the RTL
+names, so that the loops through the crossbar are cut at the same points
+as in the RTL and the netlist stays equivalent to it. The placements of
+the output stage that were tried are compared in the run record
+*Partition routing: core size, clock trees and detailed route*, section
+"Tenth round: where the output stage stands".
 
 A partition track pin meets its driver or its receiver directly, with no
 port buffer in between. Sign-off's electrical check wants a buffer at every
 port, and the ``buf_8`` and the ``buf_16`` are those buffers, so the
-abstract shows one known cell on every track pin. Each track input pin also
-carries a ``diode_2`` beside its receiver, where the long wire from the pin
-ends. The abstract declares its diffusion (``ANTENNADIFFAREA`` on the
-pin), so that the top's antenna repair sees a diode on each long crossing
-net.
+abstract shows one known cell on every track pin, and the partition's
+placement stops if a track pin meets any cell other than its driver, its
+receiver or its diode. Each track input pin also carries a ``diode_2``
+beside its receiver, where the long wire from the pin ends. The abstract
+declares its diffusion (``ANTENNADIFFAREA`` on the pin), so that the top's
+antenna repair sees a diode on each long crossing net.
 
 Each of the 64 crossing tracks of a RAM tile passes one crossing select
 (``u_crossing_select``). It is a NAND-NAND select and non-inverting, so
@@ -513,8 +587,13 @@ wire, one ``u_pass`` input and the tap. Without the tap, the six or seven
 input-select pins that read each track would load the driver too.
 Eastbound selects stand in the west strip against the west partitions, and
 westbound ones in the east strip against the east partitions. The top's
-placement script holds the four cells of each select in a row from the
-partition edge and keeps them from resizing.
+placement script holds the cells of each select in one row, from the
+partition edge outwards: ``u_pass``, the inverter of the insert bit,
+``u_tap``, ``u_insert`` and ``u_crossing_drive``. The row is the one
+nearest the pin whose middle lies in the pin's own 6.9 um global-route
+row, because a crossing that changes rows over an SRAM finds no free
+vertical layer there. The cells are kept after repair, and any size that
+repair changed is put back.
 
 The hop across the RAM column is budgeted by part, at the slow corner with
 5% OCV. Inside a partition, and between lower and upper partitions across
@@ -588,7 +667,10 @@ User I/O
 User inputs have 6.4 ns outside, and outputs and interrupts 5.8 ns outside.
 The I/O registers sit on the leg, each in the rows just above its own pin,
 so the port paths are short and the registers take their clock from taps
-near the root of the trunk, beside the ``clk`` pin. The run of up to 2.2 mm
+near the root of the trunk, beside the ``clk`` pin. The placement script
+stacks them six to a column, two rows apart, each column at the pin of its
+first register (six pins span about the width of a scan flop), with each
+register's reset gate at D beside it. The run of up to 2.2 mm
 between the leg's far end and the bottom-left tile then lies inside the
 boundary register's one-cycle path. From an input register that path is
 clock to Q, the run, one track into the edge tile's receiver, the crossbar,
@@ -600,7 +682,9 @@ Under the notch only about 44 met5 tracks fit in the leg, against 132 runs.
 Each run therefore has its horizontal part on met3, as one straight wire
 at a height of its own in the band, with a ``buf_6`` about every 400 um
 (about 2.1 ns over 2.2 mm). The top's placement script lays the runs in
-the order of the pins and puts in the repeaters after global placement.
+the order of the pins and puts in the repeaters before global placement,
+and holds them through it, so that the horizontal part stays one straight
+wire and the output register's track select is drawn under its tile.
 The band's height is set by the count of wires on met3 (section
 "Floorplan"). The AXI port has 10.3 ns outside on a 25.64 ns clock, and its
 registers sit beside its pins.
@@ -624,14 +708,16 @@ clock latency at the registers, with 5% OCV, at most 3.4
 The input registers, the interrupt registers and the ``cfg_phase`` register
 take the same taps, so that all registers on port paths stay as near their
 mean clock arrival as the sign-off clock check requires (2% of the period
-or 300 ps, whichever is smaller, or 3% and 500 ps with macros). The input
+or 300 ps, whichever is larger, or 3% and 500 ps with macros). The input
 path from the pin to its register beside it closes without the latency
 credit. The path from a bottom tile's flop through the track select and
-the run into an output register has no LUT or carry in it, which leaves
-room for the run and for the earlier clock at the output register. In the
-other direction the earlier clock of the input registers is a hold hazard
-at the fast corner. The flat timing after the clock tree checks both
-directions.
+the run into an output register has no LUT or carry in it, but its
+launching flop is clocked a whole partition clock tree behind the
+partition's pin, while the output register is clocked early. The I/O taps
+are therefore delayed to no less than 3.0 ns at the slow corner, which
+stays under the 3.4 ns that the output budget allows. In the other
+direction the earlier clock of the input registers is a hold hazard at the
+fast corner. The flat timing after the clock tree checks both directions.
 
 Configuration ports
 ~~~~~~~~~~~~~~~~~~~
@@ -657,7 +743,8 @@ channel.
        south edge (1.6 ns at the slow corner) and 0.8 ns for the skew
        between the top's tree and the partition's make 3.0 ns. The
        ``clk`` inputs from the leg (``user_rst_n``, ``cfg_bypass_en``,
-       ``test_mode``, ``scan_en``, ``scan_in``) have the same 3.5 ns.
+       ``test_mode``, ``scan_en``, ``scan_in``) have the same 3.5 ns,
+       and ``scan_out`` leaves by 3.5 ns.
    * - ``cfg_token_out``
      - leave by 4.0
      - From a word-pointer flop.
@@ -681,6 +768,10 @@ takes 12.0 ns out of the upper partition, 0.5 ns across the channel,
 24.87 ns. The partition's constraints give each output budget as an output
 delay, which is the period less the setup uncertainty and the budget, for
 example 25.64 - 0.77 - 12.0 = 12.87 ns for ``cfg_rdata_out``.
+
+In the ``shift`` mode every partition input arrives by the tracks' 3.7 ns
+and every output leaves by 20.0 ns, half the 40 ns shift period, which
+also covers the readback's pass through the partition.
 
 Loop cuts
 ~~~~~~~~~
@@ -709,10 +800,19 @@ one-cycle paths. The paths through them remain timed segment by segment.
 The fabric timing script measures all cut arcs and RAM selects on the flat
 extracted design and publishes the table of segment delays, so no path that
 a configuration can use is left without a figure. The RAM selects are not
-cut, since they close no loop. The receivers and output drivers are
-buffers in series with the tracks and tile outputs, so every loop still
-passes a turn arc or a bypass arc. OpenSTA must report no other disabled
-arc in any mode.
+cut, since they close no loop. The receivers, output drivers and edge
+buffers are buffers in series with the tracks and tile outputs, so every
+loop still passes a turn arc or a bypass arc. OpenSTA must report no other
+disabled arc in any mode.
+
+OpenSTA 3.1.0 levelizes without regard to ``set_disable_timing`` and cuts
+the loops at arcs of its own choosing. The flow and the project's timing
+scripts therefore read cell views from which exactly the four cut arcs are
+removed (A2, B2 and C2 to Y of ``a222oi_1``, A1 to X of ``mux2_4``). The
+flow keeps both masters for ``u_turn`` and ``u_bypass`` alone and keeps
+those cells from resizing. A loop check on the synthesized netlists
+(``make partition-loops``) shows that removing both classes leaves no loop
+and that either class alone does not.
 
 Floorplan
 ---------
@@ -735,27 +835,27 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
      - The height is two tile rows of 476 um, the SRAM pitch of the top,
        which gives a core of 342 rows (930.24 um), and margins of 22 sites
        and 4 rows keep the pins clear of the rows. The width is chosen at
-       global route of the tiled placement below, as the narrowest core
-       that routes with no overflow: 1,700 sites (782 um) left 61 edges
-       over and 1,600 sites 611 (``runs/partition_route.rst``), and it is
-       then held so that the abstract and the top's floorplan do not move
-       with the netlist. The tiles are tall, so the vertical layers fill
-       first and only a wider core adds to them. The first layout, with the
-       cells spread freely over the core, routed only at 33% (1,349
-       sites). At 50% it overflowed by 6,369 edges with met2 at 98%
-       (``runs/partition_place.rst``), and by 3,063 with the vertical
-       layers derated less (``runs/partition_route.rst``, third round).
+       global route of the tiled placement below. The core of 1,700 sites
+       (782 um) is the narrowest of the widths tried at which the global
+       route came close to no overflow and the detailed route ended clean
+       (run record *Partition routing: core size, clock trees and detailed
+       route*, section "Fifth round: tiled placement with the track
+       interface"). It is held in the flow settings, so that the abstract
+       and the top's floorplan do not move with the netlist. The tiles are
+       tall, so the vertical layers fill first and only a wider core adds
+       to them.
    * - RAM column
      - 943.46 wide
      - Four SRAMs of 683.1 x 416.5 um, all R0, at a pitch of 476.1 um.
        That is 69 steps of 6.9 um, so every SRAM keeps the offset on that
        grid at which its met4 pins routed clean. The gaps are 59.6 um, and
-       SRAM r lies beside tile row r. A 200.1 um strip on the west side
-       holds the four RAM tiles, the eastbound crossing selects and the
-       clock spine. A 60.26 um strip on the east side holds the westbound
-       crossing selects and takes the other wiring up the column. Nothing
-       routes upward over an SRAM or a partition, and only met5 crosses an
-       SRAM, so the strips carry every vertical wire of the column.
+       SRAM r lies beside tile row r. The top SRAM has 60 um above it for
+       its port 1 wiring. A 200.1 um strip on the west side holds the four
+       RAM tiles, the eastbound crossing selects and the clock spine. A
+       60.26 um strip on the east side holds the westbound crossing
+       selects and takes the other wiring up the column. Nothing routes
+       upward over an SRAM or a partition, and only met5 crosses an SRAM,
+       so the strips carry every vertical wire of the column.
    * - bottom strip and leg
      - 201.28 high
      - About 230 signals cross under the notch (132 user I/O runs, the
@@ -764,64 +864,91 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
        routing uses 0.9, they need about 174 um. With 15% more for the
        leg's own wiring that is 74 rows (201.28 um).
    * - upright
-     - 2 x partition + 983.94, by 2,154.2
-     - Width twice the partition's, the RAM column's 943.46 um and two
-       20.24 um edge strips for the tie cells of the outer track inputs,
-       derived once the partition width is chosen. Height 201.28 um of
-       bottom strip, 2 x 952 + 29.92 = 1,933.92 um of partitions and
-       channel, and an edge strip of about 20 um, on the row grid.
+     - 2,588.42 x 2,154.24
+     - Width 2 x 802.24 um of partitions, the RAM column's 943.46 um and
+       two 20.24 um edge strips for the tie cells of the outer track
+       inputs. Height 201.28 um of bottom strip, 2 x 952 + 29.92 =
+       1,933.92 um of partitions and channel, and a 20.24 um edge strip,
+       2,155.44 um, which the row grid rounds to 792 rows. The edge strip
+       at the top is then 19.04 um.
    * - leg
      - 599.84 long
-     - Holds the AXI slave, the controller, the divider, the I/O registers
-       and every pin, beneath the notch. The die's size is given in the
-       integration notes, section "Outline and pins".
+     - 600 um on the site grid. Holds the AXI slave, the controller, the
+       divider, the I/O registers and every pin, beneath the notch. The
+       die's size is given in the integration notes, section "Outline and
+       pins".
 
 The channel between lower and upper partitions is 29.92 um, eleven rows,
 which is the most that the requirements' 30 um allow on the row grid. A
 soft placement blockage keeps the placer's logic out of the channels,
-because the straight track wiring across them needs their room. The RAM
-tiles sit in the west strip beside their SRAMs, with their input selects,
-registers and configuration rows. Each crossing select stands beside the
-partition that drives its track (section "Track interface"), so eastbound
-selects are in the west strip and westbound ones in the east strip. The
-gaps between SRAMs have no rows and carry the wiring from the SRAM pins to
-the strip. Global routing overflowed by 84,117 with the RAM tiles spread
-over both strips and the gaps, and by 2,556 with all of them and every
-select in the west strip (``runs/top_route.rst``, second round).
+because the straight track wiring across them needs their room. All four
+partitions are R0, the lower and upper pairs at the same x and the left
+and right pairs at the same y, so every track pin faces its partner
+straight across the channel or the RAM column.
 
-That remaining overflow lay at the SRAMs' west edges. Port 0 enters each
-SRAM on its west edge (address, clock, chip and write enable on met3 and
-met4) and on its bottom edge near the south-west corner, and the RAM tiles
-were packed against that edge. The rows of a 20 um band along each SRAM's
-west edge, reaching 20 um below its corner, are therefore cut to leave the
-pins free. As in the gaps, rows are cut rather than covered by a
-blockage, so that every row that remains keeps its tap cells. The I/O
-registers sit on the leg beside their pins, and the output registers'
-track selects in the bottom strip under their tiles. The top's utilization
-comes out below the 45% start, because the leg and strip are sized by
-routing, and the floorplan check reports the figure.
+The RAM tiles sit in the west strip beside their SRAMs, with their input
+selects, registers and configuration rows. Each configuration row's
+pointer flop and clock gate are held in the middle of the strip, spread
+over the SRAM's height, and each RAM tile gets its own buffered copy of the
+write bus. Each crossing select stands beside the partition that drives
+its track (section "Track interface"), so eastbound selects are in the
+west strip and westbound ones in the east strip. With the RAM tiles split
+over both strips, their select codes, read data and readback crossed the
+SRAMs, which no layer but met5 can do.
+
+The gaps between SRAMs are soft placement blockages, so that the placer
+puts no logic there and they carry the wiring from the SRAM pins out to the
+strips. Their rows stay, for the antenna diodes of the SRAM pins. Only held
+cells stand in them: a ``buf_4`` on each SRAM read-data pin, about 17 um off
+the SRAM's edge and clear of its pin-access rows, because a ``dout`` pin
+is rated for 27.6 fF and its net runs to the RAM tile in the west strip,
+and the buffers at the ends of the westbound selects' gap wires (below).
+
+Port 0 enters each SRAM on its west edge (address, clock, chip and write
+enable on met3 and met4) and on its bottom edge near the south-west
+corner. A soft placement blockage 20 um wide along each SRAM's west edge,
+reaching 20 um below its corner, keeps the RAM tiles off those pins. Its
+rows stay with their taps, so that legalization can still place the SRAM
+pins' antenna diodes there. The I/O registers sit on the leg beside their
+pins, and the output registers' track selects in the bottom strip under
+their tiles. The top's utilization comes out below the 45% start, because
+the leg and strip are sized by routing, and the floorplan check reports
+the figure.
 
 The partition's track pins for one tile edge are interleaved in and out at
 the same positions on opposite edges, so lower and upper partitions connect
 straight across the channel and left and right partitions straight across
-the RAM column. Outer-edge track inputs are tied off at the top. The
-configuration write bus enters at the south edge. Readback and the word
-pointer run down the column, in at the north edge and out at the south, so
-the upper partition feeds the lower one across the channel. ``clk`` and
-``cfg_clk`` enter at the middle of the south edge.
+the RAM column. Outer-edge track inputs are tied off at the top, each by a
+tie cell of its own beside its pin in the edge strips. The configuration
+write bus enters at the south edge. Readback and the word pointer run down
+the column, in at the north edge and out at the south, so the upper
+partition feeds the lower one across the channel. ``clk`` and ``cfg_clk``
+enter at the middle of the south edge.
 
 Partitions route on met1 to met4, the top on met1 to met5. Over the RAM
 column the SRAMs block met1 to met4, so the 64 crossing wires of each tile
-row run on met5. Over the 416.5 um of an SRAM there are 122 met5 tracks. At
-the stock strap pitch of 27.2 um the straps take about 61 of them, which
-leaves too few. We widen the met5 pitch to about 54 um over the RAM column,
-so the straps take about 31 and the crossing wires leave about 27 tracks, a
-third, to spare. The westbound selects take their insert bits and read data
-from the RAM tile in the west strip, and their taps return the passing
-tracks to it, so these wires cross the column too, up to three for each
-westbound track and 96 a tile row. Most of them must therefore pass in the
-gaps between SRAMs, and the top's global route will show whether they fit
-(design review, row F1).
+row run on met5. Over the 416.5 um of an SRAM there are 122 met5 tracks.
+Each met5 strap lies on a met5 track and closes that one (section "Power
+grid"). At the stock strap pitch of 27.2 um the straps would close about
+31 tracks over an SRAM, so every other pair is left out over the RAM
+column, at a pitch of 54.4 um. That leaves about 105 free tracks a tile row,
+of which the 64 crossings and the 32 taps of the westbound selects, which
+return the passing tracks to the RAM tile in the west strip, take 96. The
+westbound selects also take their insert bits and read values from that
+RAM tile, 64 more wires a tile row, which do not fit over the SRAM. Each is
+taken through the gap next to its half of the SRAM instead, at a height of
+its own, between two ``buf_4`` held at the gap's ends, where met1 to met4
+are free.
+
+The crossings are not left to the global router, which moved many of them
+off their row or off met5 beside the SRAMs, even with no other net routed
+(run record *Top routing: RAM column congestion, clock trunk and route*,
+section "Crossings routed by script"). The global-route stage gives each
+crossing guides of its own: up the via stack in its driver's cell, across
+on met5 in the receiving pin's 6.9 um global-route row, and down to the pin
+on met3. No two crossings share a row. Over an SRAM the other nets lose
+met5 in those rows entirely, and beside the SRAMs and in the gaps they keep
+half of it, because met5 also carries other nets across the column there.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -832,36 +959,68 @@ partition has a known length. The quarters leave channels of 24 sites and
 4 rows between them. During global placement each outgoing track's four
 switch-box cells (turn, tile-output NAND, merge and driver) are held along
 their tile edge, level with the partition pin of the track, and an inner
-edge uses the same positions, so both sides of every hop look alike. The
-placer then keeps the rest of each tile with its switch box, 97 to 100% of
-a tile's cells within 20 um of its quarter. Exclusive placement regions for
-the tiles held every cell in its quarter too, but cost 40% more wire and
-four times the global-route overflow (``runs/partition_route.rst``, fifth
-round). The tiles are synthesized as kept modules and the netlist is
-flattened afterwards, so every cell's name begins with its tile
-(``u_tile_1_0.``).
+edge uses the same positions, so both sides of every hop look alike. Along
+the north and south edges the driver takes the row at the edge and the
+other three the rows inside it, and along the east and west edges each
+track has a row of its own. The placer then keeps the rest of each tile
+with its switch box, and the placement reports the share of each tile's
+cells within 20 um of its quarter. Exclusive placement regions for the
+tiles held every cell in its quarter too, but cost much more wire and
+global-route overflow (run record *Partition routing: core size, clock
+trees and detailed route*, section "Fifth round: tiled placement with the
+track interface"). The tiles are synthesized as kept modules and the
+netlist is flattened afterwards, so every cell's name begins with its tile
+(``u_tile_1_0.``). The target density of global placement is the
+utilization plus 0.05.
 
-After global placement the 512 receivers and 64 output drivers are set at
-the centroid of their loads, and each of the 256 track input pins gets its
-diode beside its receiver. Their wires are kept from the start of
-placement and the 1,088 track cells after global placement, so repair
+After global placement the 256 edge buffers are added beside the 64 output
+drivers, the 512 receivers are set at the centroid of their loads, and
+each of the 256 track input pins gets its diode beside its receiver. The
+track wires are kept from the start of placement and the 1,088 track cells
+(drivers, receivers and output drivers) after global placement, so repair
 leaves both alone. Each received track reaches the three turn multiplexers
-on the other edges of its tile, about 580 um of placed wire a track, so
-the partition needs a core of 1,700 sites (782 um), 29% utilization, to
-route, against the 50% planned.
+on the other edges of its tile, so the track interface with the switch
+boxes along the tile edges costs much placed wire. That is why the
+partition routes only in the wide core above, well below the 50%
+utilization planned.
 
 Power grid
 ----------
 
-Partitions have met1 rails and met4 straps, with their power pins on met4.
-The top has met4 and met5 straps, and its met5 straps cross the partitions
-and the SRAMs, reaching the partitions' met4 pins and the SRAMs' met4
-supply pins through vias. The static IR drop of 3% per rail is shared as 1%
-in the partition and 2% at the top, because the two drops add along the
-path from the top's pins to a partition cell. The top gets the larger share
-since its grid carries the current of all four partitions and the SRAMs
-over about 2 mm. Each SRAM is taken as 5 mW. The drop at each level comes
-from that level's sign-off run, at the power of the bench workload.
+Partitions have met1 rails and met4 straps (1.6 um every 27.14 um), with
+their power pins on met4. The top has met1 rails, met4 straps at the same
+pitch and met5 straps (1.6 um, a ``VDD`` and ``VSS`` pair every 27.2 um),
+and its met5 straps are its supply pins. They cross the partitions and the
+SRAMs and reach the partitions' met4 pins and the SRAMs' met4 supply pins
+through vias. The top's power grid script shapes the grid round the RAM
+column and the macros:
+
+- Each met5 strap lies on a met5 routing track, so that it closes one
+  track and every 6.9 um global-route row keeps at least one for a
+  crossing. Straps off the track grid closed both tracks of some rows,
+  which kept the detailed route from converging (run record *Top routing:
+  RAM column congestion, clock trunk and route*, section "Straps on the
+  met5 track grid").
+- Over the SRAM stack every other met5 pair is left out (section
+  "Floorplan").
+- Above the band, each strip beside the SRAMs keeps only the ``VDD`` and
+  ``VSS`` met4 straps nearest its middle, because a met4 strap and its
+  via stacks close met2 and met4 tracks along its whole length and the
+  strips carry every vertical wire of the column.
+- No met4 or met5 strap lies within 3 um of an SRAM's top or bottom edge,
+  where its met4 pins are.
+- The core's met4 straps stop at every macro, so that they do not touch
+  the partitions' own met4. The run-time abstracts of the macros leave
+  their met4 obstructions out, because the global router would otherwise
+  block met5 over the macros as well, and the grid stage adds them back as
+  routing obstructions.
+
+The static IR drop of 3% per rail is shared as 1% in the partition and 2% at
+the top, because the two drops add along the path from the top's pins to a
+partition cell. The top gets the larger share since its grid carries the
+current of all four partitions and the SRAMs over about 2 mm. Each SRAM is
+taken as 5 mW. The drop at each level comes from that level's sign-off run,
+at the power of the bench workload.
 
 Clock tree
 ----------
@@ -877,18 +1036,19 @@ column's west strip, with branches to the sinks below.
    * - branch
      - sinks and target
    * - partitions
-     - The four ``clk`` pins at the middle of each south edge, the lower
-       two from the bottom strip and the upper two along the channel.
-       Balanced with the RAM tiles, counting the partition's own insertion
-       delay.
-   * - RAM tiles
-     - SRAM clock pins and the register groups in the west strip,
-       balanced with the partitions.
+     - The four ``clk`` pins at the middle of each south edge, each from
+       the trunk node nearest it: the north-west partition's from the node
+       in the gap nearest the channel, the other three from nodes of the
+       bottom strip. Balanced with the top's own ``clk`` registers,
+       counting the partition's own insertion delay.
+   * - RAM tiles and other ``clk`` registers
+     - Register taps at their nearest nodes. The SRAM clock pins join the
+       leaf nets of the fabric clock, balanced with the partitions.
    * - I/O registers and ``cfg_phase``
-     - Early taps at the root and the nearest nodes only, at most 3.4 ns
-       at the slow corner and balanced among themselves. The ``clk`` pin
-       sits at the leg's end nearest the upright, beside the I/O registers
-       on the leg.
+     - Early taps at the root and the nodes of the bottom strip only,
+       balanced among themselves, no earlier than 3.0 ns and at most
+       3.4 ns at the slow corner. The ``clk`` pin sits at the leg's end
+       nearest the upright, beside the I/O registers on the leg.
    * - ``cfg_clk``
      - From the divider in the leg to the controller, the word rows of the
        RAM and I/O tiles and the partitions' ``cfg_clk`` pins.
@@ -899,37 +1059,49 @@ own, and hold repair covers the few paths between them. The clock tree run
 gives the insertion delays, and the flat timing after it checks the output
 budget above.
 
-The trunk is built by script (``flow/top/cts.tcl``). Each clock gets a root
-buffer and ``clkbuf_16`` nodes at most 600 um apart along the bottom strip,
-one climbing the RAM column's west strip to the gap nearest the channel,
-and one beside each gap above and below. ``cfg_clk`` starts at the
-divider and the test multiplexer, which stay on the port net. Each
-partition clock pin gets a ``clkbuf_16`` at its nearest node. Every other
-sink moves to a ``clkbuf_8`` tap at its nearest node, with separate taps
-for clock gates, and the stock builder makes the leaf trees below those
-taps alone. The SRAM clock pins then join the nearest fabric clock leaf, so
-that each SRAM is clocked with its own registers.
+The trunk is built by the top's clock tree script. Each clock gets a root
+``clkbuf_16`` and ``clkbuf_16`` nodes at most 600 um apart along the bottom
+strip, from the pin to the foot of the RAM column and on to the middle of
+the west partitions. From the foot of the column one node climbs the west
+strip to the gap nearest the channel, and from there the spine has a node in
+every gap above and below, so that gaps at equal distance from the middle
+are at equal depth. The ``cfg_clk`` nodes stand 10 um beside those of
+``clk``. ``cfg_clk`` starts at the divider and the test multiplexer, which
+stay on the port net. Each partition clock pin gets a ``clkbuf_16`` at its
+nearest node. Every other sink moves to a ``clkbuf_8`` tap at its nearest
+node, with separate taps for clock gates, and the stock builder makes the
+leaf trees below those taps alone, with a tree of its own below each clock
+gate. The I/O tiles' configuration rows join the ``cfg_clk`` register taps.
+The SRAM clock pins then join the nearest fabric clock leaf, so that each
+SRAM is clocked with its own registers.
 
 The I/O registers and ``cfg_phase`` are grouped by their nearest node of the
-trunk, or the root. Each group gets one ``clkbuf_16`` tap, placed at
-the centroid of its registers, which drives them directly without a leaf
-tree. That saves a level, and it matters because the latest of these taps
-sets the output ports' clock latency. With a leaf tree below each tap it
-came to 3.46 ns at the slow corner, against 3.4 ns
-(``runs/top_route.rst``, second round).
+bottom strip, or the root. A node of the spine would be reached through
+the middle gap and would set a late target for all of them. Each group
+gets one ``clkbuf_16`` tap, placed at the centroid of its registers, which
+drives them directly without a leaf tree. That saves a level, and it
+matters because the latest of these taps sets the output ports' clock
+latency.
 
 Each tap is then padded with delay cells, in two rounds at the slow
 corner, to the latest mean arrival of its group (the ``clk`` registers,
-the ``cfg_clk`` registers, and the I/O registers apart), and each partition
-pin to that arrival less the partition's own insertion delay, which the
-partition's views record for each corner.
+the ``cfg_clk`` registers, and the I/O registers apart, with the I/O
+target no earlier than 3.0 ns), and each partition pin to that arrival
+less the partition's own insertion delay, which the partition's views
+record for each corner.
 
 Inside the partition both clocks enter at the middle of the south edge,
-and the stock builder with sink clustering builds their trees, because the
-sinks lie evenly over the tile grid. ``clk`` reaches the 64 tile output
-flops. ``cfg_clk`` reaches the 128 word-pointer flops, the 32 rank flops,
-the reset stage and the 128 word-row clock gates, each of which clocks the
-latches of one row.
+and the stock builder with sink clustering (clusters of 10 sinks) builds
+their trees, because the sinks lie evenly over the tile grid. ``clk``
+reaches the 64 tile output flops. ``cfg_clk`` reaches the 128 word-pointer
+flops, the 32 rank flops, the reset stage and the 128 word-row clock gates,
+each of which clocks the latches of one row. In the ``shift`` mode both
+clock pins carry the shift clock, and the port registers of both trees
+must lie near their common mean. The ``cfg_clk`` flops come out later than
+the ``clk`` flops, because the builder balances them with the latches
+behind the clock gates, so the partition's clock tree script puts delay
+cells at the root of ``clk`` until the two trees' mean flop arrivals at
+the slow corner lie within half a cell's delay.
 
 Scan
 ----
@@ -957,13 +1129,15 @@ The interface fixes seven chains (``scan_in`` and ``scan_out`` are 7 bits
 wide) and assigns chains 0 to 3 to the partitions in its section "Fabric
 grid". A chain changes clock tree at most once, from ``cfg_clk`` to ``clk``
 or back, through a lockup latch (``dlxtn``) that the project's stitching
-adds after global placement. Within a tree the flops are taken in
-horizontal strips, alternately east and west, and a synchronizer's first
-stage is kept away from the end of a chain. The stitching takes every flop
-with a constant D for such a first stage, and that covers the partition's
-reset stage too. In the partition's ``shift`` SDC the shift clock is on
-both ``clk`` and ``cfg_clk``, so the pointer, rank and reset stage flops
-are clocked and timed in that mode.
+adds after global placement. Within a tree the flops are taken in horizontal
+strips, alternately east and west, and a synchronizer's first stage is kept
+away from the end of a chain. Each flop's scan output leaves through a
+``buf_2`` of its own beside the flop, so that the link to the next flop,
+which can run across a tile, does not load Q on the functional path. The
+stitching takes every flop with a constant D for such a first stage, and
+that covers the partition's reset stage too. In the partition's ``shift``
+SDC the shift clock is on both ``clk`` and ``cfg_clk``, so the pointer, rank
+and reset stage flops are clocked and timed in that mode.
 
 Verification
 ------------
@@ -1024,8 +1198,8 @@ that cycle, whatever the other pins carry, and the even outputs of both
 tile rows are compared at ``user_out``. The other hand-written cases (carry
 and split LUTs, RAM traffic, two reload configurations) are kept and run
 singly with ``+test=case +case=NAME``. The test items share four runs
-because one load costs about 4 s of simulation with the kit's latch model
-(``runs/bench.rst``).
+because every load is slow to simulate with the kit's latch model (run
+record *Testbench, simulation speed and mutants*).
 
 The project's own scripts cover what ``signoff`` does not measure.
 
@@ -1044,6 +1218,10 @@ The project's own scripts cover what ``signoff`` does not measure.
      - Every hop and RAM select on the flat design, each hop by its parts
        (driver, crossing select, met5 crossing, receiver), with the 1.5 ns
        hop check for each boundary crossing.
+   * - clock and utilization figures
+     - Utilization of each level, and the clock insertion delay, skew and
+       distance of the port registers from their mean arrival, for each
+       level and the flat design at the slow and fast corners.
    * - scan shift simulation
      - A pattern through each of the seven chains.
    * - four-state simulation

@@ -85,6 +85,12 @@ $(TOP_STAMPS)/eco.sum: $(TOP_BUILD)/eco/slow.spef FORCE
 	$(call stamp,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/eco/slow.spef flow/top/eco.tcl flow/common/eco_route.tcl \
 	  flow/top/load.tcl $(TOP_SDC))
 
+$(TOP_STAMPS)/eco_groute.sum: $(TOP_BUILD)/5_eco_placed.odb FORCE
+	$(call stamp,$(TOP_BUILD)/5_eco_placed.odb flow/top/global_route.tcl flow/top/antennas.tcl flow/top/load.tcl $(TOP_SDC))
+
+$(TOP_STAMPS)/eco_route.sum: $(TOP_BUILD)/5_eco_global_route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/5_eco_global_route.odb flow/common/detail_route.tcl)
+
 # The final stage reads the ECO's database only with TOP_ECO = yes: the
 # ECO's detailed route stops with DRT-1231 at a partition pin
 # (runs/top_route.rst, "Top ECO"), so by default the final database is the
@@ -198,9 +204,23 @@ $(TOP_BUILD)/eco/slow.spef: $(TOP_STAMPS)/extract.sum
 	$(TOP_LEVEL) $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/top/extract.log flow/common/extract.tcl
 
-$(TOP_BUILD)/5_eco.odb: $(TOP_STAMPS)/eco.sum
-	TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+# The repaired placement has every wire and guide taken off, and goes
+# through the top's own global route, antennas and detailed route again
+# under the ECO's names.
+$(TOP_BUILD)/5_eco_placed.odb: $(TOP_STAMPS)/eco.sum
+	$(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/top/eco.log flow/top/eco.tcl
+
+$(TOP_BUILD)/5_eco_global_route.odb: $(TOP_STAMPS)/eco_groute.sum
+	TOP_GROUTE_FROM=5_eco_placed TOP_GROUTE_TO=5_eco_global_route $(TOP_TIMEOUT) openroad -no_init -exit \
+	  -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/top/eco_global_route.log flow/top/global_route.tcl
+	TOP_GROUTE_FROM=5_eco_placed TOP_GROUTE_TO=5_eco_global_route $(TOP_TIMEOUT) openroad -no_init -exit \
+	  -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/top/eco_antennas.log flow/top/antennas.tcl
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_STAMPS)/eco_route.sum
+	$(TOP_LEVEL) LEVEL_ROUTE_FROM=5_eco_global_route LEVEL_ROUTE_TO=5_eco $(TOP_TIMEOUT) \
+	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  -log $(TOP_BUILD)/logs/top/eco_route.log flow/common/detail_route.tcl
 
 # Final database, netlists, DEF, parasitics and GDS
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sum

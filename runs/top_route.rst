@@ -717,5 +717,56 @@ route got past the pass where the first two stopped, but converged
 slowly: 26,060 violations after the first pass, 2,644 after the seventh
 and 2,080 after the twelfth (about 2.5 minutes a pass at eight threads),
 where the top's own detailed route had 127 after its seventh. It was
-still running when this record was written; whether it ends clean, and
-what the repair gains at sign-off, is not known yet.
+stopped with the session after its thirteenth pass (1,934 violations).
+
+Read data and gap wires at the SRAM gaps
+----------------------------------------
+
+Three changes were judged at global route from the same floorplan and
+partition views as the top above (``build/top_rs``, four threads, about
+15 minutes each from placement). The guides of two kinds of net were
+counted: the 256 SRAM read nets (read buffer to read select) and the 256
+gap wires (the westbound select inputs, buffer to buffer across a gap).
+
+Read selects at the gaps' west mouths. Each read buffer's only load, the
+``mux2i`` ahead of the read data register, was held in the west strip at
+its gap's own height, the lower SRAM's read data in the gap's lower rows
+and the upper SRAM's in its upper rows, so that every read net would run
+straight west through its gap. In four columns of 16 rows per gap the read
+nets were straight (2 of 256 over 1.5 mm of guides, against 19), but the
+block of selects at the mouth filled met1 and met2 there, and a gap wire
+of tile 1 (``gap_buffer983``) went round the die instead, 861 fF behind
+its ``buf_4``. Spread over eight columns the overflow fell to 20, with 24
+gap wires over 1.5 mm.
+
+Gap wires on their own routes. Like the crossings, each gap wire was left
+out of the global route and given guides straight along its row,
+alternately on met3 and met1, and each row wholly inside a gap gave up
+that many tracks to it by a region adjustment. A region adjustment is
+taken from what the layer's own adjustment and the obstructions leave:
+the first version took more than that at a few edges, and the router
+counted 13 million met3 resources (``GRT-0113``, underflow). Without the
+underflow (with the selects eight wide as before) the other nets of the
+gaps, the read data and the SRAM pins, found no room and climbed to met4
+and met5, with 1,550 edges over, and 16 read nets went round the die
+again.
+
+=============================== ========== ======= ======= ========== ==========
+global route at ss              overflow   setup   total   read nets  gap wires
+                                           (ns)    (ns)    > 1.5 mm   > 1.5 mm
+=============================== ========== ======= ======= ========== ==========
+top above (placer's selects)    38         -1.05   -2.83   19         11
+selects at the mouths, 4 wide   25         -3.07   -7.25   2          14
+selects at the mouths, 8 wide   20         -2.72   -5.27   1          24
+and gap wires on own routes     1,550      -0.85   -2.74   16         5
+=============================== ========== ======= ======= ========== ==========
+
+The gaps carry, east to west, the read data of two SRAMs (64 nets), 64
+gap wires and the SRAMs' bottom- and top-edge pins, in 59.6 um of height:
+about 87 met3 and 87 usable met1 tracks. Whichever of the three sets goes
+straight, a few nets of another go round the die, so the cause is the
+gaps' capacity, and the fix is structural (taller gaps, which the
+upright's height does not leave, or fewer nets through them, which moves
+part of the RAM tile to the east strip). None of the three was kept; the
+electrical and slack rows of ``signoff/pending`` keep the detours as
+their cause.

@@ -146,7 +146,30 @@ read_sdc $constraints
 if {$::env(CHECKS_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-set scope [expr {$level eq "flat_pin" ? [list -to [all_outputs]] : {}}]
+
+# Partition exceptions in the flat netlist
+# The top's constraints name only partition pins, because sign-off times the
+# partitions from their views. Flat, the partition's own exception on
+# readback beside a write (config mode) is given again for each instance:
+# the first flat run reported the open latches' data inputs through the
+# readback chain at -4.11 ns. The latch-to-track exception of the user and
+# config modes is the top's own (cfg_clk through the track outputs).
+if {$level eq "flat" && $mode eq "config"} {
+  foreach instance $instances {
+    set latch_inputs [get_pins -quiet -of_objects [get_cells -quiet $instance/*u_latch.u_latch] -filter "lib_pin_name == D"]
+    if {![llength $latch_inputs]} { error "$instance: no configuration latch found" }
+    set_false_path -through $latch_inputs -through [get_pins $instance/cfg_rdata_out*]
+  }
+}
+
+# scan_out carries no data outside the shift mode, so the SoC samples it
+# from the clk pin only there. Its budget in the other modes holds it for
+# sign-off alone, from the mean arrival.
+set scope {}
+if {$level eq "flat_pin"} {
+  set pin_outputs [expr {$mode eq "shift" ? [all_outputs] : [get_ports -filter "direction == output" {user_out* user_irq* cfg_phase s_axi_*}]}]
+  set scope [list -to $pin_outputs]
+}
 
 # Worst and total negative slack by capture clock and check
 set table [open $out/slack.txt w]

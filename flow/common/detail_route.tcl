@@ -1,6 +1,9 @@
 # Detailed route, antennas and fill of one level
 set build $::env(LEVEL_BUILD)
-read_db $build/5_global_route.odb
+# The stages default to the level's own route; an ECO names its own.
+set from [expr {[info exists ::env(LEVEL_ROUTE_FROM)] ? $::env(LEVEL_ROUTE_FROM) : "5_global_route"}]
+set to [expr {[info exists ::env(LEVEL_ROUTE_TO)] ? $::env(LEVEL_ROUTE_TO) : "5_route"}]
+read_db $build/$from.odb
 set_thread_count $::env(LEVEL_ROUTE_THREADS)
 set_routing_layers -signal $::env(LEVEL_ROUTING_LAYERS)
 
@@ -10,9 +13,9 @@ set limit {}
 if {[info exists ::env(LEVEL_ROUTE_ITERATIONS)]} { set limit [list -droute_end_iter $::env(LEVEL_ROUTE_ITERATIONS)] }
 
 file mkdir $build/reports
-set drc_report $build/reports/5_route_drc.rpt
+set drc_report $build/reports/${to}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 10 {*}$limit
-write_db $build/5_route_unrepaired.odb
+write_db $build/${to}_unrepaired.odb
 
 # Antennas left by the router
 # Each round of diodes needs another route of the touched nets, which can
@@ -32,11 +35,11 @@ for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
   foreach net $kept { $net setDoNotTouch true }
   detailed_route -output_drc $drc_report -verbose 1 {*}$limit
 }
-check_antennas -report_file $build/reports/antennas.rpt
+check_antennas -report_file $build/reports/[expr {$to eq "5_route" ? "antennas" : "antennas_$to"}].rpt
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
 
-write_db $build/5_route.odb
+write_db $build/$to.odb

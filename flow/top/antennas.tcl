@@ -4,7 +4,7 @@
 # global router's routes, the crossings' too, so that antenna repair and
 # the parasitics see all of them.
 source [file join [file dirname [info script]] load.tcl]
-load_routing_database 5_global_route_guides
+load_routing_database ${::groute_to}_guides
 
 proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 set reports $::env(TOP_BUILD)/reports
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   set column_left [[$inst getBBox] xMin]
   set column_right [[$inst getBBox] xMax]
 }
-set crossings [open $reports/5_global_route_crossings.txt w]
+set crossings [open $reports/${::groute_to}_crossings.txt w]
 puts $crossings [format "%-40s %-28s %8s %8s %s" crossing receiver layers rows "pin to pin (ns)"]
 set straight 0
 set count 0
@@ -98,4 +98,4 @@ puts [format "crossings: %d, %d straight on met5, worst pin to pin %.3f ns at ss
 
 if {$count != 256} { error "crossing report: $count crossings found, 256 expected" }
 
-write_db $::env(TOP_BUILD)/5_global_route.odb
+write_db $::env(TOP_BUILD)/$::groute_to.odb

@@ -261,9 +261,12 @@ detailed_placement -max_displacement {1600 100}
 # Leaf trees
 # The builder works below the taps alone, since a run from the port would
 # buffer the trunk again. Each clock gate's output gets a tree of its own.
+# The I/O tap gets one too: driving its 133 registers along the leg alone,
+# it left 432 ps of clock slew at tt against 150 ps (runs/top_signoff.rst).
+# Leaves of 12 sinks in place of 20, since the leaf nets of the register
+# taps left another 244 clock pins over that limit.
 set leaf_nets {}
 foreach {clock name} $register_taps {
-  if {[string match *_io $name]} continue
   lappend leaf_nets ${name}_net
   if {![string match *_gate $name]} continue
   foreach iterm [[$block findNet ${name}_net] getITerms] {
@@ -284,7 +287,7 @@ foreach {clock name} $register_taps {
 }
 clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf sky130_fd_sc_hd__clkbuf_8 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -obstruction_aware \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 -obstruction_aware \
   -dont_use_dummy_load
 foreach {inst location} $drivers { $inst setLocation {*}$location }
 set_propagated_clock [all_clocks]

@@ -1,6 +1,6 @@
 # Fabric top global route of the clock-tree database
 source [file join [file dirname [info script]] load.tcl]
-load_routing_database 5_cts
+load_routing_database $::groute_from
 
 proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 set reports $::env(TOP_BUILD)/reports
@@ -92,7 +92,7 @@ foreach net [$block getNets] {
   grt::add_net_to_route $net
 }
 global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $reports/5_global_route_congestion.rpt
+  -congestion_report_file $reports/${::groute_to}_congestion.rpt
 
 # The crossing routes above count in 6.9 um cells from the origin.
 set grid_y [[$block getGCellGrid] getGridY]
@@ -134,4 +134,4 @@ foreach route $crossing_routes {
   odb::dbGuide_create $net [$tech findLayer met3] [$tech findLayer met4] [cell_box $receiver_column $receiver_row] 0
 }
 
-write_db $::env(TOP_BUILD)/5_global_route_guides.odb
+write_db $::env(TOP_BUILD)/${::groute_to}_guides.odb

@@ -39,6 +39,12 @@ proc load_database {stage} {
 
 # Database of a stage after the clock trees, with the constraints read again
 # for built trees, and the stage's report folder
+# Global route stage names
+# The top's own route starts from its clock trees. The ECO routes its
+# repaired placement again through the same stages under its own names.
+set ::groute_from [expr {[info exists ::env(TOP_GROUTE_FROM)] ? $::env(TOP_GROUTE_FROM) : "5_cts"}]
+set ::groute_to [expr {[info exists ::env(TOP_GROUTE_TO)] ? $::env(TOP_GROUTE_TO) : "5_global_route"}]
+
 proc load_routing_database {stage} {
   load_database $stage
   set ::clock_tree_built 1

@@ -285,12 +285,54 @@ foreach sram $srams {
     set y [expr {$y + $pitch}]
     incr index
   }
+
+  # Configuration reset
+  # Left to repair, the reset of RAM tile 3's latches ran through 18 buffers
+  # in series from the synchronizer and missed recovery by 2.48 ns at ss
+  # (runs/top_signoff.rst). Each row's reset buffer stands beside the row's
+  # pointer flop with a buf_4 after it for the row's latches, and the rows
+  # of a tile take the reset from one buffer in the middle of the strip, so
+  # that repair has only the run from the synchronizer to the four tile
+  # buffers left to buffer.
+  set reset_x [expr {double($middle) / $dbu - 26.0}]
+  set resets [dict create]
+  foreach latch [get_cells $name.u_config_rows*g_latch.u_latch.u_latch] {
+    if {![regexp {g_row\\?\[([0-9]+)\\?\]} [get_full_name $latch] -> row]} { error "[get_full_name $latch]: no row in its name" }
+    foreach pin [get_pins -of_objects $latch -filter "lib_pin_name == RESET_B"] {
+      dict lappend resets [list $row [get_full_name [get_nets -of_objects $pin]]] $pin
+    }
+  }
+  if {[llength [lsort -unique [lmap key [dict keys $resets] { lindex $key 0 }]]] != [llength $pairs]} {
+    error "$name: latch resets found in [dict size $resets] rows and nets, [llength $pairs] rows"
+  }
+  set tile_resets [dict create]
+  dict for {key pins} $resets {
+    lassign $key row net
+    set row_y [expr {double([lindex [[lindex $pairs $row 0] getLocation] 1]) / $dbu}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $reset_x $row_y] -buffer_name ${name}_reset_row_$row
+  }
+  foreach cell [get_cells $name.u_config_rows*u_reset_buffer] {
+    if {![regexp {g_row\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> row]} { error "[get_full_name $cell]: no row in its name" }
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation [um [expr {$reset_x - 6.0}]] [lindex [[lindex $pairs $row 0] getLocation] 1]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    dict lappend tile_resets [get_full_name [get_nets -of_objects $input]] $input
+  }
+  dict for {net pins} $tile_resets {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {$reset_x - 18.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+      -buffer_name ${name}_reset_tile
+  }
+
   foreach buffer [$block getInsts] {
-    if {![string match ${name}_config_buffer_* [$buffer getName]]} continue
+    if {![string match ${name}_config_buffer_* [$buffer getName]] && ![string match ${name}_reset_* [$buffer getName]]} continue
     $buffer setPlacementStatus FIRM
     lappend held $buffer
   }
-  puts "$name: [llength $pairs] rows and [dict size $loads] configuration nets held in the west strip"
+  puts "$name: [llength $pairs] rows and [dict size $loads] configuration nets held in the west strip, [dict size $tile_resets] reset buffer for the rows"
 }
 
 # I/O runs
