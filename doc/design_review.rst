@@ -8,9 +8,11 @@ requirements, and rows R13 to R17 were found afterwards by reading the
 plan. Rows L1 to L12 come from the first layout pass, rows S1 to S4 from
 the review of the revised plan, and rows F1 to F6 from the review of the
 track-interface change that built it. The fixes are in the specification
-and the interface specification. The bench runs named below passed on the
-RTL before the track-interface change (``make bench``), and the README
-keeps the sign-off status.
+and the interface specification. The status of each row gives its state
+in the latest run that shows it, mostly the recorded sign-off runs of both
+levels on the flow of commit 908b4ee, in which the bench runs named below
+pass on the RTL with the track interface. An open row names its item in
+the sign-off pending list, and the README keeps the sign-off status.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,11 @@ keeps the sign-off status.
        at N = 8. N is set at the first synthesis.
      - Cell count of each level at the first synthesis. Slow-corner timing
        of the placed tile path within 5% of the period.
-     - fixed in the specification
+     - fixed, with N = 8 from the first synthesis at 16,884 cells a
+       partition and 77,145 in all (``runs/first_synthesis.rst``). Register
+       paths pass at ss in every mode in the recorded partition sign-off
+       run of the flow of commit 908b4ee (``runs/partition_route.rst``,
+       eleventh round)
    * - R2
      - A hop from the left pair to the right pair through a RAM select
        takes about 1.7 ns (0.2 near side, 0.4 select, 1.1 across). The
@@ -44,7 +50,13 @@ keeps the sign-off status.
        and 0.25 ns. RAM selects are not cut.
      - Flat timing of the path across the RAM column. Hop table for every
        crossing track, 1.5 ns at most.
-     - fixed in the specification; the split is replaced by S1
+     - open. The hop table on the final databases of the recorded top
+       sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``) times each crossing with its select
+       inside it. The RAM column takes up to 2.11 ns eastbound and 2.15 ns
+       westbound, and the one-cycle path across it misses by 0.078 ns
+       (pending item ``hop_table``). The selects are not cut, and the split
+       is replaced by S1
    * - R3
      - Port budgets of 3.3 ns out and 4.7 ns in left 8.12 ns for 8.15 ns
        of receiving logic, and let two partitions that each met them make
@@ -54,7 +66,13 @@ keeps the sign-off status.
        arrive by 3.6 ns, 1.0 ns pin to pin.
      - Partition runs with these budgets. Flat timing and hop check across
        both levels.
-     - budgets replaced by S1 (2.9 and 3.7 ns)
+     - open, with the budgets replaced by S1 (2.9 and 3.7 ns). With them
+       the recorded partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) misses the outputs by
+       up to 0.21 ns (pending item ``efpga_partition:slack``), and the hop
+       table of the recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``) finds 347 hops over 1.5 ns (pending item
+       ``hop_table``)
    * - R4
      - With the carry-out wired to the switch box, tile A's carry-out, a
        hop, tile B's carry chain and a hop back to A form a loop that
@@ -65,7 +83,15 @@ keeps the sign-off status.
        bypass, which the bypass cut covers.
      - No disabled arc outside the two classes (``report_disabled_edges``)
        in any mode.
-     - fixed in the specification
+     - fixed in the RTL, where the carry-out leaves through the output
+       stage. ``report_disabled_edges`` cannot show it, because OpenSTA
+       3.1.0 cuts loops at arcs of its own (731 on the routed partition of
+       commit 8a517a7). That tool fault stays open as pending item
+       ``efpga_partition:constrained:loops/*``. The loop check (``make
+       partition-loops``) stands in and leaves no loop once exactly the two
+       classes are removed (``runs/partition_place.rst``, "Loop check").
+       The constrained group passes in the recorded top sign-off run of the
+       flow of commit 908b4ee (``runs/top_signoff.rst``)
    * - R5
      - In the ``config`` mode a configuration latch launches through the
        fabric into a user flop held in asynchronous reset. The setup check
@@ -76,7 +102,14 @@ keeps the sign-off status.
        strobe.
      - Bench assertion on the release rule. ``config``-mode timing with no
        latch-to-flop path.
-     - fixed in the specification
+     - open. The bench with the release assertion passes in the recorded
+       sign-off runs of both levels on the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``), and the partition's config mode passes
+       register setup there. The top's config mode misses setup by 1.68 ns
+       on a RAM column crossing from ``u_part_sw`` to ``u_part_se``
+       (pending item ``efpga_top:slack``), and the record does not say
+       whether that path ends at a user flop
    * - R6
      - A leg and bottom strip 70 um high give about 112 horizontal tracks
        under the notch for 218 to 282 signals, and the notch is blocked on
@@ -86,7 +119,12 @@ keeps the sign-off status.
        utilization falls below 45% and is reported.
      - Top floorplan and global route with no overflow under the notch.
        Floorplan check.
-     - fixed in the specification
+     - open. The leg and band are 201.28 um high (specification, section
+       "Floorplan"). The top on the partition with two ECO rounds, flow of
+       commit 908b4ee, leaves 38 edges over at global route
+       (``runs/top_route.rst``, "Top on the partition with two ECO
+       rounds"), and the record does not say where they lie. No floorplan
+       check of that top is recorded
    * - R7
      - The RAM tile's inputs as 64:1 selects need about 51,000 um2 against
        38,000 um2 of strips, and mirrored SRAMs put 136 pins against one
@@ -96,8 +134,14 @@ keeps the sign-off status.
        RAM tiles later moved from the gaps into a 200 um strip west of
        the SRAMs, and the gaps carry only the SRAM pins' wiring.
      - Top placement with legal RAM tiles and no overflow in the gaps.
-     - legal placement; global route 2,556 over at the SRAMs' west edges
-       (``runs/top_route.rst``), open
+     - open. The RAM tiles are placed in the west strip, and placement
+       passes in the recorded top sign-off run of the flow of commit
+       908b4ee (``runs/top_signoff.rst``). The gaps are short of room. The
+       SRAM read data leave them and turn down the SRAMs' west edge, where
+       met2 is full, and some routes run round the die, up to 7.5 mm with
+       1,029 fF on a read buffer (pending item ``efpga_top:electrical``).
+       None of three trials at the gaps was kept (``runs/top_route.rst``,
+       "Read data and gap wires at the SRAM gaps")
    * - R8
      - The clock gate samples its enable while ``cfg_clk`` is low, so a
        strobe in the second cycle opens row k in the third, when word k+1
@@ -108,7 +152,10 @@ keeps the sign-off status.
        phase of the second with the data held, and the pointer moves at
        its end.
      - Bench ``readback`` run of a full bitstream against the model.
-     - fixed, bench passes
+     - fixed. The bench's ``readback`` run passes in the recorded sign-off
+       runs of both levels on the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``)
    * - R9
      - During a reload, new frames in column 0 and old ones in column 1
        make two bypassed LUTs an inverting ring that oscillates at about
@@ -119,7 +166,14 @@ keeps the sign-off status.
        non-inverting.
      - Bench ``reload`` run, with loads that fail their CRC. Gate-level
        runs from random and all-ones starts.
-     - fixed; bench passes, gate-level runs not made yet
+     - open at the top. The bench's ``reload`` run passes in the recorded
+       sign-off runs of both levels on the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``). The partition's gate-level runs from
+       three random starts and from all ones pass in its run. At the top
+       the runs from all ones pass and those from random starts stop at the
+       first settle, because the partitions are simulated as RTL without
+       the delay of the loop-cut cells (pending item ``efpga_top:gatesim``)
    * - R10
      - In ``shift`` the partition's ``cfg_clk`` port had no clock, so its
        pointer flops were unclocked, and a chain that changed clock tree
@@ -129,7 +183,15 @@ keeps the sign-off status.
        most once, through a lockup latch.
      - ``shift``-mode timing at both levels. Scan shift simulation through
        every chain.
-     - fixed in the specification
+     - fixed. The scan shift simulation passes on every chain of the final
+       netlists, and flat timing passes in shift, both on the final
+       databases of the recorded top sign-off run of the flow of commit
+       908b4ee (``runs/top_signoff.rst``). Register setup and hold pass in
+       every mode, shift included, in the recorded partition sign-off run
+       of the flow of commit 908b4ee (``runs/partition_route.rst``,
+       eleventh round). The top's shift mode misses hold by 0.036 ns at ff
+       on ``s_axi_araddr[3]`` (pending item ``efpga_top:slack``), which is
+       an AXI input and not this case
    * - R11
      - Port 0 writes and port 1 reads one SRAM address in one cycle. The
        macro's model returns simulator-dependent data, and the silicon
@@ -139,7 +201,10 @@ keeps the sign-off status.
        read returns the new word.
      - Bench ``readback`` run, with collisions in all four RAM tiles, against
        the model.
-     - fixed, bench passes
+     - fixed. The bench's ``readback`` run, with collisions in all four RAM
+       tiles, passes in the recorded sign-off runs of both levels on the
+       flow of commit 908b4ee (``runs/partition_route.rst``, eleventh
+       round, and ``runs/top_signoff.rst``)
    * - R12
      - At the stock met5 strap pitch about 61 tracks are free over an SRAM
        for the 64 crossing wires of its tile row.
@@ -148,8 +213,14 @@ keeps the sign-off status.
        checked.
      - Top global route with no overflow over the RAM column. IR drop
        within 2% at the top.
-     - met5 43% used over the die at the last global route, 22 edges over;
-       top IR drop not run, open
+     - open. The met5 straps are 54.4 um apart over the RAM column
+       (specification, section "Floorplan"), and the ir group passes in the
+       recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``). That top leaves 38 edges over at global
+       route with 255 of 256 crossings straight on met5, and 3 met5 shorts
+       after its detailed route (``runs/top_route.rst``, "Top on the
+       partition with two ECO rounds"). Sign-off counts one of them
+       (pending item ``efpga_top:routing``)
    * - R13
      - Port 0 writes with byte mask 0001 while port 1 reads the same
        address. Forwarding the whole word returns three bytes that were
@@ -159,7 +230,10 @@ keeps the sign-off status.
        asks for byte writes.
      - Bench ``readback`` run, with collisions in all four RAM tiles, and the
        reference model.
-     - fixed, bench passes
+     - fixed. The bench's ``readback`` run, with collisions in all four RAM
+       tiles, passes in the recorded sign-off runs of both levels on the
+       flow of commit 908b4ee (``runs/partition_route.rst``, eleventh
+       round, and ``runs/top_signoff.rst``)
    * - R14
      - Bypasses and flops leave user reset together. A constant-1
        bypassed LUT feeding an adder across the RAM column leaves about
@@ -172,7 +246,14 @@ keeps the sign-off status.
        control.
      - The assertions in every bench run. ``config``- and ``user``-mode
        timing.
-     - fixed; assertions pass in the bench, timing after placement open
+     - open. The assertions pass in the bench of the recorded sign-off runs
+       of both levels on the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``), and the exceptions group passes at both
+       levels. The partition's register paths pass in user and config
+       there. The top misses setup by 3.09 ns in user and 1.68 ns in config
+       (pending item ``efpga_top:slack``), and the record does not separate
+       the bypass-enable paths
    * - R15
      - A load that stops inside a frame could be released without its CRC
        being checked.
@@ -181,7 +262,10 @@ keeps the sign-off status.
        complete load ends with every CRC clean. ``RUN`` is refused
        otherwise.
      - Bench ``axi_rules`` run.
-     - fixed, bench passes
+     - fixed. The bench's ``axi_rules`` run passes in the recorded sign-off
+       runs of both levels on the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``)
    * - R16
      - The output budget leaves out the clock insertion delay. About 4 ns
        of trunk and partition tree, 0.65 ns clock to Q and a 2.2 ns run
@@ -190,8 +274,14 @@ keeps the sign-off status.
      - Output registers clocked from an early tap of the trunk with their
        own latency target.
      - Flat timing after the clock tree.
-     - early taps built; 3.46 ns at ss in a clock-tree run against 3.4 ns,
-       flat timing not run, open
+     - open. The early taps are built, and ``make measure`` puts the I/O
+       registers at about 3.0 ns at ss. Flat timing misses the outputs from
+       the ``clk`` pin by 4.49 ns at ss (``scan_out[1]`` from a partition
+       flop at 6.6 ns of clock latency) and the user outputs by 1.67 ns
+       behind three hold delay cells (``user_out[30]``), which stand as
+       pending item ``flat_timing``. Both ran on the final databases of the
+       recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``)
    * - R17
      - After an unfinished load or readback the word pointer cannot be
        restarted. A second token reads back the OR of two rows, or a load
@@ -201,16 +291,20 @@ keeps the sign-off status.
        before the token is placed. ``COMMAND.READBACK`` is refused during
        a load.
      - Bench ``readback`` and ``axi_rules`` runs.
-     - fixed, bench passes
+     - fixed. The bench's ``readback`` and ``axi_rules`` runs pass in the
+       recorded sign-off runs of both levels on the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``)
 
 Findings on the first layout pass
 ---------------------------------
 
 Rows L1 to L12 come from reading the first full pass through layout, in
 which the partition was routed and failed sign-off and the top had no
-detailed route. Each names the run that covers it; the runs are recorded
-in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
-(fourth round), and the sign-off verdicts in the README.
+detailed route. That pass is recorded in ``runs/partition_route.rst``
+(third round) and ``runs/top_route.rst`` (fourth round). Each row names
+the check that covers it, and its status gives the latest run of that
+check.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +326,12 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        (latch outputs into flops, latch data inputs) have their reasons in
        the file.
      - Partition sign-off in all three modes on the routed database.
-     - recovery, removal and hold pass in every mode; the slew and capacitance misses left sit behind a buffer that the ECO inserted (L5), open. The ECO stage now keeps clock buffers and ``buf_1`` out of data repair and repairs slew and capacitance again after timing; on the clean tiled build (sign-off run of commit 60091ef) register paths, recovery, removal and hold pass in every mode, and 38 slew pins on diodes' nets and 5 capacitance pins remain, open
+     - open. Recovery, removal and hold pass in every mode in the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round). Four pins stay over
+       the slew limit at ss (worst 2.84 ns) and three over capacitance,
+       around one ``nor3b_4`` in tile (0,0) (pending item
+       ``efpga_partition:electrical``)
    * - L2
      - In ``config`` the configuration latches were port registers of the
        write bus, clocked 2.4 ns after the pointer flops against 0.51 ns of
@@ -241,13 +340,24 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        clocked with the pointer flops; a word still takes two cycles.
      - Bench (all runs, crossbar case included); partition sign-off
        ``clocks`` item.
-     - port skew 0.530 ns against 0.513 in config (16 of 4,149 port registers, latches that reach cfg_rdata_out), open
+     - fixed. The bench passes in the recorded partition sign-off run of
+       the flow of commit 908b4ee (``runs/partition_route.rst``, eleventh
+       round), and its clocks item fails only on clock slew at tt (L6).
+       Port skew is no longer among its misses (pending item
+       ``efpga_partition:clocks``)
    * - L3
      - ``cfg_rdata_out`` left 0.36 ns after its 13.87 ns budget.
      - The partition's readback budget moved to 12.0 ns; the top's column
        still closes (22.1 of 24.87 ns in the budget sum).
      - Partition sign-off ``slack`` items; flat timing across the column.
-     - the config-mode miss through open latches (2.12 ns) is cut on the assertion ``readback_outside_write``; the worst config-mode output is now a track output, open (L7)
+     - fixed at the partition and open across the column. ``cfg_rdata_out``
+       and the read-data pass-through pass in every mode in the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round). The flat timing on
+       the final databases of the recorded top sign-off run of the flow of
+       commit 908b4ee (``runs/top_signoff.rst``) misses config setup by
+       4.11 ns at ss and does not report the column apart (pending item
+       ``flat_timing``)
    * - L4
      - The configuration reset cleared 4,116 latches through whatever
        buffer tree repair built.
@@ -255,7 +365,14 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        ``cfg_clk`` edge, held released in test mode), one ``buf_8`` a tile
        and one ``buf_2`` a word row.
      - Partition sign-off recovery and removal in every mode; bench.
-     - fixed: recovery and removal pass in every mode
+     - fixed. Recovery and removal pass in every mode in the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round), and the bench passes
+       there. In the recorded top sign-off run of the flow of commit
+       908b4ee (``runs/top_signoff.rst``) the top's own reset synchronizer
+       misses recovery into RAM tile 3's latches by 2.48 ns in config
+       (pending item ``efpga_top:slack``). The partition's reset stage does
+       not cover that path
    * - L5
      - 69 antenna nets after a round, each round rerouting the whole
        partition; the ECO stage stopped on ``DRT-1010``.
@@ -263,12 +380,21 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        of ``DRT-1010`` was extraction in the router's session; extraction
        now has a session of its own and the ECO stage is back.
      - Partition route, ECO and sign-off ``antenna`` item.
-     - DRT-1010 explained and the ECO stage back; 18 antenna nets left after its round, open
+     - open. The ECO stage runs in two rounds, each on its own extraction,
+       and the recorded partition sign-off run of the flow of commit
+       908b4ee (``runs/partition_route.rst``, eleventh round) leaves 10
+       antenna nets, worst ratio 944 against 400 on met3 (pending item
+       ``efpga_partition:antenna:nets``)
    * - L6
      - Ten pointer clock pins had 157 ps of slew at tt against 150 ps.
      - Clock-tree sink clusters of 12 instead of 20.
      - Partition sign-off ``clocks`` item.
-     - 200 ps at tt on 11 pins after the change, open
+     - open. The clusters are now 10 sinks. In the recorded partition
+       sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round), 9 of 226 ``clk``
+       pins reach up to 222 ps at tt, where the second ECO round routed a
+       leaf net again with 183 fF of wire (pending item
+       ``efpga_partition:clocks``)
    * - L7
      - The RAM-column hop measured 1.9 to 3.6 ns at placement estimates
        against 1.5 ns.
@@ -277,7 +403,15 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        the SRAMs, which the global router first refused (met4 of the
        macros now as routing obstructions).
      - Hop table on extracted parasitics of the routed top.
-     - 4,161 hops over 1.5 ns on the top routed with the routed partition's views (worst 2.87 ns across the RAM column, 2.55 ns inside a partition), one-cycle path across the column -0.77 ns, open. The ``buf_12`` drivers are replaced by the track interface (S1, S2, F1 to F4)
+     - open. The ``buf_12`` drivers are replaced by the track interface
+       (S1, S2, F1 to F4). The hop table on the final databases of the
+       recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``) finds 347 hops over 1.5 ns. The RAM
+       column takes up to 2.11 ns eastbound and 2.15 ns westbound, hops
+       into RAM tiles up to 2.14 ns and at the edge and I/O up to 1.85 ns.
+       Hops inside a partition (1.37 ns) and across the channel (1.26 ns)
+       pass, and the one-cycle path across the column misses by 0.078 ns
+       (pending item ``hop_table``)
    * - L8
      - 2,556 edges over at the SRAMs' west edges and the bottom-edge
        corner, 21,855 violations after the first detailed pass.
@@ -285,33 +419,57 @@ in ``runs/partition_route.rst`` (third round) and ``runs/top_route.rst``
        macros, met1 and met3 adjustments of 0.5 and 0.1, 30 congestion
        iterations.
      - Top global route and detailed route.
-     - global route with 9 edges over (met4), detailed route with 6 violations at SRAM 3's top-edge pins and a met5 strap, open
+     - open. The top on the partition with two ECO rounds, flow of commit
+       908b4ee, leaves 38 edges over at global route and 3 met5 shorts
+       after 64 passes of detailed route (``runs/top_route.rst``, "Top on
+       the partition with two ECO rounds"). Its recorded sign-off run
+       (``runs/top_signoff.rst``) passes drc and counts one short, VSS to
+       ``u_part_sw/cfg_write`` at (765.9, 209.1) um (pending item
+       ``efpga_top:routing``)
    * - L9
      - The I/O registers' clock tap was 3.46 ns against 3.4 ns (R16).
      - A ``clkbuf_16`` tap at the centroid of each group of I/O
        registers, one level less than a leaf tree.
      - Clock-tree report of the top; flat timing from the ``clk`` pin.
-     - taps 2.99 to 3.09 ns at ss in the clock-tree report, but the outputs from the ``clk`` pin miss by 2.73 ns at ss in flat timing of the first routed top, open. The registers now sit on the leg beside their pins (S3), not yet run
+     - open. The registers sit on the leg beside their pins (S3), and
+       ``make measure`` puts their clock at about 3.0 ns at ss. Flat timing
+       from the ``clk`` pin misses the user outputs by 1.67 ns behind three
+       hold delay cells (``user_out[30]``) and ``scan_out[1]`` by 4.49 ns
+       (pending item ``flat_timing``). Both ran on the final databases of
+       the recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``)
    * - L10
      - Constraints named synthesized instances, which a resynthesis
        renames.
      - Kit flops kept by name for the write strobe, user reset and bypass
        enable, and the constraints name them.
      - Sign-off ``sdc`` item (no name that matches nothing) at the top.
-     - fixed at the partition (``sdc`` item passes); the top has no sign-off run yet
+     - fixed. The sdc group passes in the recorded sign-off runs of both
+       levels on the flow of commit 908b4ee (``runs/partition_route.rst``,
+       eleventh round, and ``runs/top_signoff.rst``)
    * - L11
      - The top's utilization was published as "below 45%".
      - The figure from ``tools/measure.tcl`` with its definition, in the
        README.
      - ``make measure``.
-     - open: ``make measure`` needs both final databases
+     - open. ``make measure`` ran on the final databases of the recorded
+       top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``) and fails the top on its ``clk`` port
+       registers, 3.08 ns off their mean. The README gives the partition's
+       utilization from it but not the top's
    * - L12
      - The partition routes at 33% against the 50% start.
      - One more attempt at 50% with all vertical capacity given to the
        router and a target density of 0.55: 3,063 edges over at global
        route. 33% stands, and the die-area goal stays open.
      - ``runs/partition_route.rst``, third round.
-     - open: goal in ``signoff/pending``; the tiled partition's width is chosen at its global route (S4)
+     - open. The tiled partition routes at 29% in a 1,700-site core, and at
+       50% global route left 68,883 edges over
+       (``runs/partition_route.rst``, fifth round). Its die is 763,732 um2
+       against 412,000 (pending item
+       ``efpga_partition:goals:die_area_um2``) in the recorded partition
+       sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round)
 
 Second review: track interface, I/O registers and tiled partition
 -----------------------------------------------------------------
@@ -347,12 +505,15 @@ against the requirements and the whole plan.
        the partition that drives the crossing. The old split is removed.
      - Partition sign-off with the new budgets. Hop table on the extracted
        top, every crossing within 1.5 ns, each part reported.
-     - budgets in the partition constraints and sign-off configuration;
-       the partition with two ECO rounds (flow of commit 908b4ee) meets
-       the inputs and misses the outputs by up to 0.21 ns (21 of 291);
-       the hop table on that build's extracted top: RAM column 2.11 ns
-       east and 2.15 ns west, each part reported, 347 hops over 1.5 ns
-       (``runs/top_signoff.rst``), open
+     - open. The budgets are in the partition constraints and the sign-off
+       configuration. The recorded partition sign-off run of the flow of
+       commit 908b4ee (``runs/partition_route.rst``, eleventh round) meets
+       the input budget and misses the outputs by up to 0.21 ns, 21 of 291
+       (pending item ``efpga_partition:slack``). The hop table on the final
+       databases of the recorded top sign-off run of the flow of commit
+       908b4ee (``runs/top_signoff.rst``) reports each part and puts the
+       RAM column at up to 2.11 ns eastbound and 2.15 ns westbound, with
+       347 hops over 1.5 ns (pending item ``hop_table``)
    * - S2
      - The output stage had no time in the one-cycle path. A small cut
        multiplexer into about 123 fF over the tile's half perimeter takes
@@ -365,16 +526,14 @@ against the requirements and the whole plan.
        it.
      - Placed and extracted timing of the one-cycle tile path. Track
        outputs against 2.9 ns.
-     - ``u_bypass`` and ``u_output_drive`` in the RTL, line at about
-       0.95 ns (F6). On the routed tiled partition before its ECO the
-       ``buf_16`` drove up to 531 fF and track outputs left up to 0.37 ns
-       late. A ``buf_8`` of their own for the crossbar candidates (commit
-       4f316bc) left the ``buf_16`` 452 fF, most of it the wire to the
-       four edges, and the track outputs missed by up to 0.54 ns after the
-       ECO, so it was taken out again (runs/partition_route.rst, sixth
-       round). With the edge buffers beside the driver, the driver where
-       the placer put it and two ECO rounds, track outputs leave up to
-       0.21 ns late (eleventh round). Open
+     - open. ``u_bypass`` and ``u_output_drive`` are in the RTL with a line
+       of about 0.95 ns (F6), and the edge buffers stand beside the driver,
+       which stays where the placer put it. In the recorded partition
+       sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) the register paths
+       pass and the track outputs leave up to 0.21 ns late, the worst
+       ``track_north_out[4]`` from tile (0,1)'s output flop (pending item
+       ``efpga_partition:slack``)
    * - S3
      - All 132 user I/O runs lie side by side under the notch, which is
        blocked on every layer. On met5 (3.4 um pitch) they need about 450
@@ -385,16 +544,15 @@ against the requirements and the whole plan.
        sized from the count of wires on met3.
      - Top global route with no overflow under the notch. Flat timing of
        the boundary register to every edge-tile flop.
-     - band sized for met3 in the floorplan script; runs and repeaters in
-       the top placement script; the top's global route on the tiled
-       partition's clock-tree views reports no congested edge under the
-       notch and 52 of its 275 in the band under the upright (most of the
-       rest along the SRAM edges); the routed top of the flow of commit
-       908b4ee has 38 edges over, none under the notch; its flat timing
-       passes every input register to edge-tile flop path (+2.41 ns) and
-       misses edge-tile flops to output registers by 0.67 ns at ss, and its
-       sign-off run misses a partition track output to an I/O register on
-       the leg by 3.09 ns (``runs/top_signoff.rst``), open
+     - open. The band is sized for met3 (specification, section
+       "Floorplan"), and the top placement script places the runs and
+       repeaters. The recorded top sign-off run of the flow of commit
+       908b4ee (``runs/top_signoff.rst``) misses setup by 3.09 ns from a
+       track output of ``u_part_sw`` to the I/O register ``user_out[12]``
+       on the leg (pending item ``efpga_top:slack``). That top leaves 38
+       edges over at global route (``runs/top_route.rst``, "Top on the
+       partition with two ECO rounds"). Where they lie, and the flat timing
+       of the boundary-register paths, are not recorded
    * - S4
      - Two tile rows at the 476 um SRAM pitch are about 952 um, not 910
        um, and at the first layout's 33% the partitions make the upright
@@ -405,10 +563,16 @@ against the requirements and the whole plan.
        strip and run length are derived from it before the top floorplan
        is fixed.
      - Top floorplan check. ``make measure``.
-     - height fixed; width 1,700 sites (802.24 um die) from global route
-       of the tiled placement, 61 edges over before repair
-       (``runs/partition_route.rst``, fifth round); the top's floorplan
-       check passed on placed views of the 1,400-site partition in CI
+     - open. The height is fixed, and the width of 1,700 sites (802.24 um
+       die) comes from the global route of the tiled placement, 61 edges
+       over before repair (``runs/partition_route.rst``, fifth round). The
+       upright, band and run length are derived from it (specification,
+       section "Floorplan"). The top built on it is 6,922,900 um2 against
+       the 5,330,000 goal (pending item ``efpga_top:goals:die_area_um2``)
+       in the recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``), and ``make measure`` on its final
+       databases fails the top on ``clk`` port registers 3.08 ns off their
+       mean. No floorplan check of that top is recorded
 
 Review of the track-interface change
 ------------------------------------
@@ -418,7 +582,8 @@ first layout, on small netlists with RC trees timed in OpenSTA at ss and
 ff. The trees used met2 and met3 averages and the kit's met5 RC, a tile
 output net of 381 fF, a received track of 189 fF over about 970 um (three
 turns and five crossbar inputs) and 760 to 933 um of met5 over an SRAM.
-Every figure below is such an estimate. The review started from a
+Every figure in the failing cases and fixes below is such an estimate,
+and the status column gives the runs made since. The review started from a
 ``nand2_4`` track driver, which has since become a ``nand2_1`` merge and a
 kept ``buf_8``, so that a partition output pin meets a buffer.
 
@@ -450,11 +615,15 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - Hop table on the extracted top, every westbound crossing within
        1.5 ns. Top global route with no overflow over the RAM column and
        in the gaps.
-     - westbound selects beside the east partitions, their insert bits
-       and read values through the gaps; top global route on placed
-       views of a tiled partition 302 edges over, crossings 0.82 ns
-       (east) and 0.85 ns (west) pin to pin on average at global-route
-       parasitics (top flow of commit 679a5ed); open
+     - open. The westbound selects stand beside the east partitions, with
+       their insert bits and read values through the gaps. The hop table on
+       the final databases of the recorded top sign-off run of the flow of
+       commit 908b4ee (``runs/top_signoff.rst``) puts the worst westbound
+       crossing at 2.15 ns (pending item ``hop_table``). That top leaves 38
+       edges over at global route with 255 of 256 crossings straight on
+       met5 (``runs/top_route.rst``, "Top on the partition with two ECO
+       rounds"), and the gaps lack room for the read data and gap wires
+       (same record, "Read data and gap wires at the SRAM gaps")
    * - F2
      - The RAM input selects also loaded the passing net, six or seven
        ``a22oi`` pins a track, so the select was not the only load of the
@@ -465,7 +634,14 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        selects, 1.228 ns (1.29 ns with OCV) in the same estimate.
      - Hop table on the extracted top. Bench ``readback`` run, with RAM
        traffic in all four RAM tiles.
-     - fixed in the RTL (``efpga_crossing_select``)
+     - open. The tap is in the RTL (``efpga_crossing_select``), and the
+       bench's ``readback`` run with RAM traffic in all four RAM tiles
+       passes in the recorded sign-off runs of both levels on the flow of
+       commit 908b4ee (``runs/partition_route.rst``, eleventh round, and
+       ``runs/top_signoff.rst``). The hop table on the final databases of
+       that top run puts the worst eastbound crossing at 2.11 ns, with the
+       select at 0.91 to 1.01 ns across the column (pending item
+       ``hop_table``)
    * - F3
      - The hop table found a RAM select by following buffers only. With
        the NAND-NAND select every RAM hop ended at ``u_pass/B`` and was
@@ -476,9 +652,12 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - The ``u_crossing_select`` group is taken as the select, each hop is
        timed from the driver's input and reported by its parts.
      - Hop table on the extracted top.
-     - done (commit aaee8ef), seen to fail on a select with two delay
-       cells in front; on placement parasitics the worst RAM hop is 1.89
-       ns with driver 0.56, select 0.64 and receiver 0.55 ns; open
+     - fixed (commit aaee8ef). The hop table on the final databases of the
+       recorded top sign-off run of the flow of commit 908b4ee
+       (``runs/top_signoff.rst``) reports the RAM hops by their parts, the
+       select at 0.91 to 1.01 ns and the receiver at 0.84 to 0.97 ns, and
+       times the one-cycle path across the column (-0.078 ns). The hops
+       themselves miss (L7)
    * - F4
      - The flow contradicted the plan. The partition's placement put port
        buffers on the track pins, the top's placement put a kept
@@ -496,9 +675,13 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - Partition placement, which stops on a track pin that meets any
        other cell. Partition sign-off ``electrical`` item (a buffer at
        every port).
-     - in the flow scripts; the clean tiled build's placement checks
-       every track pin, and its sign-off ``electrical`` item finds no
-       port without a buffer, fixed
+     - fixed. The rules are in the flow scripts, and the partition with two
+       ECO rounds was placed with its track-pin check. In the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) the electrical group
+       misses only slew and capacitance pins (pending item
+       ``efpga_partition:electrical``), and none of them is a port without
+       its buffer
    * - F5
      - The budget models were out of date. The partition's constraints
        loaded track outputs with 10 fF, where the driver takes 0.18 ns
@@ -510,7 +693,11 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        sign-off configuration, with 3.7 ns in and an output delay of
        9.535 ns.
      - Partition sign-off ``sdc`` and ``slack`` items.
-     - fixed
+     - fixed. The budget constraints and the sign-off configuration hold 65
+       fF, 3.7 ns and 9.535 ns. The sdc group passes in the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round), whose slack item
+       misses only the track outputs (S1)
    * - F6
      - The output stage takes 0.93 ns (0.98 ns with OCV) against its
        0.8 ns line. A ``buf_12``, a ``clkbuf_16`` or two ``buf_16`` in
@@ -521,7 +708,11 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        for it (0.72 of its 1.2 ns with the earlier ``nand2_4`` driver).
      - Placed and extracted timing of the one-cycle tile path. Track
        outputs against 2.9 ns in partition sign-off.
-     - budget table in the specification
+     - open. The budget table in the specification gives the stage about
+       0.95 ns. Track outputs leave up to 0.21 ns after 2.9 ns (pending
+       item ``efpga_partition:slack``) in the recorded partition sign-off
+       run of the flow of commit 908b4ee (``runs/partition_route.rst``,
+       eleventh round)
 
 Checked and found sound in this review:
 

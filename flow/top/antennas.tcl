@@ -21,11 +21,13 @@ estimate_parasitics -global_routing
 # Jumpers to a higher layer go first, since they need no cell. With diodes
 # at a ratio margin of 30 over five passes, seven of them found no place
 # (DPL-0036), so the diodes get a margin of 10 over three passes, and the
-# rounds after the detailed route take what is left.
+# rounds after the detailed route take what is left. A third pass of diodes
+# stopped once in the router's maze route of a gap wire (GRT-0183, heap
+# underflow), so there are two.
 # Each crossing ends on a partition input with its own diode beside the
 # receiver.
 repair_antennas -jumper_only -iterations 3 -allow_congestion
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 10 -allow_congestion
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 
 # Slack at global-route parasitics
