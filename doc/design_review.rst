@@ -9,9 +9,10 @@ plan. Rows L1 to L12 come from the first layout pass, rows S1 to S4 from
 the review of the revised plan, and rows F1 to F6 from the review of the
 track-interface change that built it. The fixes are in the specification
 and the interface specification. The status of each row gives its state
-in the latest run that shows it, mostly the recorded sign-off runs of both
-levels on the flow of commit 908b4ee, in which the bench runs named below
-pass on the RTL with the track interface. An open row names its item in
+in the latest run that shows it, mostly the recorded partition sign-off
+run of the flow of commit 908b4ee and the recorded top sign-off run of the
+flow of commit 108059c, in which the bench runs named below pass on the
+RTL with the track interface. An open row names its item in
 the sign-off pending list, and the README keeps the sign-off status.
 
 .. list-table::
@@ -50,13 +51,13 @@ the sign-off pending list, and the README keeps the sign-off status.
        and 0.25 ns. RAM selects are not cut.
      - Flat timing of the path across the RAM column. Hop table for every
        crossing track, 1.5 ns at most.
-     - open. The hop table on the final databases of the recorded top
-       sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``) times each crossing with its select
-       inside it. The RAM column takes up to 2.11 ns eastbound and 2.15 ns
-       westbound, and the one-cycle path across it misses by 0.078 ns
-       (pending item ``hop_table``). The selects are not cut, and the split
-       is replaced by S1
+     - open. ``make hop-table`` on the final databases of the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section) times each crossing with
+       its select inside it. The RAM column takes up to 2.09 ns eastbound
+       and 2.13 ns westbound, and the one-cycle path across it misses by
+       0.228 ns (pending item ``hop_table``). The selects are not cut, and
+       the split is replaced by S1
    * - R3
      - Port budgets of 3.3 ns out and 4.7 ns in left 8.12 ns for 8.15 ns
        of receiving logic, and let two partitions that each met them make
@@ -69,10 +70,10 @@ the sign-off pending list, and the README keeps the sign-off status.
      - open, with the budgets replaced by S1 (2.9 and 3.7 ns). With them
        the recorded partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) misses the outputs by
-       up to 0.21 ns (pending item ``efpga_partition:slack``), and the hop
-       table of the recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``) finds 347 hops over 1.5 ns (pending item
-       ``hop_table``)
+       up to 0.21 ns (pending item ``efpga_partition:slack``), and ``make
+       hop-table`` on the final databases of the recorded top sign-off run
+       of the flow of commit 108059c (``runs/top_signoff.rst``, last
+       section) finds 364 hops over 1.5 ns (pending item ``hop_table``)
    * - R4
      - With the carry-out wired to the switch box, tile A's carry-out, a
        hop, tile B's carry chain and a hop back to A form a loop that
@@ -91,7 +92,7 @@ the sign-off pending list, and the README keeps the sign-off status.
        partition-loops``) stands in and leaves no loop once exactly the two
        classes are removed (``runs/partition_place.rst``, "Loop check").
        The constrained group passes in the recorded top sign-off run of the
-       flow of commit 908b4ee (``runs/top_signoff.rst``)
+       flow of commit 108059c (``runs/top_signoff.rst``, last section)
    * - R5
      - In the ``config`` mode a configuration latch launches through the
        fabric into a user flop held in asynchronous reset. The setup check
@@ -103,13 +104,21 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Bench assertion on the release rule. ``config``-mode timing with no
        latch-to-flop path.
      - open. The bench with the release assertion passes in the recorded
-       sign-off runs of both levels on the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``), and the partition's config mode passes
-       register setup there. The top's config mode misses setup by 1.68 ns
-       on a RAM column crossing from ``u_part_sw`` to ``u_part_se``
-       (pending item ``efpga_top:slack``), and the record does not say
-       whether that path ends at a user flop
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) and the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section), and the partition's config
+       mode passes register setup there. In the top's config mode the
+       partitions' latch arcs reach the next partition through a crossing
+       and miss setup by 1.67 ns. The config-mode cut in the committed
+       constraints removes them, because every flop that such a track
+       reaches takes only 0 while user reset is held. The config mode then
+       misses by 0.54 ns on 9 endpoints, from a RAM tile's read data
+       register through a gap wire to a partition track input, which is not
+       a latch-to-flop path (pending item ``efpga_top:slack``). Sign-off's
+       exception audit reports that the cut matches no path, which is
+       listed as a fault of the tool (pending item
+       ``efpga_top:exceptions:paths``)
    * - R6
      - A leg and bottom strip 70 um high give about 112 horizontal tracks
        under the notch for 218 to 282 signals, and the notch is blocked on
@@ -120,11 +129,11 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Top floorplan and global route with no overflow under the notch.
        Floorplan check.
      - open. The leg and band are 201.28 um high (specification, section
-       "Floorplan"). The top on the partition with two ECO rounds, flow of
-       commit 908b4ee, leaves 38 edges over at global route
-       (``runs/top_route.rst``, "Top on the partition with two ECO
-       rounds"), and the record does not say where they lie. No floorplan
-       check of that top is recorded
+       "Floorplan"). The top of the flow of commit 108059c leaves 39 edges
+       over at global route (``runs/top_route.rst``, "Top with the
+       configuration reset tree and the I/O leaf tree"), and the record
+       does not say where they lie. No floorplan check of that top is
+       recorded
    * - R7
      - The RAM tile's inputs as 64:1 selects need about 51,000 um2 against
        38,000 um2 of strips, and mirrored SRAMs put 136 pins against one
@@ -136,12 +145,13 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Top placement with legal RAM tiles and no overflow in the gaps.
      - open. The RAM tiles are placed in the west strip, and placement
        passes in the recorded top sign-off run of the flow of commit
-       908b4ee (``runs/top_signoff.rst``). The gaps are short of room. The
-       SRAM read data leave them and turn down the SRAMs' west edge, where
-       met2 is full, and some routes run round the die, up to 7.5 mm with
-       1,029 fF on a read buffer (pending item ``efpga_top:electrical``).
-       None of three trials at the gaps was kept (``runs/top_route.rst``,
-       "Read data and gap wires at the SRAM gaps")
+       108059c (``runs/top_signoff.rst``, last section). The gaps are short
+       of room for the read data, the gap wires and the SRAM pins together,
+       so some of these nets run round the die. The worst slew is 12.24 ns
+       at SRAM 2's ``din0[16]``, and the worst loads are 982.5 fF and 954.1
+       fF (pending item ``efpga_top:electrical``). None of three trials at
+       the gaps was kept (``runs/top_route.rst``, "Read data and gap wires
+       at the SRAM gaps")
    * - R8
      - The clock gate samples its enable while ``cfg_clk`` is low, so a
        strobe in the second cycle opens row k in the third, when word k+1
@@ -152,10 +162,11 @@ the sign-off pending list, and the README keeps the sign-off status.
        phase of the second with the data held, and the pointer moves at
        its end.
      - Bench ``readback`` run of a full bitstream against the model.
-     - fixed. The bench's ``readback`` run passes in the recorded sign-off
-       runs of both levels on the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``)
+     - fixed. The bench's ``readback`` run passes in the recorded partition
+       sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) and the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section)
    * - R9
      - During a reload, new frames in column 0 and old ones in column 1
        make two bypassed LUTs an inverting ring that oscillates at about
@@ -167,13 +178,15 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Bench ``reload`` run, with loads that fail their CRC. Gate-level
        runs from random and all-ones starts.
      - open at the top. The bench's ``reload`` run passes in the recorded
-       sign-off runs of both levels on the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``). The partition's gate-level runs from
-       three random starts and from all ones pass in its run. At the top
-       the runs from all ones pass and those from random starts stop at the
-       first settle, because the partitions are simulated as RTL without
-       the delay of the loop-cut cells (pending item ``efpga_top:gatesim``)
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) and the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section). The partition's gate-level
+       runs from three random starts and from all ones pass in its run. At
+       the top the runs from all ones pass and those from random starts
+       stop at the first settle, because the partitions are simulated as
+       RTL without the delay of the loop-cut cells (pending item
+       ``efpga_top:gatesim``)
    * - R10
      - In ``shift`` the partition's ``cfg_clk`` port had no clock, so its
        pointer flops were unclocked, and a chain that changed clock tree
@@ -184,14 +197,14 @@ the sign-off pending list, and the README keeps the sign-off status.
      - ``shift``-mode timing at both levels. Scan shift simulation through
        every chain.
      - fixed. The scan shift simulation passes on every chain of the final
-       netlists, and flat timing passes in shift, both on the final
-       databases of the recorded top sign-off run of the flow of commit
-       908b4ee (``runs/top_signoff.rst``). Register setup and hold pass in
-       every mode, shift included, in the recorded partition sign-off run
-       of the flow of commit 908b4ee (``runs/partition_route.rst``,
-       eleventh round). The top's shift mode misses hold by 0.036 ns at ff
-       on ``s_axi_araddr[3]`` (pending item ``efpga_top:slack``), which is
-       an AXI input and not this case
+       netlists, and ``make flat-timing`` passes in shift, both on the
+       final databases of the recorded top sign-off run of the flow of
+       commit 108059c (``runs/top_signoff.rst``, last section). Register
+       setup and hold pass in every mode, shift included, in the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round). The top's shift mode
+       misses hold by 0.015 ns at ff on ``s_axi_wdata[2]`` (pending item
+       ``efpga_top:slack``), which is an AXI input and not this case
    * - R11
      - Port 0 writes and port 1 reads one SRAM address in one cycle. The
        macro's model returns simulator-dependent data, and the silicon
@@ -202,9 +215,10 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Bench ``readback`` run, with collisions in all four RAM tiles, against
        the model.
      - fixed. The bench's ``readback`` run, with collisions in all four RAM
-       tiles, passes in the recorded sign-off runs of both levels on the
-       flow of commit 908b4ee (``runs/partition_route.rst``, eleventh
-       round, and ``runs/top_signoff.rst``)
+       tiles, passes in the recorded partition sign-off run of the flow of
+       commit 908b4ee (``runs/partition_route.rst``, eleventh round) and
+       the recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section)
    * - R12
      - At the stock met5 strap pitch about 61 tracks are free over an SRAM
        for the 64 crossing wires of its tile row.
@@ -215,12 +229,13 @@ the sign-off pending list, and the README keeps the sign-off status.
        within 2% at the top.
      - open. The met5 straps are 54.4 um apart over the RAM column
        (specification, section "Floorplan"), and the ir group passes in the
-       recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``). That top leaves 38 edges over at global
-       route with 255 of 256 crossings straight on met5, and 3 met5 shorts
-       after its detailed route (``runs/top_route.rst``, "Top on the
-       partition with two ECO rounds"). Sign-off counts one of them
-       (pending item ``efpga_top:routing``)
+       recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section). That top leaves 39 edges
+       over at global route with 255 of 256 crossings straight on met5, and
+       its detailed route ends with no violation (``runs/top_route.rst``,
+       "Top with the configuration reset tree and the I/O leaf tree"). The
+       record does not say whether any of the 39 edges lie over the RAM
+       column
    * - R13
      - Port 0 writes with byte mask 0001 while port 1 reads the same
        address. Forwarding the whole word returns three bytes that were
@@ -231,9 +246,10 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Bench ``readback`` run, with collisions in all four RAM tiles, and the
        reference model.
      - fixed. The bench's ``readback`` run, with collisions in all four RAM
-       tiles, passes in the recorded sign-off runs of both levels on the
-       flow of commit 908b4ee (``runs/partition_route.rst``, eleventh
-       round, and ``runs/top_signoff.rst``)
+       tiles, passes in the recorded partition sign-off run of the flow of
+       commit 908b4ee (``runs/partition_route.rst``, eleventh round) and
+       the recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section)
    * - R14
      - Bypasses and flops leave user reset together. A constant-1
        bypassed LUT feeding an adder across the RAM column leaves about
@@ -246,14 +262,19 @@ the sign-off pending list, and the README keeps the sign-off status.
        control.
      - The assertions in every bench run. ``config``- and ``user``-mode
        timing.
-     - open. The assertions pass in the bench of the recorded sign-off runs
-       of both levels on the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``), and the exceptions group passes at both
-       levels. The partition's register paths pass in user and config
-       there. The top misses setup by 3.09 ns in user and 1.68 ns in config
-       (pending item ``efpga_top:slack``), and the record does not separate
-       the bypass-enable paths
+     - open. The assertions pass in the bench of the recorded partition
+       sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) and the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section). The partition's register
+       paths pass in user and config there, and its exceptions group
+       passes. The top misses setup by 1.43 ns in user, from SRAM 1's
+       ``dout1[9]`` read data, and by 0.54 ns in config once the
+       partitions' latch arcs are cut (pending item ``efpga_top:slack``).
+       Sign-off's exception audit reports that this cut matches no path,
+       which is listed as a fault of the tool (pending item
+       ``efpga_top:exceptions:paths``). The record does not separate the
+       bypass-enable paths
    * - R15
      - A load that stops inside a frame could be released without its CRC
        being checked.
@@ -262,10 +283,11 @@ the sign-off pending list, and the README keeps the sign-off status.
        complete load ends with every CRC clean. ``RUN`` is refused
        otherwise.
      - Bench ``axi_rules`` run.
-     - fixed. The bench's ``axi_rules`` run passes in the recorded sign-off
-       runs of both levels on the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``)
+     - fixed. The bench's ``axi_rules`` run passes in the recorded
+       partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) and the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section)
    * - R16
      - The output budget leaves out the clock insertion delay. About 4 ns
        of trunk and partition tree, 0.65 ns clock to Q and a 2.2 ns run
@@ -275,13 +297,13 @@ the sign-off pending list, and the README keeps the sign-off status.
        own latency target.
      - Flat timing after the clock tree.
      - open. The early taps are built, and ``make measure`` puts the I/O
-       registers at about 3.0 ns at ss. Flat timing misses the outputs from
-       the ``clk`` pin by 4.49 ns at ss (``scan_out[1]`` from a partition
-       flop at 6.6 ns of clock latency) and the user outputs by 1.67 ns
-       behind three hold delay cells (``user_out[30]``), which stand as
-       pending item ``flat_timing``. Both ran on the final databases of the
-       recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``)
+       registers at about 3.0 ns at ss. ``make flat-timing`` misses all 69
+       outputs timed from the ``clk`` pin, by up to 1.47 ns at ss, behind
+       the hold delay cells that the flow puts after the I/O registers
+       (pending item ``flat_timing``). ``scan_out`` is now judged from the
+       ``clk`` pin in the shift mode alone, where it carries data. Both ran
+       on the final databases of the recorded top sign-off run of the flow
+       of commit 108059c (``runs/top_signoff.rst``, last section)
    * - R17
      - After an unfinished load or readback the word pointer cannot be
        restarted. A second token reads back the OR of two rows, or a load
@@ -292,9 +314,10 @@ the sign-off pending list, and the README keeps the sign-off status.
        a load.
      - Bench ``readback`` and ``axi_rules`` runs.
      - fixed. The bench's ``readback`` and ``axi_rules`` runs pass in the
-       recorded sign-off runs of both levels on the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``)
+       recorded partition sign-off run of the flow of commit 908b4ee
+       (``runs/partition_route.rst``, eleventh round) and the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section)
 
 Findings on the first layout pass
 ---------------------------------
@@ -353,10 +376,13 @@ check.
      - fixed at the partition and open across the column. ``cfg_rdata_out``
        and the read-data pass-through pass in every mode in the recorded
        partition sign-off run of the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round). The flat timing on
-       the final databases of the recorded top sign-off run of the flow of
-       commit 908b4ee (``runs/top_signoff.rst``) misses config setup by
-       4.11 ns at ss and does not report the column apart (pending item
+       (``runs/partition_route.rst``, eleventh round). ``make flat-timing``
+       on the final databases of the recorded top sign-off run of the flow
+       of commit 108059c (``runs/top_signoff.rst``, last section) gives the
+       partition's exception on readback beside a write to each instance,
+       which removes the 4.11 ns readback miss of the run before. Its
+       config mode misses by 0.64 ns at ss on the recovery into RAM tile
+       3's latches, and it does not report the column apart (pending item
        ``flat_timing``)
    * - L4
      - The configuration reset cleared 4,116 latches through whatever
@@ -369,10 +395,11 @@ check.
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round), and the bench passes
        there. In the recorded top sign-off run of the flow of commit
-       908b4ee (``runs/top_signoff.rst``) the top's own reset synchronizer
-       misses recovery into RAM tile 3's latches by 2.48 ns in config
-       (pending item ``efpga_top:slack``). The partition's reset stage does
-       not cover that path
+       108059c (``runs/top_signoff.rst``, last section), with the top's
+       configuration reset tree held by script, the top's own reset
+       synchronizer misses recovery into RAM tile 3's latches by 0.64 ns in
+       config on 325 endpoints (pending item ``efpga_top:slack``). The
+       partition's reset stage does not cover that path
    * - L5
      - 69 antenna nets after a round, each round rerouting the whole
        partition; the ECO stage stopped on ``DRT-1010``.
@@ -404,14 +431,14 @@ check.
        macros now as routing obstructions).
      - Hop table on extracted parasitics of the routed top.
      - open. The ``buf_12`` drivers are replaced by the track interface
-       (S1, S2, F1 to F4). The hop table on the final databases of the
-       recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``) finds 347 hops over 1.5 ns. The RAM
-       column takes up to 2.11 ns eastbound and 2.15 ns westbound, hops
-       into RAM tiles up to 2.14 ns and at the edge and I/O up to 1.85 ns.
-       Hops inside a partition (1.37 ns) and across the channel (1.26 ns)
-       pass, and the one-cycle path across the column misses by 0.078 ns
-       (pending item ``hop_table``)
+       (S1, S2, F1 to F4). ``make hop-table`` on the final databases of the
+       recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section) finds 364 hops over 1.5 ns.
+       The RAM column takes up to 2.09 ns eastbound and 2.13 ns westbound,
+       hops into RAM tiles up to 2.39 ns and at the edge and I/O up to 1.85
+       ns. Hops inside a partition (1.37 ns) and across the channel (1.26
+       ns) pass, and the one-cycle path across the column misses by 0.228
+       ns (pending item ``hop_table``)
    * - L8
      - 2,556 edges over at the SRAMs' west edges and the bottom-edge
        corner, 21,855 violations after the first detailed pass.
@@ -419,44 +446,50 @@ check.
        macros, met1 and met3 adjustments of 0.5 and 0.1, 30 congestion
        iterations.
      - Top global route and detailed route.
-     - open. The top on the partition with two ECO rounds, flow of commit
-       908b4ee, leaves 38 edges over at global route and 3 met5 shorts
-       after 64 passes of detailed route (``runs/top_route.rst``, "Top on
-       the partition with two ECO rounds"). Its recorded sign-off run
-       (``runs/top_signoff.rst``) passes drc and counts one short, VSS to
-       ``u_part_sw/cfg_write`` at (765.9, 209.1) um (pending item
-       ``efpga_top:routing``)
+     - fixed. The top of the flow of commit 108059c leaves 39 edges over at
+       global route, and its detailed route ends with no violation
+       (``runs/top_route.rst``, "Top with the configuration reset tree and
+       the I/O leaf tree"). The routing, lvs and drc groups pass in the
+       recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section), where the met5 short to
+       VSS of the run before is gone
    * - L9
      - The I/O registers' clock tap was 3.46 ns against 3.4 ns (R16).
      - A ``clkbuf_16`` tap at the centroid of each group of I/O
        registers, one level less than a leaf tree.
      - Clock-tree report of the top; flat timing from the ``clk`` pin.
-     - open. The registers sit on the leg beside their pins (S3), and
-       ``make measure`` puts their clock at about 3.0 ns at ss. Flat timing
-       from the ``clk`` pin misses the user outputs by 1.67 ns behind three
-       hold delay cells (``user_out[30]``) and ``scan_out[1]`` by 4.49 ns
-       (pending item ``flat_timing``). Both ran on the final databases of
-       the recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``)
+     - open. The registers sit on the leg beside their pins (S3), and the
+       tap now drives a leaf tree. The top's clock slew misses at tt (449
+       ps on 221 pins) lie at the RAM tiles' ``forward_data`` registers
+       (pending item ``efpga_top:clocks``). ``make measure`` puts the I/O
+       registers' clock at about 3.0 ns at ss. ``make flat-timing`` misses
+       all 69 outputs timed from the ``clk`` pin, by up to 1.47 ns, behind
+       the hold delay cells after the I/O registers (pending item
+       ``flat_timing``). Both ran on the final databases of the recorded
+       top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section)
    * - L10
      - Constraints named synthesized instances, which a resynthesis
        renames.
      - Kit flops kept by name for the write strobe, user reset and bypass
        enable, and the constraints name them.
      - Sign-off ``sdc`` item (no name that matches nothing) at the top.
-     - fixed. The sdc group passes in the recorded sign-off runs of both
-       levels on the flow of commit 908b4ee (``runs/partition_route.rst``,
-       eleventh round, and ``runs/top_signoff.rst``)
+     - fixed. The sdc group passes in the recorded partition sign-off run
+       of the flow of commit 908b4ee (``runs/partition_route.rst``,
+       eleventh round) and the recorded top sign-off run of the flow of
+       commit 108059c (``runs/top_signoff.rst``, last section)
    * - L11
      - The top's utilization was published as "below 45%".
      - The figure from ``tools/measure.tcl`` with its definition, in the
        README.
      - ``make measure``.
-     - open. ``make measure`` ran on the final databases of the recorded
-       top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``) and fails the top on its ``clk`` port
-       registers, 3.08 ns off their mean. The README gives the partition's
-       utilization from it but not the top's
+     - open. ``make measure`` on the final databases of the recorded top
+       sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section) gives the top's utilization
+       as 15.5% of its core and fails the top on its ``clk`` port
+       registers, 3.31 ns off their mean at ss (pending item ``measure``).
+       The README gives the partition's utilization from it but not the
+       top's
    * - L12
      - The partition routes at 33% against the 50% start.
      - One more attempt at 50% with all vertical capacity given to the
@@ -509,11 +542,11 @@ against the requirements and the whole plan.
        configuration. The recorded partition sign-off run of the flow of
        commit 908b4ee (``runs/partition_route.rst``, eleventh round) meets
        the input budget and misses the outputs by up to 0.21 ns, 21 of 291
-       (pending item ``efpga_partition:slack``). The hop table on the final
-       databases of the recorded top sign-off run of the flow of commit
-       908b4ee (``runs/top_signoff.rst``) reports each part and puts the
-       RAM column at up to 2.11 ns eastbound and 2.15 ns westbound, with
-       347 hops over 1.5 ns (pending item ``hop_table``)
+       (pending item ``efpga_partition:slack``). ``make hop-table`` on the
+       final databases of the recorded top sign-off run of the flow of
+       commit 108059c (``runs/top_signoff.rst``, last section) reports each
+       part and puts the RAM column at up to 2.09 ns eastbound and 2.13 ns
+       westbound, with 364 hops over 1.5 ns (pending item ``hop_table``)
    * - S2
      - The output stage had no time in the one-cycle path. A small cut
        multiplexer into about 123 fF over the tile's half perimeter takes
@@ -546,13 +579,16 @@ against the requirements and the whole plan.
        the boundary register to every edge-tile flop.
      - open. The band is sized for met3 (specification, section
        "Floorplan"), and the top placement script places the runs and
-       repeaters. The recorded top sign-off run of the flow of commit
-       908b4ee (``runs/top_signoff.rst``) misses setup by 3.09 ns from a
-       track output of ``u_part_sw`` to the I/O register ``user_out[12]``
-       on the leg (pending item ``efpga_top:slack``). That top leaves 38
-       edges over at global route (``runs/top_route.rst``, "Top on the
-       partition with two ECO rounds"). Where they lie, and the flat timing
-       of the boundary-register paths, are not recorded
+       repeaters. In the recorded top sign-off run of the flow of commit
+       108059c (``runs/top_signoff.rst``, last section) the user mode
+       misses setup by 1.43 ns at SRAM 1's read data (pending item
+       ``efpga_top:slack``). The worst path of the run before, from a
+       partition's latch arc through a track output into an I/O register on
+       the leg, is cut in the top's user constraints as in the partition's
+       own. That top leaves 39 edges over at global route
+       (``runs/top_route.rst``, "Top with the configuration reset tree and
+       the I/O leaf tree"). Where they lie, and the flat timing of the
+       boundary-register paths, are not recorded
    * - S4
      - Two tile rows at the 476 um SRAM pitch are about 952 um, not 910
        um, and at the first layout's 33% the partitions make the upright
@@ -569,10 +605,10 @@ against the requirements and the whole plan.
        upright, band and run length are derived from it (specification,
        section "Floorplan"). The top built on it is 6,922,900 um2 against
        the 5,330,000 goal (pending item ``efpga_top:goals:die_area_um2``)
-       in the recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``), and ``make measure`` on its final
-       databases fails the top on ``clk`` port registers 3.08 ns off their
-       mean. No floorplan check of that top is recorded
+       in the recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section), and ``make measure`` on
+       its final databases fails the top on ``clk`` port registers 3.31 ns
+       off their mean. No floorplan check of that top is recorded
 
 Review of the track-interface change
 ------------------------------------
@@ -616,14 +652,15 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        1.5 ns. Top global route with no overflow over the RAM column and
        in the gaps.
      - open. The westbound selects stand beside the east partitions, with
-       their insert bits and read values through the gaps. The hop table on
-       the final databases of the recorded top sign-off run of the flow of
-       commit 908b4ee (``runs/top_signoff.rst``) puts the worst westbound
-       crossing at 2.15 ns (pending item ``hop_table``). That top leaves 38
-       edges over at global route with 255 of 256 crossings straight on
-       met5 (``runs/top_route.rst``, "Top on the partition with two ECO
-       rounds"), and the gaps lack room for the read data and gap wires
-       (same record, "Read data and gap wires at the SRAM gaps")
+       their insert bits and read values through the gaps. ``make
+       hop-table`` on the final databases of the recorded top sign-off run
+       of the flow of commit 108059c (``runs/top_signoff.rst``, last
+       section) puts the worst westbound crossing at 2.13 ns (pending item
+       ``hop_table``). That top leaves 39 edges over at global route with
+       255 of 256 crossings straight on met5 (``runs/top_route.rst``, "Top
+       with the configuration reset tree and the I/O leaf tree"), and the
+       gaps lack room for the read data and gap wires (same record, "Read
+       data and gap wires at the SRAM gaps")
    * - F2
      - The RAM input selects also loaded the passing net, six or seven
        ``a22oi`` pins a track, so the select was not the only load of the
@@ -636,12 +673,13 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        traffic in all four RAM tiles.
      - open. The tap is in the RTL (``efpga_crossing_select``), and the
        bench's ``readback`` run with RAM traffic in all four RAM tiles
-       passes in the recorded sign-off runs of both levels on the flow of
-       commit 908b4ee (``runs/partition_route.rst``, eleventh round, and
-       ``runs/top_signoff.rst``). The hop table on the final databases of
-       that top run puts the worst eastbound crossing at 2.11 ns, with the
-       select at 0.91 to 1.01 ns across the column (pending item
-       ``hop_table``)
+       passes in the recorded partition sign-off run of the flow of commit
+       908b4ee (``runs/partition_route.rst``, eleventh round) and the
+       recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section). ``make hop-table`` on the
+       final databases of that top (``runs/top_signoff.rst``, last section)
+       puts the worst eastbound crossing at 2.09 ns, with the select at
+       0.95 to 1.02 ns across the column (pending item ``hop_table``)
    * - F3
      - The hop table found a RAM select by following buffers only. With
        the NAND-NAND select every RAM hop ended at ``u_pass/B`` and was
@@ -652,12 +690,12 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - The ``u_crossing_select`` group is taken as the select, each hop is
        timed from the driver's input and reported by its parts.
      - Hop table on the extracted top.
-     - fixed (commit aaee8ef). The hop table on the final databases of the
-       recorded top sign-off run of the flow of commit 908b4ee
-       (``runs/top_signoff.rst``) reports the RAM hops by their parts, the
-       select at 0.91 to 1.01 ns and the receiver at 0.84 to 0.97 ns, and
-       times the one-cycle path across the column (-0.078 ns). The hops
-       themselves miss (L7)
+     - fixed (commit aaee8ef). ``make hop-table`` on the final databases of
+       the recorded top sign-off run of the flow of commit 108059c
+       (``runs/top_signoff.rst``, last section) reports the RAM hops by
+       their parts, with the select at 0.95 to 1.02 ns, and times the
+       one-cycle path across the column (-0.228 ns). The hops themselves
+       miss (L7)
    * - F4
      - The flow contradicted the plan. The partition's placement put port
        buffers on the track pins, the top's placement put a kept

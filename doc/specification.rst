@@ -360,6 +360,13 @@ reason again beside its exception.
        selects, while the partitions' flops take only 0 under the user
        reset, which is released at least two ``cfg_clk`` cycles after the
        last write.
+   * - false path from ``cfg_clk`` through the partitions' track outputs
+       (top)
+     - ``user``, ``config``
+     - The partition views keep the arcs from ``cfg_clk`` through the
+       configuration latches to the track outputs, because they are
+       written without case analysis. These are the paths that the
+       partition's own latch exception cuts, for the same reason.
    * - ``set_max_delay`` of 6.0 ns without clock latency and no hold
        check on ``rst_n`` (top)
      - every mode

@@ -79,18 +79,18 @@ partition, no regions, 29%      global route  0.00 (tree)      0                
 partition, no regions, 29%      global route  -0.21            -2.52            +0.10   0         n/a     n/a        partition_route
                                 (repaired)
 partition, no regions, 29%      detail route  n/a              n/a              n/a     0         0       n/a        partition_route
-partition, output split        global route  -1.97            -28.20           +0.10   176       n/a     n/a        partition_route
+partition, output split         global route  -1.97            -28.20           +0.10   176       n/a     n/a        partition_route
                                 (no repair)
-partition, output split        detail route  n/a              n/a              n/a     176       0       n/a        partition_route
-partition, output split, ECO   detail route  -0.59 (flow)     -2.1             n/a     n/a       0       n/a        partition_route
-top, tiled, placed views       global route  -2.66            -32.94           -1.65   313       n/a     n/a        top_route
-top, read buffers off the edge global route  -2.54            n/a              -0.15   443       n/a     n/a        top_route
-top, partition tree views      global route  -2.71            n/a              -0.09   286       n/a     n/a        top_route
-top, partition tree views      detail route  n/a              n/a              n/a     286       1,332   n/a        top_route
+partition, output split         detail route  n/a              n/a              n/a     176       0       n/a        partition_route
+partition, output split, ECO    detail route  -0.59 (flow)     -2.1             n/a     n/a       0       n/a        partition_route
+top, tiled, placed views        global route  -2.66            -32.94           -1.65   313       n/a     n/a        top_route
+top, read buffers off the edge  global route  -2.54            n/a              -0.15   443       n/a     n/a        top_route
+top, partition tree views       global route  -2.71            n/a              -0.09   286       n/a     n/a        top_route
+top, partition tree views       detail route  n/a              n/a              n/a     286       1,332   n/a        top_route
                                 (17 passes)
-partition, split out, scan buf global route  -0.58            -12.24           +0.08   113       n/a     n/a        partition_route
+partition, split out, scan buf  global route  -0.58            -12.24           +0.08   113       n/a     n/a        partition_route
                                 (no repair)
-partition, split out, scan buf detail route  n/a              n/a              n/a     113       0       n/a        partition_route
+partition, split out, scan buf  detail route  n/a              n/a              n/a     113       0       n/a        partition_route
 partition, clean, one ECO       final         -0.57 (signoff)  -1.69 (outputs)  +0.041  n/a       0       259,040    partition_route
 partition, two ECO rounds       final         -0.21 (signoff)  -1.62 (outputs)  +0.042  n/a       0       259,511    partition_route
 top, straps off track grid      detail route  n/a              n/a              n/a     34        196     n/a        top_route
@@ -101,4 +101,9 @@ top, two-ECO partition          global route  -1.05            -2.83            
 top, two-ECO partition          detail route  n/a              n/a              n/a     38        3       n/a        top_route
 top, 40 um SRAM band            global route  -1.25            -5.85            +0.01   n/a       n/a     n/a        top_route
 top, two-ECO partition          final         -3.09 (signoff)  -352.1           -0.036  38        1       208,215    top_signoff
+top, gap read selects           global route  -2.72            -5.27            n/a     20        n/a     n/a        top_route
+top, gap wires own routes       global route  -0.85            -2.74            +0.04   1,550     n/a     n/a        top_route
+top, reset and I/O trees        global route  -0.66            -1.75            +0.06   39        n/a     n/a        top_route
+top, reset and I/O trees        detail route  n/a              n/a              n/a     39        0       n/a        top_route
+top, reset and I/O trees        final         -1.43 (signoff)  -20.57 (user)    -0.015  39        0       209,015    top_signoff
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============

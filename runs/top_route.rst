@@ -719,6 +719,26 @@ and 2,080 after the twelfth (about 2.5 minutes a pass at eight threads),
 where the top's own detailed route had 127 after its seventh. It was
 stopped with the session after its thirteenth pass (1,934 violations).
 
+Two more forms were tried on the same repaired placement
+(``build/top_ecot``, six threads for the detailed route):
+
+- Every wire taken off, the changed nets' guides from the incremental
+  global route and the others' kept: 31,718 violations after the first
+  pass and 2,515 after the eleventh, 1,057 of them met5 shorts. The
+  incremental global route knows neither the crossings' met5 rows nor
+  their region adjustments, so the new guides ran on the crossings'
+  tracks. Stopped.
+- Every wire and guide taken off, and the repaired placement taken through
+  the top's own global route, antenna and detailed route stages again
+  under the ECO's names (the form now in ``flow/top/eco.tcl`` and
+  ``flow/top.mk``): global route 25 edges over (38 on the top's own),
+  then 21,301 violations after the first pass and 48 after the fourth,
+  as fast as the top's own route, but from the seventh to the 25th pass
+  it stayed between 9 and 33 violations, at about three minutes a pass.
+  It was stopped after 90 minutes to free the machine for the top below,
+  so what the ECO gains at sign-off is still not known, and the stage
+  stays off by default.
+
 Read data and gap wires at the SRAM gaps
 ----------------------------------------
 
@@ -770,3 +790,40 @@ upright's height does not leave, or fewer nets through them, which moves
 part of the RAM tile to the east strip). None of the three was kept; the
 electrical and slack rows of ``signoff/pending`` keep the detours as
 their cause.
+
+Top with the configuration reset tree and the I/O leaf tree
+-----------------------------------------------------------
+
+The first sign-off run of the top found two misses whose cause lies in the
+top's own trees (``runs/top_signoff.rst``). The configuration reset reached
+RAM tile 3's latches through 18 repair buffers in series (recovery
+-2.48 ns), and the I/O tap drove its 133 registers along the leg with no
+tree below it (432 ps of clock slew at tt). ``flow/top/place.tcl`` now
+holds each RAM tile's row reset buffers beside their pointer flops with a
+``buf_4`` after each for the row's latches, and one ``buf_8`` in the middle
+of the strip for the tile's rows. ``flow/top/cts.tcl`` gives the I/O tap a
+leaf tree and makes every leaf cluster 12 sinks in place of 20. The
+antenna stage runs two diode passes in place of three, because a third
+pass stopped in the router's maze route of a gap wire (``GRT-0183``, heap
+underflow) on this placement.
+
+The top was built from the floorplan on in ``build/top`` with the flow of
+commit 108059c (four threads, eight for the detailed route). Global
+route: 39 edges over, setup -0.66 ns, hold +0.06 ns and a total of
+-1.75 ns at ss (38, -1.05, +0.05 and -2.83 ns on the flow of commit
+908b4ee); 255 of 256 crossings straight on met5, worst crossing 0.837 ns
+pin to pin. The detailed route converged to 0 violations, and two antenna
+rounds (225 nets and 864 diodes, then 48 nets and 236 diodes) left 17
+nets over the rule with no routing violation, about 95 minutes in all.
+
+========================= ============= =============
+top                       flow 908b4ee  flow 108059c
+========================= ============= =============
+global route overflow     38            39
+setup at global route     -1.05 ns      -0.66 ns
+total at global route     -2.83 ns      -1.75 ns
+detailed route left       3 met5 shorts 0
+antenna nets left         15            17
+========================= ============= =============
+
+Its sign-off run is in ``runs/top_signoff.rst``, third section.

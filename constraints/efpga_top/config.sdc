@@ -21,3 +21,10 @@ source [file join [file dirname [info script]] ports.sdc]
 # paths in this mode.
 set_false_path -through [get_pins u_ram_tile_*.u_config_rows.*.u_latch/Q] \
   -to [get_pins {u_part_*/track_east_in* u_part_*/track_west_in*}]
+
+# Configuration latches to the partitions' track outputs
+# The partition views keep the arcs from cfg_clk through the configuration
+# latches to the track outputs, because they are written without case
+# analysis. Every flop that such a track reaches, in the partitions and the
+# RAM tiles, takes only 0 while user reset is held.
+set_false_path -from [get_clocks cfg_clk] -through [get_pins u_part_*/track_*_out*]

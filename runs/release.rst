@@ -1,0 +1,44 @@
+Release 1.0 runs
+================
+
+Release 1.0 is made from the final databases that closure leaves, with
+its misses listed. This record gives the hand-off and the release runs as
+they stand. The release itself, with a clean ``make signoff`` from a fresh
+clone, has not been made yet.
+
+Hand-off views
+--------------
+
+``make handoff`` gathered both levels' views into ``build/handoff`` from
+the partition of the flow of commit 908b4ee (two ECO rounds) and the top
+of the flow of commit 108059c (``runs/top_signoff.rst``, last section):
+GDS (the top's with the partitions and SRAMs merged), LEF (the
+partition's with its pin order file and abstract table), Liberty at ss,
+tt and ff, netlists with and without supply pins, SPEF at ss, tt and ff,
+the mode SDCs, ``SHA256SUMS`` over the 33 files and ``commit.txt``. The
+target stops on a missing or empty view and on a top LEF that obstructs
+the notch; it ended without error.
+
+Release runs
+------------
+
+``signoff run --release`` holds every item to its bar, so a pending row
+does not make an item open.
+
+Partition (flow of commit 908b4ee, four jobs, about an
+hour): SIGNOFF FAIL, 23 groups pass. It fails antenna (10 nets),
+electrical (4 slew and 3 capacitance pins at ss), slack (track outputs
+-0.207 ns on 21 of 291), clocks (9 pins at 222 ps at tt), constrained
+(the loop cuts of OpenSTA 3.1.0) and goals (die area). The record group
+passes: the run's figures lie within 2% of ``runs/signoff.csv``.
+
+============ ======================================================
+group        partition, ``--release``
+============ ======================================================
+pass (23)    lock, design, size, structure, equiv, placement,
+             crossings, rtl, lvs, routing, drc, parasitics, corners,
+             grid, bench, exceptions, sdc, coverage, power, ir,
+             gatesim, mutants, record
+fail (6)     antenna, electrical, slack, constrained, clocks, goals
+n/a          rebuilt, frozen, macros, levels, faults
+============ ======================================================

@@ -35,38 +35,38 @@ the top's flow puts the I/O registers on the leg, each crossing select
 beside the partition that drives it, and routes the 256 crossings on met5
 by script.
 
-Where the figures come from (all on the flow of commit 908b4ee; the flow since
-adds only the top's ECO stage, off by default):
+Where the figures come from:
 
-- Partition: built from a clean folder, with its ECO run twice (the second
-  round on the first round's own extraction), and signed off with
+- Partition: the flow of commit 908b4ee (the partition flow has not
+  changed since), built from a clean folder with its ECO run twice (the
+  second round on the first round's own extraction), and signed off with
   `--record` (`runs/signoff.csv`, `runs/partition_route.rst`, eleventh
-  round). The same build with one ECO round is the run recorded before it.
-- Top: built from synthesis to GDS on that partition's views, with the
-  met5 straps on the met5 track grid, and signed off with `--record`
-  (`runs/top_route.rst`, `runs/top_signoff.rst`). Its figures are the
-  top's first rows in `runs/signoff.csv`.
+  round). `signoff run --release` on the same build: SIGNOFF FAIL, 23
+  groups pass (`runs/release.rst`).
+- Top: the flow of commit 108059c, built from the floorplan to GDS on that
+  partition's views, with the configuration reset tree and the I/O leaf
+  tree held by script, and signed off with `--record`
+  (`runs/top_route.rst` and `runs/top_signoff.rst`, the last section of
+  each; the top's rows in `runs/signoff.csv`).
 - Flat timing, hop table, `make measure` and scan shift: run on the final
-  databases of both levels above (`runs/top_signoff.rst`).
+  databases of both levels above (`runs/top_signoff.rst`, last section).
 
 What is closed:
 
 - The track interface in the RTL, reviewed once more before it was built
   (`doc/design_review.rst`, F1 to F6), with the bench passing on it.
 - Every tile in its own quarter of the partition.
-- The partition's sign-off run passes 22 groups: equivalence with the RTL
-  and the synthesized netlist, rtl, lvs, drc, routing, placement, grid,
-  parasitics, corners, crossings, exceptions, sdc, power (7.23 mW), IR
-  drop, the bench, the gate-level runs from random starts, mutants and
-  coverage; register setup, readback (the read-data pass-through now
-  passes), recovery and removal in every mode, hold +0.042 ns.
-- The top's detailed route converges: with the met5 straps on the track
-  grid it ends with 3 met5 shorts, against 230 to 330 violations that did
-  not converge before (`runs/top_route.rst`, "Straps on the met5 track
-  grid").
-- The top's sign-off run passes 20 groups, drc among them (the m4.2
-  faults at SRAM 3's pins are gone), equiv, rtl, bench, coverage, mutants,
-  macros, power (77.9 mW), IR drop, grid, sdc, constrained and exceptions.
+- The partition's sign-off run passes 22 groups (23 in the release run):
+  equivalence with the RTL and the synthesized netlist, rtl, lvs, drc,
+  routing, placement, grid, parasitics, corners, crossings, exceptions,
+  sdc, power (7.23 mW), IR drop, the bench, the gate-level runs from random
+  starts, mutants and coverage; register setup, readback, recovery and
+  removal in every mode, hold +0.042 ns.
+- The top's detailed route ends clean, and its sign-off run ends SIGNOFF
+  OPEN (every failing item on the pending list) with 22 groups passing:
+  routing, lvs and drc with the partitions and SRAMs merged,
+  equiv, rtl, bench, coverage, mutants, macros, power (78.2 mW), IR drop,
+  grid, sdc, constrained, crossings and placement.
 - Hops inside a partition (1.37 ns) and across the channel (1.26 ns)
   meet 1.5 ns on extracted parasitics. Scan shift passes through every
   chain of the final netlists.
@@ -74,42 +74,51 @@ What is closed:
 
 What is open, in order of size:
 
-- Top timing (`runs/top_signoff.rst`): setup -3.09 ns in user from a
-  partition's track output to an I/O register on the leg, -1.68 ns in
-  config on a RAM column crossing, recovery -2.48 ns into RAM tile 3's
-  latches, hold -0.036 ns in shift on an AXI input. The SRAM read data
-  leave the gaps and turn down the SRAMs' west edge, where met2 is full,
-  and some of their routes run round the die (up to 7.5 mm, 1,029 fF on a
-  `buf_4`): 2,842 pins over the top's 0.75 ns slew limit at ss, and the
-  flat timing's worst user path (-2.78 ns).
-- Flat timing at ss: user -2.78 ns, config -4.11 ns, outputs from the
-  `clk` pin -4.49 ns (6.6 ns of clock latency at the partitions' flops;
-  hold delay cells on the user outputs); every ff session and the shift
-  mode pass.
-- Hops across the RAM column (2.11 ns east, 2.15 ns west), into RAM tiles
-  (2.14 ns) and at the edge and I/O (1.85 ns): 347 hops over 1.5 ns; the
-  one-cycle path across the RAM column misses by 0.078 ns.
-- The top's clocks: slew up to 432 ps at tt on 378 pins, port skew
-  0.504 ns against 0.5, insertion 5.6 ns (clk) and 7.0 ns (cfg_clk) at
-  ss; 15 antenna nets; one met5 short of a net to VSS, which the lvs
-  group counts too.
+- The SRAM gaps are short of room. The read data of two SRAMs, 64 gap
+  wires of the westbound selects and the SRAM pins all leave a 59.6 um gap
+  westward, and whichever set goes straight, a few nets of another go
+  round the die. Three trials at the gaps missed (`runs/top_route.rst`,
+  "Read data and gap wires at the SRAM gaps"). These nets give the top's
+  2,638 slew pins at ss (worst 12.24 ns at an SRAM input) and 22
+  capacitance pins, its worst user path (-1.43 ns from SRAM 1's read
+  data, also in flat timing), and the config mode's -0.54 ns.
+- Top timing besides: recovery -0.64 ns into RAM tile 3's latches (325
+  endpoints; -2.48 ns before the reset tree), hold -0.015 ns in shift on
+  an AXI input. The config mode's cut of the partitions' latch arcs
+  through the track outputs removes 320 misses of -1.67 ns, but
+  `signoff`'s exception audit reports that it matches no path, which is
+  listed as a fault of the tool (below).
+- The top's clocks: slew up to 449 ps at tt on 221 pins (RAM tiles'
+  `forward_data` registers), port skew 0.835 ns against 0.5, and in `make
+  measure` the `clk` port registers 3.31 ns off their mean, because the
+  I/O registers are clocked at about 3.0 ns and the RAM tiles' at 5.9 to
+  6.3 ns. The same split makes the user outputs miss by 1.47 ns from the
+  `clk` pin in flat timing: the flow's hold repair puts delay cells after
+  the I/O registers against a budget counted from the mean arrival.
+- Hops across the RAM column (2.09 ns east, 2.13 ns west), into RAM tiles
+  (2.39 ns) and at the edge and I/O (1.85 ns): 364 hops over 1.5 ns; the
+  one-cycle path across the RAM column misses by 0.228 ns.
+- 17 antenna nets at the top (worst ratio 5,922 on an I/O run).
 - Partition track outputs up to 0.21 ns after their 2.9 ns budget at ss
   (21 of 291); 10 antenna nets; 4 slew and 3 capacitance pins at ss around
   one gate of tile (0,0); 9 `clk` pins at 222 ps of clock slew at tt,
   where the second ECO round routed a leaf net again longer.
 - The die-area goals: partition 763,732 um2 against 412,000, top
   6,922,900 um2 against 5,330,000.
-- `signoff`'s `constrained` item on loops, a fault of OpenSTA 3.1.0
-  (below), tried again in this round and still reproduced.
+- The top's gate-level runs from random starts (below).
+- Two faults of the tools, each a pending row that starts with "tool:":
+  `signoff`'s `constrained` item on loops at the partition (OpenSTA
+  3.1.0, tried again in this round with signoff 1.6d and still
+  reproduced), and its exception audit at the top (above).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths pass in every mode, track outputs -0.21 ns against 2.9 ns (21 of 291); top: -3.09 ns (I/O run to the leg), -1.68 ns on a RAM crossing in config | recorded sign-off runs of both levels, flow of commit 908b4ee |
-| hold | 50 ps at ff | partition +0.042 ns; top -0.036 ns in shift on `s_axi_araddr[3]` | same |
-| hop, switch-box output to next switch box | 1.5 ns | extracted, final top: inside a partition 1.37 ns, channel 1.26 ns, RAM column 2.11 ns east and 2.15 ns west, into RAM tiles 2.14 ns, edge and I/O 1.85 ns; 347 over; one-cycle path across the column -0.078 ns | `make hop-table` on the final databases, `runs/top_signoff.rst` |
-| flat timing, both levels, extracted | every mode, ss and ff | user -2.78 ns, config -4.11 ns, outputs from the clk pin -4.49 ns at ss; ff and shift pass | `make flat-timing` on the final databases, `runs/top_signoff.rst` |
-| user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O registers at about 3.0 to 3.1 ns; user outputs -1.67 ns behind hold delay cells | `make measure`, `make flat-timing` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition and top pass `signoff`'s ir group (7.23 mW and 77.9 mW) | recorded sign-off runs |
+| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths pass in every mode, track outputs -0.21 ns against 2.9 ns (21 of 291); top: -1.43 ns (SRAM read data), -0.54 ns in config, recovery -0.64 ns | recorded sign-off runs, partition flow 908b4ee, top flow 108059c |
+| hold | 50 ps at ff | partition +0.042 ns; top -0.015 ns in shift on `s_axi_wdata[2]` | same |
+| hop, switch-box output to next switch box | 1.5 ns | extracted, final top: inside a partition 1.37 ns, channel 1.26 ns, RAM column 2.09 ns east and 2.13 ns west, into RAM tiles 2.39 ns, edge and I/O 1.85 ns; 364 over; one-cycle path across the column -0.228 ns | `make hop-table` on the final databases, `runs/top_signoff.rst` |
+| flat timing, both levels, extracted | every mode, ss and ff | user -1.43 ns, config -0.64 ns, user outputs from the clk pin -1.47 ns at ss; ff and shift pass | `make flat-timing` on the final databases, `runs/top_signoff.rst` |
+| user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O registers at about 2.9 to 3.1 ns; user outputs -1.47 ns behind hold delay cells | `make measure`, `make flat-timing` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition and top pass `signoff`'s ir group (7.23 mW and 78.2 mW) | recorded sign-off runs |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
 | block-RAM read | at most 4 cycles | 3 cycles | bench, ram case |
 | cells | about 76,000 | 77,145 at N = 8 (Yosys, first synthesis); the flow's netlists 4 x 30,321 (partition) and 11,485 (top) | `runs/first_synthesis.rst`, `runs/signoff.csv` |
@@ -117,11 +126,11 @@ What is open, in order of size:
 | partition die area (goal) | 412,000 um2 | 763,732 um2; first layout 610,023 um2 | `runs/signoff.csv` |
 | top die area (goal) | 5,330,000 um2 | 6,922,900 um2; first routed top 6,223,700 um2 | `runs/signoff.csv`, `runs/top_signoff.rst` |
 | channel between partitions | at most 30 um | 29.92 um | `flow/top/floorplan.tcl` |
-| global route | no overflow | partition 235 edges, top 38 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
-| detailed route, antennas | no violations | partition 0 violations, 10 antenna nets; top 3 met5 shorts (1 counted by sign-off), 15 antenna nets | recorded sign-off runs |
+| global route | no overflow | partition 235 edges, top 39 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
+| detailed route, antennas | no violations | partition 0 violations, 10 antenna nets; top 0 violations, 17 antenna nets | recorded sign-off runs |
 | scan shift | every chain | pass on the final netlists | `make -f flow/scan.mk scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized netlists in CI | `make fourstate` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 groups pass, clocks failed (222 ps at tt on 9 pins); top: SIGNOFF FAIL, 20 groups pass | `runs/signoff.csv`, `runs/top_signoff.rst` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 groups pass (clocks failed before its pending row was written); top: SIGNOFF OPEN, 22 groups pass | `runs/signoff.csv`, `runs/top_signoff.rst`, `runs/release.rst` |
 | scan chains | at most 400 flops | 225 a partition, 341 the longest top chain | `make -f flow/scan.mk scan-sim` |
 | RTL coverage | 90% lines and branches | pass in both levels' runs | recorded sign-off runs |
 | mutants | 26 of 30, 14 of 20 | pass in both levels' runs | recorded sign-off runs |
@@ -178,6 +187,15 @@ Each sign-off miss stands in `signoff/pending` with its figure.
   reproduces it on a three-cell ring. `make partition-loops` stands in: it
   proves that removing exactly the two classes leaves no loop in the
   netlists, and it fails on a netlist with a cut cell renamed.
+- `signoff`'s exception audit at the top reports that the config mode's
+  false path from `cfg_clk` through the partitions' track outputs matches
+  no path, although with it the config mode's setup misses fall from 329
+  endpoints at -1.67 ns to 9 at -0.54 ns. The paths it removes start and
+  end in partition views (the view's arc from `cfg_clk` through a latch to
+  a track output, into the next partition's track input), which the audit
+  appears not to count. This is listed as a fault of the tool; the two
+  `signoff run --only timing` runs on the same top, with and without the
+  line, stand in (`runs/top_signoff.rst`, last section).
 - The tiled partition routes only at 29% utilization, in a 1,700-site
   core; less wire in each tile is the way to a smaller die. The widths
   tried and the wire by kind are in `runs/partition_route.rst`, fifth
@@ -194,15 +212,19 @@ Each sign-off miss stands in `signoff/pending` with its figure.
 - The top's crossing wires get their route guides by script, one met5 row
   each (255 of 256 straight at global route); the repair of their hops
   across the RAM column (2.1 ns against 1.5 ns) is open.
-- The top's ECO stage on the routed database (`flow/top/eco.tcl`, on
-  with `TOP_ECO=yes`) repairs the routed top's slew, capacitance and hold,
-  but its detailed route stopped with `DRT-1231` at a partition pin until
-  every partition pin's net was routed again, and then converged slowly
-  (2,080 violations after 12 passes, not finished at the time of this
-  README), so it is off by default and the top's figures are without it
-  (`runs/top_route.rst`, "Top ECO").
-- The SRAM read data's long routes round the die need room along the
-  SRAMs' west edge (`runs/top_route.rst`).
+- The top's ECO stage (`flow/top/eco.tcl`, on with `TOP_ECO=yes`)
+  repairs the routed top on its extraction and takes the repaired
+  placement through the top's own global, antenna and detailed route
+  stages again. An incremental route of the changed nets did not converge
+  (`DRT-1231` at a partition pin, then 2,080 and 2,515 violations after
+  12 and 11 passes). In its present form the detailed route reached 48
+  violations in four passes but then stayed between 9 and 33 up to the
+  25th pass, where it was stopped, so the stage is off by default and
+  the top's figures are without it (`runs/top_route.rst`, "Top ECO").
+- The SRAM gaps are short of room for the read data, the gap wires and
+  the SRAM pins together (`runs/top_route.rst`, "Read data and gap wires
+  at the SRAM gaps"); taller gaps or fewer nets through them are the way
+  on.
 - One top mutant survives the bench: `run` stuck at 1 in one bit of the
   release-delay term of the run control (`rtl/efpga_run_control.sv`), which
   no sequence of CONTROL writes at the interface's spacing can show
