@@ -9,13 +9,14 @@ clone, has not been made yet.
 Hand-off views
 --------------
 
-``make handoff`` gathered both levels' views into ``build/handoff`` from
+``make handoff`` (commit 1a348fd, written to ``commit.txt``) gathered
+both levels' views into ``build/handoff`` from
 the partition of the flow of commit 908b4ee (two ECO rounds) and the top
 of the flow of commit 108059c (``runs/top_signoff.rst``, last section):
 GDS (the top's with the partitions and SRAMs merged), LEF (the
 partition's with its pin order file and abstract table), Liberty at ss,
 tt and ff, netlists with and without supply pins, SPEF at ss, tt and ff,
-the mode SDCs, ``SHA256SUMS`` over the 33 files and ``commit.txt``. The
+the mode SDCs, ``SHA256SUMS`` over the 35 files and ``commit.txt``. The
 target stops on a missing or empty view and on a top LEF that obstructs
 the notch; it ended without error.
 
@@ -42,3 +43,28 @@ pass (23)    lock, design, size, structure, equiv, placement,
 fail (6)     antenna, electrical, slack, constrained, clocks, goals
 n/a          rebuilt, frozen, macros, levels, faults
 ============ ======================================================
+
+Top (flow of commit 108059c under the constraints of commit 1a348fd,
+eight jobs, about 20 minutes): SIGNOFF FAIL, 23 groups pass. It fails the
+eight groups that the recorded run left open, each on the figures of its
+pending row: antenna (17 nets), electrical (2,638 slew pins at ss),
+slack (user -1.43 ns, recovery -0.64 ns, config -0.54 ns, hold
+-0.015 ns in shift), clocks (449 ps at tt, port skew 0.835 ns),
+exceptions (the audit of the config-mode cut, a fault of the tool),
+gatesim (random starts), levels (the partition's verdict) and goals (die
+area). The record group passes against the recorded run.
+
+============ ======================================================
+group        top, ``--release``
+============ ======================================================
+pass (23)    lock, design, size, structure, equiv, placement,
+             crossings, rtl, lvs, routing, drc, parasitics, corners,
+             grid, bench, constrained, macros, sdc, coverage, power,
+             ir, mutants, record
+fail (8)     antenna, electrical, slack, clocks, exceptions, gatesim,
+             levels, goals
+n/a          rebuilt, frozen, faults
+============ ======================================================
+
+Not made yet: ``make signoff`` from a clean clone with ``build/`` empty,
+and the release commit.

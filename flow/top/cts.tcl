@@ -330,9 +330,27 @@ foreach iterm $sram_pins {
     if {$best eq "" || $span < $best_span} {
       set best $net
       set best_span $span
+      set best_x $driver_x
+      set best_y $driver_y
     }
   }
-  $iterm connect $best
+  # A port 1 clock pin lies at the SRAM's far edge, 750 to 910 um from the
+  # nearest leaf driver in the west strip. On that leaf, its wire slowed
+  # the leaf's registers to 449 ps of slew at tt and put RAM tile 1's
+  # registers 0.835 ns behind the port registers' mean (runs/top_signoff.rst).
+  # Such a pin gets a clkbuf_16 of its own beside the leaf's driver, on the
+  # leaf driver's input net, so that the long wire hangs on that buffer alone.
+  if {$best_span > [um 200.0]} {
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set clock_name [regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]_clock
+    set net [add_net $clock_name]
+    add_buffer $clock_name sky130_fd_sc_hd__clkbuf_16 $best_x [expr {$best_y + [um 3.0]}] $parent $net
+    $iterm connect $net
+    set best $net
+  } else {
+    $iterm connect $best
+  }
   puts [format "%s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_span / double($dbu)}]]
 }

@@ -335,6 +335,32 @@ foreach sram $srams {
   puts "$name: [llength $pairs] rows and [dict size $loads] configuration nets held in the west strip, [dict size $tile_resets] reset buffer for the rows"
 }
 
+# Configuration reset spine
+# With a buffer a tile, repair still strung 15 buffers in series from the
+# synchronizer up the strip to RAM tile 3 (recovery -0.64 ns at ss,
+# runs/top_signoff.rst), because the reset net also feeds the partitions
+# and the controller on the way. A spine of buf_8 cells beside the tile
+# buffers, each driving its tile's buffer and the next one up, carries the
+# reset up the strip, and repair buffers only the run to its foot.
+set spine_loads {}
+foreach sram [lreverse $srams] {
+  set name [lindex [split [$sram getName] .] 0]
+  set tile_buffer ""
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_reset_tile* [$inst getName]]} { set tile_buffer $inst }
+  }
+  if {$tile_buffer eq ""} { error "$name: no reset buffer for the rows" }
+  lassign [$tile_buffer getLocation] x y
+  set loads [concat [list [sta::find_pin [[$tile_buffer findITerm A] getName]]] $spine_loads]
+  set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu - 12.0}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_reset_spine -net_name ${name}_reset_spine_net]
+  set spine [$block findInst [get_full_name $spine]]
+  $spine setPlacementStatus FIRM
+  lappend held $spine
+  set spine_loads [list [sta::find_pin [[$spine findITerm A] getName]]]
+}
+
 # I/O runs
 # The run of an input register is its output net to the tile's south pins,
 # that of an output register the net into its reset gate from the track

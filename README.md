@@ -45,11 +45,17 @@ Where the figures come from:
   groups pass (`runs/release.rst`).
 - Top: the flow of commit 108059c, built from the floorplan to GDS on that
   partition's views, with the configuration reset tree and the I/O leaf
-  tree held by script, and signed off with `--record`
+  tree held by script, and signed off with `--record` under the
+  constraints of commit 1a348fd, whose config-mode cut the flow does not
+  read
   (`runs/top_route.rst` and `runs/top_signoff.rst`, the last section of
   each; the top's rows in `runs/signoff.csv`).
 - Flat timing, hop table, `make measure` and scan shift: run on the final
   databases of both levels above (`runs/top_signoff.rst`, last section).
+- The top flow after commit 1a348fd adds a configuration reset spine up
+  the west strip (`flow/top/place.tcl`) and a clock buffer of its own for
+  each SRAM's port 1 clock pin (`flow/top/cts.tcl`). No figure above
+  includes them; their first build had not finished at this commit.
 
 What is closed:
 
