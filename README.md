@@ -47,9 +47,8 @@ Where the figures come from:
   partition's views, with the configuration reset tree and the I/O leaf
   tree held by script, and signed off with `--record` under the
   constraints of commit 1a348fd, whose config-mode cut the flow does not
-  read
-  (`runs/top_route.rst` and `runs/top_signoff.rst`, the last section of
-  each; the top's rows in `runs/signoff.csv`).
+  read (`runs/top_route.rst` and `runs/top_signoff.rst`, the last section
+  of each; the top's rows in `runs/signoff.csv`).
 - Flat timing, hop table, `make measure` and scan shift: run on the final
   databases of both levels above (`runs/top_signoff.rst`, last section).
 - The top flow after commit 1a348fd adds a configuration reset spine up
@@ -94,13 +93,16 @@ What is open, in order of size:
   through the track outputs removes 320 misses of -1.67 ns, but
   `signoff`'s exception audit reports that it matches no path, which is
   listed as a fault of the tool (below).
-- The top's clocks: slew up to 449 ps at tt on 221 pins (RAM tiles'
-  `forward_data` registers), port skew 0.835 ns against 0.5, and in `make
-  measure` the `clk` port registers 3.31 ns off their mean, because the
-  I/O registers are clocked at about 3.0 ns and the RAM tiles' at 5.9 to
-  6.3 ns. The same split makes the user outputs miss by 1.47 ns from the
-  `clk` pin in flat timing: the flow's hold repair puts delay cells after
-  the I/O registers against a budget counted from the mean arrival.
+- The top's clocks: slew up to 449 ps at tt on 221 pins and port skew
+  0.835 ns against 0.5, both on the RAM tiles' leaf nets, each of which
+  also carries an SRAM's port 1 clock pin 750 to 910 um away (the flow
+  after commit 1a348fd gives those pins a buffer of their own). In `make
+  measure` the `clk` port registers are 3.31 ns off their mean, because
+  the I/O registers are clocked at about 3.0 ns and the RAM tiles' at 5.9
+  to 6.3 ns. The same split makes the user outputs miss by 1.47 ns from
+  the `clk` pin in flat timing: the flow's hold repair puts delay cells
+  after the I/O registers against a budget counted from the mean
+  arrival.
 - Hops across the RAM column (2.09 ns east, 2.13 ns west), into RAM tiles
   (2.39 ns) and at the edge and I/O (1.85 ns): 364 hops over 1.5 ns; the
   one-cycle path across the RAM column misses by 0.228 ns.
