@@ -194,3 +194,35 @@ The project's own checks on the same final databases:
 - ``make -f flow/scan.mk scan-sim``: SCAN PASS on every chain.
 
 Not run on this top: the ECO stage (``runs/top_route.rst``, "Top ECO").
+
+First build with the reset spine and the SRAM clock buffers
+-----------------------------------------------------------
+
+The flow of commit 8490cfe adds a configuration reset spine of ``buf_8``
+cells up the west strip and a ``clkbuf_16`` for each SRAM's port 1 clock
+pin beside its nearest leaf driver (``flow/top/place.tcl``,
+``flow/top/cts.tcl``). Its first build (``build/top_next``, from
+placement on, the same partition views) routed clean with 12 antenna nets
+left, and went through ``signoff run`` without ``--record``. It is not the
+recorded top: its figures stand here only.
+
+======================= ============================== ==============================
+item                    flow of commit 108059c         flow of commit 8490cfe
+                        (recorded)                     (not recorded)
+======================= ============================== ==============================
+recovery, config        -0.64 ns, 325 endpoints        passes
+hold, shift at ff       -0.015 ns                      passes
+clock slew at tt        449 ps on 221 pins             302 ps on 17 pins
+port skew (limit 0.5)   0.835 ns                       0.602 ns
+antenna                 17 nets                        12 nets
+setup, user             -1.43 ns (SRAM read data)      -2.17 ns (gap wire)
+setup, config           -0.54 ns                       -2.17 ns (the same path)
+electrical              2,638 slew pins, 22 cap        2,757 slew pins, 18 cap
+======================= ============================== ==============================
+
+The reset spine and the clock buffers did what they were built for. The
+worst setup paths moved to another gap wire that went round the die
+(``u_ram_tile_2.port1_data[27]`` through a gap wire to
+``u_part_nw/track_east_in[11]``), the class of the SRAM gaps above, which
+this change does not touch. The remaining clock slew is on 17 pins of the
+AXI slave's registers.

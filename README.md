@@ -51,10 +51,13 @@ Where the figures come from:
   of each; the top's rows in `runs/signoff.csv`).
 - Flat timing, hop table, `make measure` and scan shift: run on the final
   databases of both levels above (`runs/top_signoff.rst`, last section).
-- The top flow after commit 1a348fd adds a configuration reset spine up
-  the west strip (`flow/top/place.tcl`) and a clock buffer of its own for
+- The top flow of commit 8490cfe adds a configuration reset spine up the
+  west strip (`flow/top/place.tcl`) and a clock buffer of its own for
   each SRAM's port 1 clock pin (`flow/top/cts.tcl`). No figure above
-  includes them; their first build had not finished at this commit.
+  includes them. Their first build, signed off without `--record`,
+  passes recovery and hold, has 302 ps of clock slew on 17 pins, 0.602 ns
+  of port skew and 12 antenna nets, but misses setup by 2.17 ns on a gap
+  wire that went round the die (`runs/top_signoff.rst`, last section).
 
 What is closed:
 
