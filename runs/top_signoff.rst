@@ -204,7 +204,10 @@ pin beside its nearest leaf driver (``flow/top/place.tcl``,
 ``flow/top/cts.tcl``). Its first build (``build/top_next``, from
 placement on, the same partition views) routed clean with 12 antenna nets
 left, and went through ``signoff run`` without ``--record``. It is not the
-recorded top: its figures stand here only.
+recorded top: its figures stand here only. Its verdict is SIGNOFF FAIL
+with 21 groups passing: the same eight groups are open as in the recorded
+run, and the record group fails, because its figures are not those of
+``runs/signoff.csv``.
 
 ======================= ============================== ==============================
 item                    flow of commit 108059c         flow of commit 8490cfe
