@@ -827,3 +827,34 @@ antenna nets left         15            17
 ========================= ============= =============
 
 Its sign-off run is in ``runs/top_signoff.rst``, third section.
+
+Top with the reset spine and the SRAM clock buffers
+---------------------------------------------------
+
+Repair still strung 15 buffers from the configuration reset synchronizer
+to RAM tile 3, so ``flow/top/place.tcl`` now lays a spine of ``buf_8``
+cells up the west strip and hangs the tiles' row buffers on it. Each SRAM's
+port 1 clock pin lay 750 to 910 um from the leaf that drove it, which gave
+the RAM tiles' leaves their clock slew, so ``flow/top/cts.tcl`` gives each
+of those pins a ``clkbuf_16`` of its own beside its nearest leaf driver
+(built with ``add_net`` and ``add_buffer``, because ``insert_buffer``
+there stopped with ``EST-0104``).
+
+The flow of commit 8490cfe built the top from placement on, on the same
+partition views (four threads, eight for the detailed route). Global
+route left 17 edges over (12 of them on met4), with all 256 crossings
+straight on met5 and the worst 0.837 ns pin to pin. The detailed route
+converged to 0 violations, and the two antenna rounds (270 nets and 781
+diodes, then 61 nets and 269 diodes) left 12 nets over the rule. From the
+end of placement to GDS took about 85 minutes by the logs' times.
+
+========================= ============= =============
+top                       flow 108059c  flow 8490cfe
+========================= ============= =============
+global route overflow     39            17
+detailed route left       0             0
+antenna nets left         17            12
+========================= ============= =============
+
+This build is the recorded top. Its sign-off run is in
+``runs/top_signoff.rst``, last section.

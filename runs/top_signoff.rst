@@ -195,37 +195,77 @@ The project's own checks on the same final databases:
 
 Not run on this top: the ECO stage (``runs/top_route.rst``, "Top ECO").
 
-First build with the reset spine and the SRAM clock buffers
------------------------------------------------------------
+Sign-off of the top with the reset spine and the SRAM clock buffers
+-------------------------------------------------------------------
 
 The flow of commit 8490cfe adds a configuration reset spine of ``buf_8``
 cells up the west strip and a ``clkbuf_16`` for each SRAM's port 1 clock
 pin beside its nearest leaf driver (``flow/top/place.tcl``,
-``flow/top/cts.tcl``). Its first build (``build/top_next``, from
-placement on, the same partition views) routed clean with 12 antenna nets
-left, and went through ``signoff run`` without ``--record``. It is not the
-recorded top: its figures stand here only. Its verdict is SIGNOFF FAIL
-with 21 groups passing: the same eight groups are open as in the recorded
-run, and the record group fails, because its figures are not those of
-``runs/signoff.csv``.
+``flow/top/cts.tcl``). Its build (from placement on, the same partition
+views and GDS) routed clean with 12 antenna nets left. It first went
+through ``signoff run`` without ``--record`` (SIGNOFF FAIL, 21 groups: the
+record group failed because its figures were not those of
+``runs/signoff.csv``). The same build was then signed off with
+``--record`` (signoff 1.6d, seven jobs, about 23 minutes), and it is the
+recorded top from here on: its rows in ``runs/signoff.csv`` replace those
+of the flow of commit 108059c. Its verdict is SIGNOFF OPEN, 22 groups
+passing, the same eight open as before: antenna, slack, clocks,
+electrical, exceptions, gatesim, levels and goals.
 
 ======================= ============================== ==============================
 item                    flow of commit 108059c         flow of commit 8490cfe
-                        (recorded)                     (not recorded)
+                        (recorded before)              (recorded)
 ======================= ============================== ==============================
 recovery, config        -0.64 ns, 325 endpoints        passes
-hold, shift at ff       -0.015 ns                      passes
+hold                    -0.015 ns in shift at ff       passes, +0.006 ns
 clock slew at tt        449 ps on 221 pins             302 ps on 17 pins
 port skew (limit 0.5)   0.835 ns                       0.602 ns
-antenna                 17 nets                        12 nets
-setup, user             -1.43 ns (SRAM read data)      -2.17 ns (gap wire)
-setup, config           -0.54 ns                       -2.17 ns (the same path)
-electrical              2,638 slew pins, 22 cap        2,757 slew pins, 18 cap
+antenna                 17 nets, worst ratio 5,922     12 nets, among them 12,331
+                                                       against 6,451 at a partition
+                                                       input
+setup, user             -1.43 ns (SRAM read data),     -2.17 ns (gap wire),
+                        52 endpoints                   65 endpoints, 20.92 ns in all
+setup, config           -0.54 ns                       -2.17 ns (the same path),
+                                                       26 endpoints
+electrical at ss        2,638 slew pins, 22 cap        2,757 slew pins, 18 cap
+power                   78.2 mW                        78.1 mW
 ======================= ============================== ==============================
 
 The reset spine and the clock buffers did what they were built for. The
-worst setup paths moved to another gap wire that went round the die
-(``u_ram_tile_2.port1_data[27]`` through a gap wire to
-``u_part_nw/track_east_in[11]``), the class of the SRAM gaps above, which
-this change does not touch. The remaining clock slew is on 17 pins of the
-AXI slave's registers.
+worst setup path moved to another gap wire that went round the die, from
+``u_ram_tile_2.port1_data[27]`` through a gap wire to
+``u_part_nw/track_east_in[11]``, the class of the SRAM gaps
+(``runs/top_route.rst``, "Read data and gap wires at the SRAM gaps"),
+which this change does not touch. The worst slew is 10.24 ns at SRAM 1's
+``din0[26]``, the worst load 923.5 fF on a repair buffer.
+
+The remaining clock slew is on 17 pins of the AXI slave's registers
+(302 ps at ``held_write_data[21]``): they hang on one leaf of the
+``cfg_clk`` tap's register tree, a ``clkbuf_8`` whose eight pins spread
+over 470 by 280 um (read from the final database). The port skew comes
+from the three RAM tile 3 ``forward_data`` registers that reach ports,
+clocked at 6.23 ns against a mean of 5.63 ns at ss.
+
+The project's own checks on the same final databases:
+
+- ``make flat-timing``: user at ss -2.79 ns (89 endpoints, 67.8 ns in
+  all), on the same gap wire into tile (1,0) of the north-west
+  partition's output registers; config at ss -0.51 ns on two endpoints,
+  readback from a partition's configuration pointer into the AXI read
+  data register; user outputs from the ``clk`` pin -1.44 ns at ss; the
+  recovery into RAM tile 3 passes (+6.14 ns); every ff session and the
+  shift mode pass (hold +0.025 ns at ff). The boundary from edge-tile
+  flops to the output registers misses by 0.99 ns at ss.
+- ``make hop-table``: 355 hops over 1.5 ns; RAM column 2.06 ns eastbound
+  and 2.20 ns westbound (the select 0.84 and 0.96 ns), into RAM tiles
+  2.84 ns, edge and I/O 1.92 ns; inside a partition 1.37 ns and the
+  channel 1.26 ns pass; the one-cycle path across the RAM column
+  -0.141 ns.
+- ``make measure``: the partition passes; the top fails, its ``clk``
+  port registers 3.17 ns off their mean at ss (RAM tile registers at 6.2
+  ns against the I/O registers at about 3.1 ns) and 1.16 ns at ff;
+  flat, the ``cfg_clk`` port registers are 0.781 ns off their mean at ss
+  against 0.769. Utilization is 15.6% of the top's core.
+- ``make -f flow/scan.mk scan-sim``: SCAN PASS on every chain.
+
+Not run on this top: the ECO stage (``runs/top_route.rst``, "Top ECO").

@@ -43,21 +43,15 @@ Where the figures come from:
   `--record` (`runs/signoff.csv`, `runs/partition_route.rst`, eleventh
   round). `signoff run --release` on the same build: SIGNOFF FAIL, 23
   groups pass (`runs/release.rst`).
-- Top: the flow of commit 108059c, built from the floorplan to GDS on that
-  partition's views, with the configuration reset tree and the I/O leaf
-  tree held by script, and signed off with `--record` under the
-  constraints of commit 1a348fd, whose config-mode cut the flow does not
-  read (`runs/top_route.rst` and `runs/top_signoff.rst`, the last section
-  of each; the top's rows in `runs/signoff.csv`).
+- Top: the flow of commit 8490cfe, built from placement to GDS on that
+  partition's views, with the configuration reset spine up the west strip
+  and a clock buffer of its own for each SRAM's port 1 clock pin, and
+  signed off with `--record` (`runs/top_route.rst` and
+  `runs/top_signoff.rst`, the last section of each; the top's rows in
+  `runs/signoff.csv`). `signoff run --release` on the same build is in
+  `runs/release.rst`.
 - Flat timing, hop table, `make measure` and scan shift: run on the final
   databases of both levels above (`runs/top_signoff.rst`, last section).
-- The top flow of commit 8490cfe adds a configuration reset spine up the
-  west strip (`flow/top/place.tcl`) and a clock buffer of its own for
-  each SRAM's port 1 clock pin (`flow/top/cts.tcl`). No figure above
-  includes them. Their first build, signed off without `--record`,
-  passes recovery and hold, has 302 ps of clock slew on 17 pins, 0.602 ns
-  of port skew and 12 antenna nets, but misses setup by 2.17 ns on a gap
-  wire that went round the die (`runs/top_signoff.rst`, last section).
 
 What is closed:
 
@@ -73,8 +67,9 @@ What is closed:
 - The top's detailed route ends clean, and its sign-off run ends SIGNOFF
   OPEN (every failing item on the pending list) with 22 groups passing:
   routing, lvs and drc with the partitions and SRAMs merged,
-  equiv, rtl, bench, coverage, mutants, macros, power (78.2 mW), IR drop,
-  grid, sdc, constrained, crossings and placement.
+  equiv, rtl, bench, coverage, mutants, macros, power (78.1 mW), IR drop,
+  grid, sdc, constrained, crossings and placement. Recovery and hold pass
+  at the top (hold +0.006 ns).
 - Hops inside a partition (1.37 ns) and across the channel (1.26 ns)
   meet 1.5 ns on extracted parasitics. Scan shift passes through every
   chain of the final netlists.
@@ -87,29 +82,34 @@ What is open, in order of size:
   westward, and whichever set goes straight, a few nets of another go
   round the die. Three trials at the gaps missed (`runs/top_route.rst`,
   "Read data and gap wires at the SRAM gaps"). These nets give the top's
-  2,638 slew pins at ss (worst 12.24 ns at an SRAM input) and 22
-  capacitance pins, its worst user path (-1.43 ns from SRAM 1's read
-  data, also in flat timing), and the config mode's -0.54 ns.
-- Top timing besides: recovery -0.64 ns into RAM tile 3's latches (325
-  endpoints; -2.48 ns before the reset tree), hold -0.015 ns in shift on
-  an AXI input. The config mode's cut of the partitions' latch arcs
-  through the track outputs removes 320 misses of -1.67 ns, but
-  `signoff`'s exception audit reports that it matches no path, which is
-  listed as a fault of the tool (below).
-- The top's clocks: slew up to 449 ps at tt on 221 pins and port skew
-  0.835 ns against 0.5, both on the RAM tiles' leaf nets, each of which
-  also carries an SRAM's port 1 clock pin 750 to 910 um away (the flow
-  after commit 1a348fd gives those pins a buffer of their own). In `make
-  measure` the `clk` port registers are 3.31 ns off their mean, because
-  the I/O registers are clocked at about 3.0 ns and the RAM tiles' at 5.9
-  to 6.3 ns. The same split makes the user outputs miss by 1.47 ns from
-  the `clk` pin in flat timing: the flow's hold repair puts delay cells
-  after the I/O registers against a budget counted from the mean
-  arrival.
-- Hops across the RAM column (2.09 ns east, 2.13 ns west), into RAM tiles
-  (2.39 ns) and at the edge and I/O (1.85 ns): 364 hops over 1.5 ns; the
-  one-cycle path across the RAM column misses by 0.228 ns.
-- 17 antenna nets at the top (worst ratio 5,922 on an I/O run).
+  worst path in user and config (-2.17 ns, a gap wire from RAM tile 2 to
+  the north-west partition that goes round the die; -2.79 ns in flat
+  timing), its 2,757 slew pins at ss (worst 10.24 ns at an SRAM input) and
+  18 capacitance pins. Which nets go round changes from build to build:
+  the build before, of the flow of commit 108059c, missed by 1.43 ns on
+  SRAM read data.
+- The top's clocks: slew of 302 ps at tt against 150 ps on 17 AXI slave
+  registers, which hang on one leaf of the `cfg_clk` tap's tree spread
+  over 470 by 280 um, and port skew of 0.602 ns against 0.5 from three RAM
+  tile 3 registers that reach ports. In `make measure` the `clk` port
+  registers are 3.17 ns off their mean, because the I/O registers are
+  clocked at about 3.1 ns and the RAM tiles' at 6.2 ns, and flat, the
+  `cfg_clk` port registers are 0.781 ns off against 0.769. The same split
+  makes the user outputs miss by 1.44 ns from the `clk` pin in flat
+  timing: the flow's hold repair puts delay cells after the I/O registers
+  against a budget counted from the mean arrival. Flat timing also finds
+  the edge-tile flops to the output registers 0.99 ns short at ss, and a
+  config-mode readback from a partition's pointer into the AXI read data
+  register 0.51 ns short.
+- The config mode's cut of the partitions' latch arcs through the track
+  outputs removes 320 misses of -1.67 ns (measured on the build before),
+  but `signoff`'s exception audit reports that it matches no path, which
+  is listed as a fault of the tool (below).
+- Hops across the RAM column (2.06 ns east, 2.20 ns west), into RAM tiles
+  (2.84 ns) and at the edge and I/O (1.92 ns): 355 hops over 1.5 ns; the
+  one-cycle path across the RAM column misses by 0.141 ns.
+- 12 antenna nets at the top (among them a ratio of 12,331 against 6,451
+  at a partition input).
 - Partition track outputs up to 0.21 ns after their 2.9 ns budget at ss
   (21 of 291); 10 antenna nets; 4 slew and 3 capacitance pins at ss around
   one gate of tile (0,0); 9 `clk` pins at 222 ps of clock slew at tt,
@@ -124,12 +124,12 @@ What is open, in order of size:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths pass in every mode, track outputs -0.21 ns against 2.9 ns (21 of 291); top: -1.43 ns (SRAM read data), -0.54 ns in config, recovery -0.64 ns | recorded sign-off runs, partition flow 908b4ee, top flow 108059c |
-| hold | 50 ps at ff | partition +0.042 ns; top -0.015 ns in shift on `s_axi_wdata[2]` | same |
-| hop, switch-box output to next switch box | 1.5 ns | extracted, final top: inside a partition 1.37 ns, channel 1.26 ns, RAM column 2.09 ns east and 2.13 ns west, into RAM tiles 2.39 ns, edge and I/O 1.85 ns; 364 over; one-cycle path across the column -0.228 ns | `make hop-table` on the final databases, `runs/top_signoff.rst` |
-| flat timing, both levels, extracted | every mode, ss and ff | user -1.43 ns, config -0.64 ns, user outputs from the clk pin -1.47 ns at ss; ff and shift pass | `make flat-timing` on the final databases, `runs/top_signoff.rst` |
-| user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O registers at about 2.9 to 3.1 ns; user outputs -1.47 ns behind hold delay cells | `make measure`, `make flat-timing` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition and top pass `signoff`'s ir group (7.23 mW and 78.2 mW) | recorded sign-off runs |
+| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths pass in every mode, track outputs -0.21 ns against 2.9 ns (21 of 291); top: -2.17 ns in user and config (a gap wire round the die), recovery passes | recorded sign-off runs, partition flow 908b4ee, top flow 8490cfe |
+| hold | 50 ps at ff | partition +0.042 ns; top +0.006 ns | same |
+| hop, switch-box output to next switch box | 1.5 ns | extracted, final top: inside a partition 1.37 ns, channel 1.26 ns, RAM column 2.06 ns east and 2.20 ns west, into RAM tiles 2.84 ns, edge and I/O 1.92 ns; 355 over; one-cycle path across the column -0.141 ns | `make hop-table` on the final databases, `runs/top_signoff.rst` |
+| flat timing, both levels, extracted | every mode, ss and ff | user -2.79 ns, config -0.51 ns, user outputs from the clk pin -1.44 ns at ss; ff and shift pass | `make flat-timing` on the final databases, `runs/top_signoff.rst` |
+| user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O registers at about 3.0 to 3.1 ns; user outputs -1.44 ns behind hold delay cells | `make measure`, `make flat-timing` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition and top pass `signoff`'s ir group (7.23 mW and 78.1 mW) | recorded sign-off runs |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
 | block-RAM read | at most 4 cycles | 3 cycles | bench, ram case |
 | cells | about 76,000 | 77,145 at N = 8 (Yosys, first synthesis); the flow's netlists 4 x 30,321 (partition) and 11,485 (top) | `runs/first_synthesis.rst`, `runs/signoff.csv` |
@@ -137,8 +137,8 @@ What is open, in order of size:
 | partition die area (goal) | 412,000 um2 | 763,732 um2; first layout 610,023 um2 | `runs/signoff.csv` |
 | top die area (goal) | 5,330,000 um2 | 6,922,900 um2; first routed top 6,223,700 um2 | `runs/signoff.csv`, `runs/top_signoff.rst` |
 | channel between partitions | at most 30 um | 29.92 um | `flow/top/floorplan.tcl` |
-| global route | no overflow | partition 235 edges, top 39 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
-| detailed route, antennas | no violations | partition 0 violations, 10 antenna nets; top 0 violations, 17 antenna nets | recorded sign-off runs |
+| global route | no overflow | partition 235 edges, top 17 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
+| detailed route, antennas | no violations | partition 0 violations, 10 antenna nets; top 0 violations, 12 antenna nets | recorded sign-off runs |
 | scan shift | every chain | pass on the final netlists | `make -f flow/scan.mk scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized netlists in CI | `make fourstate` |
 | sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 groups pass (clocks failed before its pending row was written); top: SIGNOFF OPEN, 22 groups pass | `runs/signoff.csv`, `runs/top_signoff.rst`, `runs/release.rst` |
@@ -221,8 +221,8 @@ Each sign-off miss stands in `signoff/pending` with its figure.
   partition's own netlist runs give the two loop-cut cells does not reach
   the partitions, which the top simulates as RTL.
 - The top's crossing wires get their route guides by script, one met5 row
-  each (255 of 256 straight at global route); the repair of their hops
-  across the RAM column (2.1 ns against 1.5 ns) is open.
+  each (256 of 256 straight at global route); the repair of their hops
+  across the RAM column (2.2 ns against 1.5 ns) is open.
 - The top's ECO stage (`flow/top/eco.tcl`, on with `TOP_ECO=yes`)
   repairs the routed top on its extraction and takes the repaired
   placement through the top's own global, antenna and detailed route
