@@ -11,8 +11,11 @@ track-interface change that built it. The fixes are in the specification
 and the interface specification. The status of each row gives its state
 in the latest run that shows it, mostly the recorded partition sign-off
 run of the flow of commit 908b4ee and the recorded top sign-off run of the
-flow of commit 108059c, in which the bench runs named below pass on the
-RTL with the track interface. An open row names its item in
+flow of commit 8490cfe, in which the bench runs named below pass on the
+RTL with the track interface. That top run is the last section of
+``runs/top_signoff.rst``, "Sign-off of the top with the reset spine and
+the SRAM clock buffers". A figure that only the top of the flow of commit
+108059c measured is given with that commit. An open row names its item in
 the sign-off pending list, and the README keeps the sign-off status.
 
 .. list-table::
@@ -52,11 +55,11 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Flat timing of the path across the RAM column. Hop table for every
        crossing track, 1.5 ns at most.
      - open. ``make hop-table`` on the final databases of the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section) times each crossing with
-       its select inside it. The RAM column takes up to 2.09 ns eastbound
-       and 2.13 ns westbound, and the one-cycle path across it misses by
-       0.228 ns (pending item ``hop_table``). The selects are not cut, and
+       its select inside it. The RAM column takes up to 2.06 ns eastbound
+       and 2.20 ns westbound, and the one-cycle path across it misses by
+       0.141 ns (pending item ``hop_table``). The selects are not cut, and
        the split is replaced by S1
    * - R3
      - Port budgets of 3.3 ns out and 4.7 ns in left 8.12 ns for 8.15 ns
@@ -72,8 +75,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        (``runs/partition_route.rst``, eleventh round) misses the outputs by
        up to 0.21 ns (pending item ``efpga_partition:slack``), and ``make
        hop-table`` on the final databases of the recorded top sign-off run
-       of the flow of commit 108059c (``runs/top_signoff.rst``, last
-       section) finds 364 hops over 1.5 ns (pending item ``hop_table``)
+       of the flow of commit 8490cfe (``runs/top_signoff.rst``, last
+       section) finds 355 hops over 1.5 ns (pending item ``hop_table``)
    * - R4
      - With the carry-out wired to the switch box, tile A's carry-out, a
        hop, tile B's carry chain and a hop back to A form a loop that
@@ -92,7 +95,7 @@ the sign-off pending list, and the README keeps the sign-off status.
        partition-loops``) stands in and leaves no loop once exactly the two
        classes are removed (``runs/partition_place.rst``, "Loop check").
        The constrained group passes in the recorded top sign-off run of the
-       flow of commit 108059c (``runs/top_signoff.rst``, last section)
+       flow of commit 8490cfe (``runs/top_signoff.rst``, last section)
    * - R5
      - In the ``config`` mode a configuration latch launches through the
        fabric into a user flop held in asynchronous reset. The setup check
@@ -106,16 +109,18 @@ the sign-off pending list, and the README keeps the sign-off status.
      - open. The bench with the release assertion passes in the recorded
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section), and the partition's config
        mode passes register setup there. In the top's config mode the
-       partitions' latch arcs reach the next partition through a crossing
-       and miss setup by 1.67 ns. The config-mode cut in the committed
-       constraints removes them, because every flop that such a track
-       reaches takes only 0 while user reset is held. The config mode then
-       misses by 0.54 ns on 9 endpoints, from a RAM tile's read data
-       register through a gap wire to a partition track input, which is not
-       a latch-to-flop path (pending item ``efpga_top:slack``). Sign-off's
+       partitions' latch arcs reach the next partition through a crossing,
+       and on the top of the flow of commit 108059c they missed setup by
+       1.67 ns. The config-mode cut in the committed constraints removes
+       them, because every flop that such a track reaches takes only 0
+       while user reset is held. With the cut, the top of the flow of
+       commit 8490cfe misses by 2.17 ns on 26 endpoints in config, from
+       ``u_ram_tile_2.port1_data[27]`` through a gap wire that goes round
+       the die to ``u_part_nw/track_east_in[11]``. That is not a
+       latch-to-flop path (pending item ``efpga_top:slack``). Sign-off's
        exception audit reports that the cut matches no path, which is
        listed as a fault of the tool (pending item
        ``efpga_top:exceptions:paths``)
@@ -129,11 +134,12 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Top floorplan and global route with no overflow under the notch.
        Floorplan check.
      - open. The leg and band are 201.28 um high (specification, section
-       "Floorplan"). The top of the flow of commit 108059c leaves 39 edges
-       over at global route (``runs/top_route.rst``, "Top with the
-       configuration reset tree and the I/O leaf tree"), and the record
-       does not say where they lie. No floorplan check of that top is
-       recorded
+       "Floorplan"). The top of the flow of commit 8490cfe leaves 17 edges
+       over at global route (``runs/top_route.rst``, "Top with the reset
+       spine and the SRAM clock buffers"). Its congestion report puts all
+       16 spots within the RAM column's width, along the SRAMs' top and
+       bottom edges and in the band below the column, none under the
+       notch. No floorplan check of that top is recorded
    * - R7
      - The RAM tile's inputs as 64:1 selects need about 51,000 um2 against
        38,000 um2 of strips, and mirrored SRAMs put 136 pins against one
@@ -145,13 +151,15 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Top placement with legal RAM tiles and no overflow in the gaps.
      - open. The RAM tiles are placed in the west strip, and placement
        passes in the recorded top sign-off run of the flow of commit
-       108059c (``runs/top_signoff.rst``, last section). The gaps are short
+       8490cfe (``runs/top_signoff.rst``, last section). The gaps are short
        of room for the read data, the gap wires and the SRAM pins together,
-       so some of these nets run round the die. The worst slew is 12.24 ns
-       at SRAM 2's ``din0[16]``, and the worst loads are 982.5 fF and 954.1
-       fF (pending item ``efpga_top:electrical``). None of three trials at
-       the gaps was kept (``runs/top_route.rst``, "Read data and gap wires
-       at the SRAM gaps")
+       so some of these nets run round the die. The worst slew is 10.24 ns
+       at SRAM 1's ``din0[26]``, and the worst loads are 923.5 fF and 914.5
+       fF (pending item ``efpga_top:electrical``). The top's worst setup
+       path, 2.17 ns short in user and config, is a gap wire that goes
+       round the die (pending item ``efpga_top:slack``). None of three
+       trials at the gaps was kept (``runs/top_route.rst``, "Read data and
+       gap wires at the SRAM gaps")
    * - R8
      - The clock gate samples its enable while ``cfg_clk`` is low, so a
        strobe in the second cycle opens row k in the third, when word k+1
@@ -165,7 +173,7 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The bench's ``readback`` run passes in the recorded partition
        sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section)
    * - R9
      - During a reload, new frames in column 0 and old ones in column 1
@@ -180,7 +188,7 @@ the sign-off pending list, and the README keeps the sign-off status.
      - open at the top. The bench's ``reload`` run passes in the recorded
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section). The partition's gate-level
        runs from three random starts and from all ones pass in its run. At
        the top the runs from all ones pass and those from random starts
@@ -199,12 +207,13 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The scan shift simulation passes on every chain of the final
        netlists, and ``make flat-timing`` passes in shift, both on the
        final databases of the recorded top sign-off run of the flow of
-       commit 108059c (``runs/top_signoff.rst``, last section). Register
+       commit 8490cfe (``runs/top_signoff.rst``, last section). Register
        setup and hold pass in every mode, shift included, in the recorded
        partition sign-off run of the flow of commit 908b4ee
-       (``runs/partition_route.rst``, eleventh round). The top's shift mode
-       misses hold by 0.015 ns at ff on ``s_axi_wdata[2]`` (pending item
-       ``efpga_top:slack``), which is an AXI input and not this case
+       (``runs/partition_route.rst``, eleventh round). At the top, hold
+       passes in every mode in the recorded run (+0.006 ns). The 0.015 ns
+       hold miss that the top of the flow of commit 108059c had at ff in
+       shift, on the AXI input ``s_axi_wdata[2]``, is gone
    * - R11
      - Port 0 writes and port 1 reads one SRAM address in one cycle. The
        macro's model returns simulator-dependent data, and the silicon
@@ -217,7 +226,7 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The bench's ``readback`` run, with collisions in all four RAM
        tiles, passes in the recorded partition sign-off run of the flow of
        commit 908b4ee (``runs/partition_route.rst``, eleventh round) and
-       the recorded top sign-off run of the flow of commit 108059c
+       the recorded top sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section)
    * - R12
      - At the stock met5 strap pitch about 61 tracks are free over an SRAM
@@ -229,13 +238,14 @@ the sign-off pending list, and the README keeps the sign-off status.
        within 2% at the top.
      - open. The met5 straps are 54.4 um apart over the RAM column
        (specification, section "Floorplan"), and the ir group passes in the
-       recorded top sign-off run of the flow of commit 108059c
-       (``runs/top_signoff.rst``, last section). That top leaves 39 edges
-       over at global route with 255 of 256 crossings straight on met5, and
-       its detailed route ends with no violation (``runs/top_route.rst``,
-       "Top with the configuration reset tree and the I/O leaf tree"). The
-       record does not say whether any of the 39 edges lie over the RAM
-       column
+       recorded top sign-off run of the flow of commit 8490cfe
+       (``runs/top_signoff.rst``, last section), whose detailed route ends
+       with no violation. That top left 17 edges over at global route with
+       256 of 256 crossings straight on met5, and its congestion report
+       puts all 16 spots within the RAM column's width, along the SRAMs'
+       top and bottom edges and in the band below the column
+       (``runs/top_route.rst``, "Top with the reset spine and the SRAM clock
+       buffers")
    * - R13
      - Port 0 writes with byte mask 0001 while port 1 reads the same
        address. Forwarding the whole word returns three bytes that were
@@ -248,7 +258,7 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The bench's ``readback`` run, with collisions in all four RAM
        tiles, passes in the recorded partition sign-off run of the flow of
        commit 908b4ee (``runs/partition_route.rst``, eleventh round) and
-       the recorded top sign-off run of the flow of commit 108059c
+       the recorded top sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section)
    * - R14
      - Bypasses and flops leave user reset together. A constant-1
@@ -265,12 +275,13 @@ the sign-off pending list, and the README keeps the sign-off status.
      - open. The assertions pass in the bench of the recorded partition
        sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section). The partition's register
        paths pass in user and config there, and its exceptions group
-       passes. The top misses setup by 1.43 ns in user, from SRAM 1's
-       ``dout1[9]`` read data, and by 0.54 ns in config once the
-       partitions' latch arcs are cut (pending item ``efpga_top:slack``).
+       passes. The top misses setup by 2.17 ns in user and in config, with
+       the partitions' latch arcs cut in config, on a gap wire that goes
+       round the die from ``u_ram_tile_2.port1_data[27]`` to
+       ``u_part_nw/track_east_in[11]`` (pending item ``efpga_top:slack``).
        Sign-off's exception audit reports that this cut matches no path,
        which is listed as a fault of the tool (pending item
        ``efpga_top:exceptions:paths``). The record does not separate the
@@ -286,7 +297,7 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The bench's ``axi_rules`` run passes in the recorded
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section)
    * - R16
      - The output budget leaves out the clock insertion delay. About 4 ns
@@ -297,13 +308,13 @@ the sign-off pending list, and the README keeps the sign-off status.
        own latency target.
      - Flat timing after the clock tree.
      - open. The early taps are built, and ``make measure`` puts the I/O
-       registers at about 3.0 ns at ss. ``make flat-timing`` misses all 69
-       outputs timed from the ``clk`` pin, by up to 1.47 ns at ss, behind
+       registers at about 3.1 ns at ss. ``make flat-timing`` misses the
+       outputs timed from the ``clk`` pin by up to 1.44 ns at ss, behind
        the hold delay cells that the flow puts after the I/O registers
-       (pending item ``flat_timing``). ``scan_out`` is now judged from the
+       (pending item ``flat_timing``). ``scan_out`` is judged from the
        ``clk`` pin in the shift mode alone, where it carries data. Both ran
        on the final databases of the recorded top sign-off run of the flow
-       of commit 108059c (``runs/top_signoff.rst``, last section)
+       of commit 8490cfe (``runs/top_signoff.rst``, last section)
    * - R17
      - After an unfinished load or readback the word pointer cannot be
        restarted. A second token reads back the OR of two rows, or a load
@@ -316,7 +327,7 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The bench's ``readback`` and ``axi_rules`` runs pass in the
        recorded partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section)
 
 Findings on the first layout pass
@@ -378,12 +389,13 @@ check.
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round). ``make flat-timing``
        on the final databases of the recorded top sign-off run of the flow
-       of commit 108059c (``runs/top_signoff.rst``, last section) gives the
+       of commit 8490cfe (``runs/top_signoff.rst``, last section) gives the
        partition's exception on readback beside a write to each instance,
-       which removes the 4.11 ns readback miss of the run before. Its
-       config mode misses by 0.64 ns at ss on the recovery into RAM tile
-       3's latches, and it does not report the column apart (pending item
-       ``flat_timing``)
+       which removed the 4.11 ns readback miss of the top of the flow of
+       commit 908b4ee. Its config mode misses by 0.51 ns at ss on two
+       endpoints, both on the readback through a column, from a
+       partition's configuration pointer into the AXI read data register
+       (pending item ``flat_timing``)
    * - L4
      - The configuration reset cleared 4,116 latches through whatever
        buffer tree repair built.
@@ -394,12 +406,14 @@ check.
      - fixed. Recovery and removal pass in every mode in the recorded
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round), and the bench passes
-       there. In the recorded top sign-off run of the flow of commit
-       108059c (``runs/top_signoff.rst``, last section), with the top's
-       configuration reset tree held by script, the top's own reset
-       synchronizer misses recovery into RAM tile 3's latches by 0.64 ns in
-       config on 325 endpoints (pending item ``efpga_top:slack``). The
-       partition's reset stage does not cover that path
+       there. The partition's reset stage does not cover the path from the
+       top's own reset synchronizer into RAM tile 3's latches, which missed
+       recovery by 0.64 ns in config on 325 endpoints on the top of the
+       flow of commit 108059c. With the configuration reset spine of the
+       flow of commit 8490cfe, recovery passes in every mode in the
+       recorded top sign-off run (``runs/top_signoff.rst``, last section),
+       and ``make flat-timing`` on its final databases gives +6.14 ns into
+       RAM tile 3
    * - L5
      - 69 antenna nets after a round, each round rerouting the whole
        partition; the ECO stage stopped on ``DRT-1010``.
@@ -432,12 +446,12 @@ check.
      - Hop table on extracted parasitics of the routed top.
      - open. The ``buf_12`` drivers are replaced by the track interface
        (S1, S2, F1 to F4). ``make hop-table`` on the final databases of the
-       recorded top sign-off run of the flow of commit 108059c
-       (``runs/top_signoff.rst``, last section) finds 364 hops over 1.5 ns.
-       The RAM column takes up to 2.09 ns eastbound and 2.13 ns westbound,
-       hops into RAM tiles up to 2.39 ns and at the edge and I/O up to 1.85
+       recorded top sign-off run of the flow of commit 8490cfe
+       (``runs/top_signoff.rst``, last section) finds 355 hops over 1.5 ns.
+       The RAM column takes up to 2.06 ns eastbound and 2.20 ns westbound,
+       hops into RAM tiles up to 2.84 ns and at the edge and I/O up to 1.92
        ns. Hops inside a partition (1.37 ns) and across the channel (1.26
-       ns) pass, and the one-cycle path across the column misses by 0.228
+       ns) pass, and the one-cycle path across the column misses by 0.141
        ns (pending item ``hop_table``)
    * - L8
      - 2,556 edges over at the SRAMs' west edges and the bottom-edge
@@ -446,28 +460,29 @@ check.
        macros, met1 and met3 adjustments of 0.5 and 0.1, 30 congestion
        iterations.
      - Top global route and detailed route.
-     - fixed. The top of the flow of commit 108059c leaves 39 edges over at
+     - fixed. The top of the flow of commit 8490cfe leaves 17 edges over at
        global route, and its detailed route ends with no violation
-       (``runs/top_route.rst``, "Top with the configuration reset tree and
-       the I/O leaf tree"). The routing, lvs and drc groups pass in the
-       recorded top sign-off run of the flow of commit 108059c
-       (``runs/top_signoff.rst``, last section), where the met5 short to
-       VSS of the run before is gone
+       (``runs/top_route.rst``, "Top with the reset spine and the SRAM clock
+       buffers"). The routing, lvs and drc groups pass in the
+       recorded top sign-off run of the flow of commit 8490cfe
+       (``runs/top_signoff.rst``, last section), whose detailed route is
+       also clean. The met5 short to VSS of the top of the flow of commit
+       908b4ee has not come back
    * - L9
      - The I/O registers' clock tap was 3.46 ns against 3.4 ns (R16).
      - A ``clkbuf_16`` tap at the centroid of each group of I/O
        registers, one level less than a leaf tree.
      - Clock-tree report of the top; flat timing from the ``clk`` pin.
      - open. The registers sit on the leg beside their pins (S3), and the
-       tap now drives a leaf tree. The top's clock slew misses at tt (449
-       ps on 221 pins) lie at the RAM tiles' ``forward_data`` registers
-       (pending item ``efpga_top:clocks``). ``make measure`` puts the I/O
-       registers' clock at about 3.0 ns at ss. ``make flat-timing`` misses
-       all 69 outputs timed from the ``clk`` pin, by up to 1.47 ns, behind
-       the hold delay cells after the I/O registers (pending item
-       ``flat_timing``). Both ran on the final databases of the recorded
-       top sign-off run of the flow of commit 108059c
-       (``runs/top_signoff.rst``, last section)
+       tap now drives a leaf tree. The top's clock slew misses at tt (302
+       ps on 17 pins) lie at the AXI slave's registers on one leaf of the
+       ``cfg_clk`` tap's register tree, not at the I/O registers (pending
+       item ``efpga_top:clocks``). ``make measure`` puts the I/O registers'
+       clock at about 3.1 ns at ss. ``make flat-timing`` misses the outputs
+       timed from the ``clk`` pin by up to 1.44 ns at ss, behind the hold
+       delay cells after the I/O registers (pending item ``flat_timing``).
+       Both ran on the final databases of the recorded top sign-off run of
+       the flow of commit 8490cfe (``runs/top_signoff.rst``, last section)
    * - L10
      - Constraints named synthesized instances, which a resynthesis
        renames.
@@ -477,19 +492,20 @@ check.
      - fixed. The sdc group passes in the recorded partition sign-off run
        of the flow of commit 908b4ee (``runs/partition_route.rst``,
        eleventh round) and the recorded top sign-off run of the flow of
-       commit 108059c (``runs/top_signoff.rst``, last section)
+       commit 8490cfe (``runs/top_signoff.rst``, last section)
    * - L11
      - The top's utilization was published as "below 45%".
      - The figure from ``tools/measure.tcl`` with its definition, in the
        README.
      - ``make measure``.
      - open. ``make measure`` on the final databases of the recorded top
-       sign-off run of the flow of commit 108059c
+       sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section) gives the top's utilization
-       as 15.5% of its core and fails the top on its ``clk`` port
-       registers, 3.31 ns off their mean at ss (pending item ``measure``).
-       The README gives the partition's utilization from it but not the
-       top's
+       as 15.6% of its core. It fails the top on its ``clk`` port
+       registers, 3.17 ns off their mean at ss and 1.16 ns at ff, and in
+       the flat netlist on its ``cfg_clk`` port registers, 0.781 ns off
+       their mean at ss against 0.769 ns (pending item ``measure``). The
+       README gives the partition's utilization from it but not the top's
    * - L12
      - The partition routes at 33% against the 50% start.
      - One more attempt at 50% with all vertical capacity given to the
@@ -544,9 +560,9 @@ against the requirements and the whole plan.
        the input budget and misses the outputs by up to 0.21 ns, 21 of 291
        (pending item ``efpga_partition:slack``). ``make hop-table`` on the
        final databases of the recorded top sign-off run of the flow of
-       commit 108059c (``runs/top_signoff.rst``, last section) reports each
-       part and puts the RAM column at up to 2.09 ns eastbound and 2.13 ns
-       westbound, with 364 hops over 1.5 ns (pending item ``hop_table``)
+       commit 8490cfe (``runs/top_signoff.rst``, last section) reports each
+       part and puts the RAM column at up to 2.06 ns eastbound and 2.20 ns
+       westbound, with 355 hops over 1.5 ns (pending item ``hop_table``)
    * - S2
      - The output stage had no time in the one-cycle path. A small cut
        multiplexer into about 123 fF over the tile's half perimeter takes
@@ -580,15 +596,18 @@ against the requirements and the whole plan.
      - open. The band is sized for met3 (specification, section
        "Floorplan"), and the top placement script places the runs and
        repeaters. In the recorded top sign-off run of the flow of commit
-       108059c (``runs/top_signoff.rst``, last section) the user mode
-       misses setup by 1.43 ns at SRAM 1's read data (pending item
-       ``efpga_top:slack``). The worst path of the run before, from a
-       partition's latch arc through a track output into an I/O register on
-       the leg, is cut in the top's user constraints as in the partition's
-       own. That top leaves 39 edges over at global route
-       (``runs/top_route.rst``, "Top with the configuration reset tree and
-       the I/O leaf tree"). Where they lie, and the flat timing of the
-       boundary-register paths, are not recorded
+       8490cfe (``runs/top_signoff.rst``, last section) the user mode
+       misses setup by 2.17 ns on a gap wire that goes round the die, not
+       on an I/O run (pending item ``efpga_top:slack``). The worst path of
+       the top of the flow of commit 908b4ee, from a partition's latch arc
+       through a track output into an I/O register on the leg, is cut in
+       the top's user constraints as in the partition's own. ``make
+       flat-timing`` on the final databases of that run misses the paths
+       from edge-tile flops to the output registers by 0.99 ns at ss
+       (pending item ``flat_timing``). That top left 17 edges over at
+       global route, all within the RAM column's width
+       (``runs/top_route.rst``, "Top with the reset spine and the SRAM clock
+       buffers")
    * - S4
      - Two tile rows at the 476 um SRAM pitch are about 952 um, not 910
        um, and at the first layout's 33% the partitions make the upright
@@ -605,10 +624,10 @@ against the requirements and the whole plan.
        upright, band and run length are derived from it (specification,
        section "Floorplan"). The top built on it is 6,922,900 um2 against
        the 5,330,000 goal (pending item ``efpga_top:goals:die_area_um2``)
-       in the recorded top sign-off run of the flow of commit 108059c
+       in the recorded top sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section), and ``make measure`` on
-       its final databases fails the top on ``clk`` port registers 3.31 ns
-       off their mean. No floorplan check of that top is recorded
+       its final databases fails the top on ``clk`` port registers 3.17 ns
+       off their mean at ss. No floorplan check of that top is recorded
 
 Review of the track-interface change
 ------------------------------------
@@ -654,13 +673,15 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - open. The westbound selects stand beside the east partitions, with
        their insert bits and read values through the gaps. ``make
        hop-table`` on the final databases of the recorded top sign-off run
-       of the flow of commit 108059c (``runs/top_signoff.rst``, last
-       section) puts the worst westbound crossing at 2.13 ns (pending item
-       ``hop_table``). That top leaves 39 edges over at global route with
-       255 of 256 crossings straight on met5 (``runs/top_route.rst``, "Top
-       with the configuration reset tree and the I/O leaf tree"), and the
-       gaps lack room for the read data and gap wires (same record, "Read
-       data and gap wires at the SRAM gaps")
+       of the flow of commit 8490cfe (``runs/top_signoff.rst``, last
+       section) puts the worst westbound crossing at 2.20 ns (pending item
+       ``hop_table``). That top left 17 edges over at global
+       route with 256 of 256 crossings straight on met5
+       (``runs/top_route.rst``, "Top with the reset spine and the SRAM clock
+       buffers"). The gaps lack room for the read data and gap
+       wires (same record, "Read data and gap wires at the SRAM gaps"), and
+       the recorded top's worst setup path is a gap wire that goes round
+       the die (pending item ``efpga_top:slack``)
    * - F2
      - The RAM input selects also loaded the passing net, six or seven
        ``a22oi`` pins a track, so the select was not the only load of the
@@ -675,11 +696,11 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        bench's ``readback`` run with RAM traffic in all four RAM tiles
        passes in the recorded partition sign-off run of the flow of commit
        908b4ee (``runs/partition_route.rst``, eleventh round) and the
-       recorded top sign-off run of the flow of commit 108059c
+       recorded top sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section). ``make hop-table`` on the
-       final databases of that top (``runs/top_signoff.rst``, last section)
-       puts the worst eastbound crossing at 2.09 ns, with the select at
-       0.95 to 1.02 ns across the column (pending item ``hop_table``)
+       final databases of that top puts the worst eastbound crossing at
+       2.06 ns, with the select at 0.84 to 0.96 ns across the column
+       (pending item ``hop_table``)
    * - F3
      - The hop table found a RAM select by following buffers only. With
        the NAND-NAND select every RAM hop ended at ``u_pass/B`` and was
@@ -691,10 +712,10 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        timed from the driver's input and reported by its parts.
      - Hop table on the extracted top.
      - fixed (commit aaee8ef). ``make hop-table`` on the final databases of
-       the recorded top sign-off run of the flow of commit 108059c
+       the recorded top sign-off run of the flow of commit 8490cfe
        (``runs/top_signoff.rst``, last section) reports the RAM hops by
-       their parts, with the select at 0.95 to 1.02 ns, and times the
-       one-cycle path across the column (-0.228 ns). The hops themselves
+       their parts, with the select at 0.84 to 0.96 ns, and times the
+       one-cycle path across the column (-0.141 ns). The hops themselves
        miss (L7)
    * - F4
      - The flow contradicted the plan. The partition's placement put port
