@@ -106,4 +106,7 @@ top, gap wires own routes       global route  -0.85            -2.74            
 top, reset and I/O trees        global route  -0.66            -1.75            +0.06   39        n/a     n/a        top_route
 top, reset and I/O trees        detail route  n/a              n/a              n/a     39        0       n/a        top_route
 top, reset and I/O trees        final         -1.43 (signoff)  -20.57 (user)    -0.015  39        0       209,015    top_signoff
+top, reset spine, SRAM clocks   global route  n/a              n/a              n/a     17        n/a     n/a        top_route
+top, reset spine, SRAM clocks   detail route  n/a              n/a              n/a     17        0       n/a        top_route
+top, reset spine, SRAM clocks   final         -2.17 (signoff)  -20.92 (user)    +0.006  17        0       209,182    top_signoff
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============

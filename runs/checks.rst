@@ -1,0 +1,69 @@
+Project checks on the final databases
+=====================================
+
+These are excerpts of the summaries that ``make flat-timing``, ``make
+hop-table`` and ``make measure`` write (``build/checks``), run on the
+recorded partition (flow of commit 908b4ee) and the recorded top (flow of
+commit 8490cfe) at commit 8475337. ``make`` rebuilds the full reports.
+Every figure is in ns unless marked.
+
+Flat timing
+-----------
+
+Both netlists flat, extracted parasitics, propagated clocks. ``flat``
+covers register paths, ``flat_pin`` the user outputs from the ``clk``
+pin; setup and hold give the worst slack and the total.
+
+::
+
+  user   ss flat      setup   -2.793   -68.446  hold    0.324     0.000  internal setup 1.373 (alone 1.373)  hold 0.826 (alone 0.750)  boundary setup -0.989 hold 0.477  FAIL (setup slack -2.793 ns)
+  user   ss flat_pin  setup   -1.436   -84.187  hold    6.344     0.000  outputs from the clk pin  FAIL (setup slack -1.436 ns)
+  user   ff flat      setup    3.127     0.000  hold    0.025     0.000  internal setup 8.976 (alone 8.976)  hold 0.206 (alone 0.206)  boundary setup 3.824 hold 0.025  PASS
+  user   ff flat_pin  setup    3.819     0.000  hold    2.233     0.000  outputs from the clk pin  PASS
+  config ss flat      setup   -0.509    -0.641  hold    0.324     0.000  internal setup 0.000 (alone 0.000)  hold 0.826 (alone 0.750)  FAIL (setup slack -0.509 ns)
+  config ss flat_pin  setup   -1.436   -84.187  hold    6.344     0.000  outputs from the clk pin  FAIL (setup slack -1.436 ns)
+  config ff flat      setup    0.000     0.000  hold    0.109     0.000  internal setup 0.000 (alone 0.000)  hold 0.206 (alone 0.206)  PASS
+  config ff flat_pin  setup    3.819     0.000  hold    2.233     0.000  outputs from the clk pin  PASS
+  shift  ss flat      setup    6.137     0.000  hold    0.348     0.000  internal setup 15.949 (alone 16.861)  hold 0.826 (alone 0.826)  PASS
+  shift  ss flat_pin  setup   12.162     0.000  hold    6.700     0.000  outputs from the clk pin  PASS
+  shift  ff flat      setup    6.023     0.000  hold    0.025     0.000  internal setup 17.817 (alone 18.135)  hold 0.206 (alone 0.206)  PASS
+  shift  ff flat_pin  setup   18.890     0.000  hold    2.325     0.000  outputs from the clk pin  PASS
+
+Hop table
+---------
+
+Limit 1.5 ns at ss, 5% OCV, user mode. Worst hop of each class and its
+parts:
+
+::
+
+  class                   hops  over  hop ns   driver     wire   select crossing receiver
+  inside partition        1024     0   1.371    0.373    0.043        -        -    0.955
+  channel                  256     0   1.260    0.331    0.044        -        -    0.885
+  RAM column eastbound     128   128   2.055    0.273    0.000    0.844    0.103    0.834
+  RAM column westbound     128   127   2.199    0.202    0.000    0.959    0.055    0.983
+  into RAM tiles           256    85   2.837    0.202    0.000        -        -    2.635
+  edge and I/O             128    15   1.924    0.431    1.492        -        -        -
+
+The one-cycle path across the RAM column has -0.141 ns of slack, and 355
+hops lie over 1.5 ns.
+
+Clock arrival and utilization
+-----------------------------
+
+Port registers at the top, ss, user mode (``make measure``):
+
+::
+
+  top, ss corner, user mode, propagated clocks
+  utilization 15.6% (cells 233949 um2, core 6868277 um2, blocked 1171464 um2, macros 4193084 um2)
+  clock    group      sinks  minimum     mean  maximum     skew
+  clk      flops        749    0.111    5.627    6.361    6.251
+  cfg_clk  flops        272    6.477    7.039    7.323    0.846
+  cfg_clk  latches        1    6.974    6.974    6.974    0.000
+  registers whose clock is stopped by case analysis: 1744
+  port registers, limit the larger of 3% of the period and 500 ps from the mean
+  clock      sinks  minimum     mean  maximum off mean    limit
+  cfg_clk      214    6.477    7.019    7.323    0.542    0.769
+  clk          136    2.956    3.057    6.229    3.171    0.500
+  FAIL (port registers of clk 3.171 ns off their mean, limit 0.500)

@@ -51,7 +51,8 @@ Where the figures come from:
   `runs/signoff.csv`). `signoff run --release` on the same build is in
   `runs/release.rst`.
 - Flat timing, hop table, `make measure` and scan shift: run on the final
-  databases of both levels above (`runs/top_signoff.rst`, last section).
+  databases of both levels above (`runs/top_signoff.rst`, last section,
+  with excerpts of the summaries in `runs/checks.rst`).
 
 What is closed:
 
