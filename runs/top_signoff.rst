@@ -243,8 +243,13 @@ The remaining clock slew is on 17 pins of the AXI slave's registers
 (302 ps at ``held_write_data[21]``): they hang on one leaf of the
 ``cfg_clk`` tap's register tree, a ``clkbuf_8`` whose eight pins spread
 over 470 by 280 um (read from the final database). The port skew comes
-from the three RAM tile 3 ``forward_data`` registers that reach ports,
-clocked at 6.23 ns against a mean of 5.63 ns at ss.
+from ``u_ram_tile_3.forward_data[4]``, clocked at 6.23 ns against a mean
+of 5.63 ns at ss among the three port registers that the timing offset
+does not list. It ends top scan chain 6 and drives ``scan_out[6]``, and
+``u_ram_tile_1.port1_data[1]`` ends chain 5 (read from the final
+database and the run's ``sta.tsv``): the chains' last flops become port
+registers because the user and config modes keep a budget on
+``scan_out``.
 
 The project's own checks on the same final databases:
 

@@ -91,8 +91,9 @@ What is open, in order of size:
   SRAM read data.
 - The top's clocks: slew of 302 ps at tt against 150 ps on 17 AXI slave
   registers, which hang on one leaf of the `cfg_clk` tap's tree spread
-  over 470 by 280 um, and port skew of 0.602 ns against 0.5 from three RAM
-  tile 3 registers that reach ports. In `make measure` the `clk` port
+  over 470 by 280 um, and port skew of 0.602 ns against 0.5 among three registers that reach
+  ports, two of which end top scan chains in RAM tiles 1 and 3 and drive
+  `scan_out` (ending the chains on I/O registers is the next fix). In `make measure` the `clk` port
   registers are 3.17 ns off their mean, because the I/O registers are
   clocked at about 3.1 ns and the RAM tiles' at 6.2 ns, and flat, the
   `cfg_clk` port registers are 0.781 ns off against 0.769. The same split
