@@ -9,10 +9,10 @@ clone, has not been made yet.
 Hand-off views
 --------------
 
-``make handoff`` (commit 1a348fd, written to ``commit.txt``) gathered
+``make handoff`` (commit bfb202b, written to ``commit.txt``) gathered
 both levels' views into ``build/handoff`` from
 the partition of the flow of commit 908b4ee (two ECO rounds) and the top
-of the flow of commit 108059c (``runs/top_signoff.rst``, last section):
+of the flow of commit 8490cfe (``runs/top_signoff.rst``, last section):
 GDS (the top's with the partitions and SRAMs merged), LEF (the
 partition's with its pin order file and abstract table), Liberty at ss,
 tt and ff, netlists with and without supply pins, SPEF at ss, tt and ff,
@@ -44,15 +44,16 @@ fail (6)     antenna, electrical, slack, constrained, clocks, goals
 n/a          rebuilt, frozen, macros, levels, faults
 ============ ======================================================
 
-Top (flow of commit 108059c under the constraints of commit 1a348fd,
-eight jobs, about 20 minutes): SIGNOFF FAIL, 23 groups pass. It fails the
-eight groups that the recorded run left open, each on the figures of its
-pending row: antenna (17 nets), electrical (2,638 slew pins at ss),
-slack (user -1.43 ns, recovery -0.64 ns, config -0.54 ns, hold
--0.015 ns in shift), clocks (449 ps at tt, port skew 0.835 ns),
-exceptions (the audit of the config-mode cut, a fault of the tool),
-gatesim (random starts), levels (the partition's verdict) and goals (die
-area). The record group passes against the recorded run.
+Top (flow of commit 8490cfe, six jobs, about 24 minutes): SIGNOFF FAIL,
+23 groups pass. It fails the eight groups that the recorded run left
+open, each on the figures of its pending row: antenna (12 nets),
+electrical (2,757 slew pins at ss), slack (-2.17 ns in user and config on
+a gap wire), clocks (302 ps at tt, port skew 0.602 ns), exceptions (the
+audit of the config-mode cut, a fault of the tool), gatesim (random
+starts), levels (the partition's verdict) and goals (die area). The
+record group passes against the recorded run. The same run on the top of
+the flow of commit 108059c (eight jobs, about 20 minutes) failed the same
+eight groups.
 
 ============ ======================================================
 group        top, ``--release``
