@@ -86,7 +86,9 @@ What is open, in order of size:
   worst path in user and config (-2.17 ns, a gap wire from RAM tile 2 to
   the north-west partition that goes round the die; -2.79 ns in flat
   timing), its 2,757 slew pins at ss (worst 10.24 ns at an SRAM input) and
-  18 capacitance pins. Which nets go round changes from build to build:
+  18 capacitance pins. Two of the slew pins are the north-east
+  partition's clock pins (1.01 ns on `cfg_clk`, 0.80 ns on `clk`), which
+  hang on 1.2 mm wires from their buffers at the nearest trunk node. Which nets go round changes from build to build:
   the build before, of the flow of commit 108059c, missed by 1.43 ns on
   SRAM read data.
 - The top's clocks: slew of 302 ps at tt against 150 ps on 17 AXI slave
