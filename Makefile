@@ -12,7 +12,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/sta_loop.mk
 
-.PHONY: all model-check vectors bench function early check ci ci-flow signoff own-checks
+.PHONY: all model-check vectors bench function early check ci ci-flow signoff own-checks fourstate-final
 
 all: partition-handoff top-handoff
 
@@ -46,7 +46,11 @@ signoff: all
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: flat-timing hop-table measure scan-sim check
+# The four-state run on the final netlists is a prerequisite of its own, so
+# that make -k runs it when another check has failed.
+own-checks: flat-timing hop-table measure scan-sim check fourstate-final
+
+fourstate-final:
 	$(MAKE) --no-print-directory fourstate FOURSTATE_BUILD=build/fourstate_final \
 	  FOURSTATE_PARTITION=build/partition/final/efpga_partition.v FOURSTATE_TOP=build/top/final/efpga_top.v
 

@@ -81,6 +81,58 @@ if {[llength $chains] != [llength $scan_chains]} {
   error "$flop_count scan flops make [llength $chains] chains for [llength $scan_chains] port pairs"
 }
 
+# Chain ends
+# A chain's first and last flops are port registers in the functional modes,
+# where the scan ports keep a budget. A caller that sets scan_port_flops (a
+# glob of instance names) gets every chain started and ended on such a flop,
+# taken from inside another chain on the same clock tree, so that the ports
+# stay on the registers that are clocked apart for pin timing.
+proc chain_roots {chain} {
+  global roots
+  set changes 0
+  foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
+    if {[dict get $roots $previous] ne [dict get $roots $flop]} { incr changes }
+  }
+  return $changes
+}
+if {[info exists scan_port_flops]} {
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    foreach end {0 end} {
+      set chain [lindex $chains $index]
+      set flop [lindex $chain $end]
+      if {[string match $scan_port_flops [$flop getName]]} continue
+      lassign [$flop getLocation] x y
+      set best ""
+      for {set other 0} {$other < [llength $chains]} {incr other} {
+        set members [lindex $chains $other]
+        for {set position 1} {$position < [llength $members] - 1} {incr position} {
+          set candidate [lindex $members $position]
+          if {![string match $scan_port_flops [$candidate getName]]} continue
+          if {[dict get $roots $candidate] ne [dict get $roots $flop] || [first_stage $candidate]} continue
+          set rest [lreplace $members $position $position]
+          if {[chain_roots $rest] > [chain_roots $members]} continue
+          lassign [$candidate getLocation] candidate_x candidate_y
+          set span [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+          if {$best eq "" || $span < $best_span} {
+            set best [list $other $position $candidate]
+            set best_span $span
+          }
+        }
+      }
+      if {$best eq ""} {
+        puts "Chain [expr {$index + 1}] keeps [$flop getName] at its [expr {$end eq "0" ? "start" : "end"}]: no listed flop on its clock tree"
+        continue
+      }
+      lassign $best other position candidate
+      set chains [lreplace $chains $other $other [lreplace [lindex $chains $other] $position $position]]
+      set chain [lindex $chains $index]
+      set chain [expr {$end eq "0" ? [linsert $chain 0 $candidate] : [concat $chain [list $candidate]]}]
+      set chains [lreplace $chains $index $index $chain]
+      puts "Chain [expr {$index + 1}] [expr {$end eq "0" ? "starts" : "ends"}] on [$candidate getName]"
+    }
+  }
+}
+
 # Stitch
 set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
 set lockup_count 0

@@ -242,6 +242,10 @@ foreach {clock net root_x root_y offset} [list \
   }
 
   # Partition pins, each with a buffer at the nearest node
+  # The north-east partition's pins lie 1.2 mm from theirs, and the wire gave
+  # them 1.01 ns of slew at ss against 0.75 (runs/top_signoff.rst). A pin
+  # over 600 um away gets its buffer beside the pin instead, driven over
+  # the wire by a second buffer at the node.
   foreach iterm $partition_pins {
     if {[$iterm getNet] ne $net} continue
     set partition [$iterm getInst]
@@ -250,7 +254,27 @@ foreach {clock net root_x root_y offset} [list \
     set name ${clock}_[$partition getName]
     set pin_net [add_net $name]
     lassign [lindex $route $best] node_x node_y
-    add_buffer $name $trunk_cell [expr {$node_x + $offset}] [expr {$node_y - [um 6.0]}] [lindex $node_nets $best] $pin_net
+    set input [lindex $node_nets $best]
+    set buffer_x [expr {$node_x + $offset}]
+    set buffer_y [expr {$node_y - [um 6.0]}]
+    if {[distance $x $y $node_x $node_y] > [um 600.0]} {
+      set drive_net [add_net ${name}_drive]
+      add_buffer ${name}_drive $trunk_cell $buffer_x $buffer_y $input $drive_net
+      set input $drive_net
+      set box [$partition getBBox]
+      set buffer_x $x
+      set buffer_y $y
+      if {$y <= [$box yMin]} {
+        set buffer_y [expr {$y - [um 6.0]}]
+      } elseif {$y >= [$box yMax]} {
+        set buffer_y [expr {$y + [um 6.0]}]
+      } elseif {$x <= [$box xMin]} {
+        set buffer_x [expr {$x - [um 6.0]}]
+      } else {
+        set buffer_x [expr {$x + [um 6.0]}]
+      }
+    }
+    add_buffer $name $trunk_cell $buffer_x $buffer_y $input $pin_net
     move_sink $iterm $pin_net
     lappend partition_taps $clock $name
   }
@@ -291,6 +315,87 @@ clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf sky130_fd_sc_hd__clkb
   -dont_use_dummy_load
 foreach {inst location} $drivers { $inst setLocation {*}$location }
 set_propagated_clock [all_clocks]
+
+# Leaf repair
+# The builder left leaves beyond its own cluster limits: 16 RAM tile 3
+# registers on one leaf 128 by 106 um (191 ps of clock slew at tt), and an
+# AXI slave register straight on an upper net of leaf buffers 750 um wide
+# (302 ps, runs/top_signoff.rst). The flops of such a net are split into
+# groups of at most 10 and 120 um across. On a leaf, each group but the one
+# nearest the driver gets a copy of the driver on the same input net. On a
+# net of buffers, each group gets a buffer of its own on the net, like its
+# neighbours, so that every flop keeps its depth in the tree.
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc bisect {iterms limit count} {
+  if {[llength $iterms] < 2 || ([span $iterms] <= $limit && [llength $iterms] <= $count)} { return [list $iterms] }
+  set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] $iterm }]]
+  set half [expr {[llength $keyed] / 2}]
+  set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }]
+  set upper [lmap entry [lrange $keyed $half end] { lindex $entry 1 }]
+  return [concat [bisect $lower $limit $count] [bisect $upper $limit $count]]
+}
+set split_count 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set registers {}
+  set others 0
+  set sibling ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__s?e?df} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      incr others
+      if {[regexp {__clkbuf_} [[$inst getMaster] getName]]} { set sibling [[$inst getMaster] getName] }
+    }
+  }
+  if {![llength $registers]} continue
+  if {!$others && [span [$net getITerms]] <= [um 150.0] && [llength $registers] <= 12} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set register_groups [bisect $registers [um 120.0] 10]
+  set nearest ""
+  if {!$others} {
+    set nearest [lindex [lsort -integer -index 0 [lmap group $register_groups {
+      set centre_x [mean [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]]
+      set centre_y [mean [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]]
+      list [expr {round([distance $centre_x $centre_y $driver_x $driver_y])}] $group
+    }]] 0 1]
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  set master [[[$driver getInst] getMaster] getName]
+  if {$others} {
+    set input $net
+    if {$sibling ne ""} { set master $sibling }
+  }
+  foreach group $register_groups {
+    if {$group eq $nearest} continue
+    set name [$net getName]_split_[incr split_count]
+    set group_net [add_net $name]
+    add_buffer $name $master [mean [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] \
+      [mean [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] $input $group_net
+    foreach iterm $group { move_sink $iterm $group_net }
+  }
+  incr split_nets
+}
+puts "leaf repair: $split_nets nets, $split_count driver copies"
 
 # Tree walk
 proc is_buffer {inst} { return [regexp {__clkbuf_|__clkdlybuf4s} [[$inst getMaster] getName]] }

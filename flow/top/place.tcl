@@ -478,6 +478,11 @@ unset_dont_touch $scan_enable
 # Scan chains of the top's own flops
 set scan_chains {{scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]}}
 set scan_chain_file $::env(TOP_BUILD)/scan_chains.txt
+# The scan ports keep a budget in the user and config modes, where a chain's
+# end flops are port registers, so the chains start and end on I/O registers,
+# which are clocked apart for pin timing. Ends in the RAM tiles missed the
+# port skew limit by 0.10 ns (runs/top_signoff.rst).
+set scan_port_flops u_io_tile_*
 source flow/common/scan_stitch.tcl
 set removed {}
 foreach name $held_names {
