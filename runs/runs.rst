@@ -109,4 +109,5 @@ top, reset and I/O trees        final         -1.43 (signoff)  -20.57 (user)    
 top, reset spine, SRAM clocks   global route  n/a              n/a              n/a     17        n/a     n/a        top_route
 top, reset spine, SRAM clocks   detail route  n/a              n/a              n/a     17        0       n/a        top_route
 top, reset spine, SRAM clocks   final         -2.17 (signoff)  -20.92 (user)    +0.006  17        0       209,182    top_signoff
+top, leaf repair, chain ends    final         -3.73 (signoff)  -19.58 (user)    +0.078  29        0       208,947    top_signoff
 =============================== ============= ================ ================ ======= ========= ======= ========== ===============

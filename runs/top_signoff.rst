@@ -274,3 +274,35 @@ The project's own checks on the same final databases:
 - ``make -f flow/scan.mk scan-sim``: SCAN PASS on every chain.
 
 Not run on this top: the ECO stage (``runs/top_route.rst``, "Top ECO").
+
+Trial top after release 1.0
+---------------------------
+
+The top of the flow of commit 2312007 (``runs/top_route.rst``, last
+section) went through ``signoff run`` without ``--record`` (signoff 1.6d,
+eight jobs). Its verdict is SIGNOFF FAIL, 21 groups passing. The clocks
+group passes on every item: clock slew and port skew no longer fail, and
+the group fails only because its pending row now matches nothing. The
+record group fails against the recorded top's setup.
+
+======================= ============================== ==============================
+item                    flow of commit 8490cfe         flow of commit 2312007
+                        (recorded)                     (trial, not recorded)
+======================= ============================== ==============================
+clock slew at tt        302 ps on 17 pins              passes
+port skew (limit 0.5)   0.602 ns                       passes
+hold                    +0.006 ns                      +0.078 ns
+setup, user and config  -2.17 ns (gap wire),           -3.73 ns (gap wire),
+                        65 endpoints in user           54 endpoints in user
+electrical at ss        2,757 slew pins, 18 cap        2,199 slew pins, 30 cap
+antenna                 12 nets                        14 nets
+power                   78.1 mW                        78.5 mW
+======================= ============================== ==============================
+
+The worst setup path is again a gap wire round the die, now from
+``u_ram_tile_1.port0_data[12]`` to ``u_part_sw/track_east_in[44]``,
+the class of the SRAM gaps, which this change does not touch. Which gap
+wires go round changes from build to build, so the setup figure of one
+build says nothing about the clock changes. This build is not recorded,
+and release 1.0 stays on the top of the flow of commit 8490cfe. The own
+checks other than scan shift were not run on it.

@@ -20,8 +20,15 @@ run records in `runs/`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made.
-`signoff/pending` lists every open item with its figure and cause.
+The design is **not signed off**. Release 1.0 is commit ed3a6e0: a clean
+`make signoff` from a fresh clone of it (3 h 23 min) ended with the
+partition SIGNOFF OPEN (22 groups pass) and the top SIGNOFF FAIL (21
+groups pass; record failed because that commit's `runs/signoff.csv` held
+the top before, every other open item is on the pending list), with the
+same figures as the recorded runs below (`runs/release.rst`).
+`signoff/pending` lists every open item with its figure and cause. The
+figures in this file come from the builds of release 1.0, recorded at
+commit b806e71, unless a line names a later flow.
 
 The first layout of both levels measured hops of up to 2.87 ns against
 1.5 ns and track outputs up to 1.03 ns late, so the tracks were
@@ -51,8 +58,14 @@ Where the figures come from:
   `runs/signoff.csv`). `signoff run --release` on the same build is in
   `runs/release.rst`.
 - Flat timing, hop table, `make measure` and scan shift: run on the final
-  databases of both levels above (`runs/top_signoff.rst`, last section,
-  with excerpts of the summaries in `runs/checks.rst`).
+  databases of both levels above (`runs/top_signoff.rst`, the section on
+  the reset spine, with excerpts of the summaries in `runs/checks.rst`).
+- After release 1.0, the top flow of commit 2312007 starts and ends the
+  top's scan chains on I/O registers, repairs over-wide clock leaves and
+  buffers the far partition clock pins. Its trial build passes the clocks
+  group but misses setup by 3.73 ns on another gap wire, and it is not
+  recorded (`runs/top_route.rst` and `runs/top_signoff.rst`, last section
+  of each).
 
 What is closed:
 
@@ -91,11 +104,11 @@ What is open, in order of size:
   hang on 1.2 mm wires from their buffers at the nearest trunk node. Which nets go round changes from build to build:
   the build before, of the flow of commit 108059c, missed by 1.43 ns on
   SRAM read data.
-- The top's clocks: slew of 302 ps at tt against 150 ps on 17 AXI slave
-  registers, which hang on one leaf of the `cfg_clk` tap's tree spread
-  over 470 by 280 um, and port skew of 0.602 ns against 0.5 among three registers that reach
+- The top's clocks: slew of 302 ps at tt against 150 ps on 17 flops (an
+  AXI slave register on an upper net of leaf buffers 750 um wide, and a
+  RAM tile 3 leaf of 16 flops), and port skew of 0.602 ns against 0.5 among three registers that reach
   ports, two of which end top scan chains in RAM tiles 1 and 3 and drive
-  `scan_out` (ending the chains on I/O registers is the next fix). In `make measure` the `clk` port
+  `scan_out`. Both pass in the trial build of the flow after release 1.0. In `make measure` the `clk` port
   registers are 3.17 ns off their mean, because the I/O registers are
   clocked at about 3.1 ns and the RAM tiles' at 6.2 ns, and flat, the
   `cfg_clk` port registers are 0.781 ns off against 0.769. The same split
@@ -145,7 +158,7 @@ What is open, in order of size:
 | detailed route, antennas | no violations | partition 0 violations, 10 antenna nets; top 0 violations, 12 antenna nets | recorded sign-off runs |
 | scan shift | every chain | pass on the final netlists | `make -f flow/scan.mk scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized netlists in CI | `make fourstate` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 groups pass (clocks failed before its pending row was written); top: SIGNOFF OPEN, 22 groups pass | `runs/signoff.csv`, `runs/top_signoff.rst`, `runs/release.rst` |
+| sign-off | SIGNOFF PASS at both levels | recorded: partition SIGNOFF FAIL, 22 groups pass (clocks failed before its pending row was written), top SIGNOFF OPEN, 22 groups pass; clean `make signoff` of release 1.0: partition OPEN (22), top FAIL (21, record) | `runs/signoff.csv`, `runs/top_signoff.rst`, `runs/release.rst` |
 | scan chains | at most 400 flops | 225 a partition, 341 the longest top chain | `make -f flow/scan.mk scan-sim` |
 | RTL coverage | 90% lines and branches | pass in both levels' runs | recorded sign-off runs |
 | mutants | 26 of 30, 14 of 20 | pass in both levels' runs | recorded sign-off runs |
