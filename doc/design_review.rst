@@ -12,7 +12,7 @@ and the interface specification. The status of each row gives its state
 in the latest run that shows it, mostly the recorded partition sign-off
 run of the flow of commit 908b4ee and the recorded top sign-off run of the
 flow of commit 8490cfe, in which the bench runs named below pass on the
-RTL with the track interface. That top run is the last section of
+RTL with the track interface. That top run is the section of
 ``runs/top_signoff.rst``, "Sign-off of the top with the reset spine and
 the SRAM clock buffers". A figure that only the top of the flow of commit
 108059c measured is given with that commit. An open row names its item in
@@ -56,7 +56,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        crossing track, 1.5 ns at most.
      - open. ``make hop-table`` on the final databases of the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section) times each crossing with
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers") times each crossing with
        its select inside it. The RAM column takes up to 2.06 ns eastbound
        and 2.20 ns westbound, and the one-cycle path across it misses by
        0.141 ns (pending item ``hop_table``). The selects are not cut, and
@@ -75,8 +76,9 @@ the sign-off pending list, and the README keeps the sign-off status.
        (``runs/partition_route.rst``, eleventh round) misses the outputs by
        up to 0.21 ns (pending item ``efpga_partition:slack``), and ``make
        hop-table`` on the final databases of the recorded top sign-off run
-       of the flow of commit 8490cfe (``runs/top_signoff.rst``, last
-       section) finds 355 hops over 1.5 ns (pending item ``hop_table``)
+       of the flow of commit 8490cfe (``runs/top_signoff.rst``, section
+       "Sign-off of the top with the reset spine and the SRAM clock buffers")
+       finds 355 hops over 1.5 ns (pending item ``hop_table``)
    * - R4
      - With the carry-out wired to the switch box, tile A's carry-out, a
        hop, tile B's carry chain and a hop back to A form a loop that
@@ -95,7 +97,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        partition-loops``) stands in and leaves no loop once exactly the two
        classes are removed (``runs/partition_place.rst``, "Loop check").
        The constrained group passes in the recorded top sign-off run of the
-       flow of commit 8490cfe (``runs/top_signoff.rst``, last section)
+       flow of commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of
+       the top with the reset spine and the SRAM clock buffers")
    * - R5
      - In the ``config`` mode a configuration latch launches through the
        fabric into a user flop held in asynchronous reset. The setup check
@@ -110,7 +113,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section), and the partition's config
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"), and the partition's config
        mode passes register setup there. In the top's config mode the
        partitions' latch arcs reach the next partition through a crossing,
        and on the top of the flow of commit 108059c they missed setup by
@@ -151,7 +155,8 @@ the sign-off pending list, and the README keeps the sign-off status.
      - Top placement with legal RAM tiles and no overflow in the gaps.
      - open. The RAM tiles are placed in the west strip, and placement
        passes in the recorded top sign-off run of the flow of commit
-       8490cfe (``runs/top_signoff.rst``, last section). The gaps are short
+       8490cfe (``runs/top_signoff.rst``, section "Sign-off of the top with the
+       reset spine and the SRAM clock buffers"). The gaps are short
        of room for the read data, the gap wires and the SRAM pins together,
        so some of these nets run round the die. The worst slew is 10.24 ns
        at SRAM 1's ``din0[26]``, and the worst loads are 923.5 fF and 914.5
@@ -174,7 +179,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section)
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers")
    * - R9
      - During a reload, new frames in column 0 and old ones in column 1
        make two bypassed LUTs an inverting ring that oscillates at about
@@ -189,7 +195,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section). The partition's gate-level
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"). The partition's gate-level
        runs from three random starts and from all ones pass in its run. At
        the top the runs from all ones pass and those from random starts
        stop at the first settle, because the partitions are simulated as
@@ -207,7 +214,8 @@ the sign-off pending list, and the README keeps the sign-off status.
      - fixed. The scan shift simulation passes on every chain of the final
        netlists, and ``make flat-timing`` passes in shift, both on the
        final databases of the recorded top sign-off run of the flow of
-       commit 8490cfe (``runs/top_signoff.rst``, last section). Register
+       commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of the top
+       with the reset spine and the SRAM clock buffers"). Register
        setup and hold pass in every mode, shift included, in the recorded
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round). At the top, hold
@@ -227,7 +235,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        tiles, passes in the recorded partition sign-off run of the flow of
        commit 908b4ee (``runs/partition_route.rst``, eleventh round) and
        the recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section)
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers")
    * - R12
      - At the stock met5 strap pitch about 61 tracks are free over an SRAM
        for the 64 crossing wires of its tile row.
@@ -239,7 +248,8 @@ the sign-off pending list, and the README keeps the sign-off status.
      - open. The met5 straps are 54.4 um apart over the RAM column
        (specification, section "Floorplan"), and the ir group passes in the
        recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section), whose detailed route ends
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"), whose detailed route ends
        with no violation. That top left 17 edges over at global route with
        256 of 256 crossings straight on met5, and its congestion report
        puts all 16 spots within the RAM column's width, along the SRAMs'
@@ -259,7 +269,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        tiles, passes in the recorded partition sign-off run of the flow of
        commit 908b4ee (``runs/partition_route.rst``, eleventh round) and
        the recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section)
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers")
    * - R14
      - Bypasses and flops leave user reset together. A constant-1
        bypassed LUT feeding an adder across the RAM column leaves about
@@ -276,7 +287,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section). The partition's register
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"). The partition's register
        paths pass in user and config there, and its exceptions group
        passes. The top misses setup by 2.17 ns in user and in config, with
        the partitions' latch arcs cut in config, on a gap wire that goes
@@ -298,7 +310,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section)
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers")
    * - R16
      - The output budget leaves out the clock insertion delay. About 4 ns
        of trunk and partition tree, 0.65 ns clock to Q and a 2.2 ns run
@@ -314,7 +327,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        (pending item ``flat_timing``). ``scan_out`` is judged from the
        ``clk`` pin in the shift mode alone, where it carries data. Both ran
        on the final databases of the recorded top sign-off run of the flow
-       of commit 8490cfe (``runs/top_signoff.rst``, last section)
+       of commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of the
+       top with the reset spine and the SRAM clock buffers")
    * - R17
      - After an unfinished load or readback the word pointer cannot be
        restarted. A second token reads back the OR of two rows, or a load
@@ -328,7 +342,8 @@ the sign-off pending list, and the README keeps the sign-off status.
        recorded partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round) and the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section)
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers")
 
 Findings on the first layout pass
 ---------------------------------
@@ -389,7 +404,8 @@ check.
        partition sign-off run of the flow of commit 908b4ee
        (``runs/partition_route.rst``, eleventh round). ``make flat-timing``
        on the final databases of the recorded top sign-off run of the flow
-       of commit 8490cfe (``runs/top_signoff.rst``, last section) gives the
+       of commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of the
+       top with the reset spine and the SRAM clock buffers") gives the
        partition's exception on readback beside a write to each instance,
        which removed the 4.11 ns readback miss of the top of the flow of
        commit 908b4ee. Its config mode misses by 0.51 ns at ss on two
@@ -411,7 +427,8 @@ check.
        recovery by 0.64 ns in config on 325 endpoints on the top of the
        flow of commit 108059c. With the configuration reset spine of the
        flow of commit 8490cfe, recovery passes in every mode in the
-       recorded top sign-off run (``runs/top_signoff.rst``, last section),
+       recorded top sign-off run (``runs/top_signoff.rst``, section "Sign-off
+       of the top with the reset spine and the SRAM clock buffers"),
        and ``make flat-timing`` on its final databases gives +6.14 ns into
        RAM tile 3
    * - L5
@@ -447,7 +464,8 @@ check.
      - open. The ``buf_12`` drivers are replaced by the track interface
        (S1, S2, F1 to F4). ``make hop-table`` on the final databases of the
        recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section) finds 355 hops over 1.5 ns.
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers") finds 355 hops over 1.5 ns.
        The RAM column takes up to 2.06 ns eastbound and 2.20 ns westbound,
        hops into RAM tiles up to 2.84 ns and at the edge and I/O up to 1.92
        ns. Hops inside a partition (1.37 ns) and across the channel (1.26
@@ -465,7 +483,8 @@ check.
        (``runs/top_route.rst``, "Top with the reset spine and the SRAM clock
        buffers"). The routing, lvs and drc groups pass in the
        recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section), whose detailed route is
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"), whose detailed route is
        also clean. The met5 short to VSS of the top of the flow of commit
        908b4ee has not come back
    * - L9
@@ -482,7 +501,8 @@ check.
        timed from the ``clk`` pin by up to 1.44 ns at ss, behind the hold
        delay cells after the I/O registers (pending item ``flat_timing``).
        Both ran on the final databases of the recorded top sign-off run of
-       the flow of commit 8490cfe (``runs/top_signoff.rst``, last section)
+       the flow of commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off
+       of the top with the reset spine and the SRAM clock buffers")
    * - L10
      - Constraints named synthesized instances, which a resynthesis
        renames.
@@ -492,7 +512,8 @@ check.
      - fixed. The sdc group passes in the recorded partition sign-off run
        of the flow of commit 908b4ee (``runs/partition_route.rst``,
        eleventh round) and the recorded top sign-off run of the flow of
-       commit 8490cfe (``runs/top_signoff.rst``, last section)
+       commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of the top
+       with the reset spine and the SRAM clock buffers")
    * - L11
      - The top's utilization was published as "below 45%".
      - The figure from ``tools/measure.tcl`` with its definition, in the
@@ -500,7 +521,8 @@ check.
      - ``make measure``.
      - open. ``make measure`` on the final databases of the recorded top
        sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section) gives the top's utilization
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers") gives the top's utilization
        as 15.6% of its core. It fails the top on its ``clk`` port
        registers, 3.17 ns off their mean at ss and 1.16 ns at ff, and in
        the flat netlist on its ``cfg_clk`` port registers, 0.781 ns off
@@ -560,7 +582,8 @@ against the requirements and the whole plan.
        the input budget and misses the outputs by up to 0.21 ns, 21 of 291
        (pending item ``efpga_partition:slack``). ``make hop-table`` on the
        final databases of the recorded top sign-off run of the flow of
-       commit 8490cfe (``runs/top_signoff.rst``, last section) reports each
+       commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of the top
+       with the reset spine and the SRAM clock buffers") reports each
        part and puts the RAM column at up to 2.06 ns eastbound and 2.20 ns
        westbound, with 355 hops over 1.5 ns (pending item ``hop_table``)
    * - S2
@@ -596,7 +619,8 @@ against the requirements and the whole plan.
      - open. The band is sized for met3 (specification, section
        "Floorplan"), and the top placement script places the runs and
        repeaters. In the recorded top sign-off run of the flow of commit
-       8490cfe (``runs/top_signoff.rst``, last section) the user mode
+       8490cfe (``runs/top_signoff.rst``, section "Sign-off of the top with the
+       reset spine and the SRAM clock buffers") the user mode
        misses setup by 2.17 ns on a gap wire that goes round the die, not
        on an I/O run (pending item ``efpga_top:slack``). The worst path of
        the top of the flow of commit 908b4ee, from a partition's latch arc
@@ -625,7 +649,8 @@ against the requirements and the whole plan.
        section "Floorplan"). The top built on it is 6,922,900 um2 against
        the 5,330,000 goal (pending item ``efpga_top:goals:die_area_um2``)
        in the recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section), and ``make measure`` on
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"), and ``make measure`` on
        its final databases fails the top on ``clk`` port registers 3.17 ns
        off their mean at ss. No floorplan check of that top is recorded
 
@@ -673,8 +698,9 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - open. The westbound selects stand beside the east partitions, with
        their insert bits and read values through the gaps. ``make
        hop-table`` on the final databases of the recorded top sign-off run
-       of the flow of commit 8490cfe (``runs/top_signoff.rst``, last
-       section) puts the worst westbound crossing at 2.20 ns (pending item
+       of the flow of commit 8490cfe (``runs/top_signoff.rst``, section
+       "Sign-off of the top with the reset spine and the SRAM clock buffers")
+       puts the worst westbound crossing at 2.20 ns (pending item
        ``hop_table``). That top left 17 edges over at global
        route with 256 of 256 crossings straight on met5
        (``runs/top_route.rst``, "Top with the reset spine and the SRAM clock
@@ -697,7 +723,8 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
        passes in the recorded partition sign-off run of the flow of commit
        908b4ee (``runs/partition_route.rst``, eleventh round) and the
        recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section). ``make hop-table`` on the
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers"). ``make hop-table`` on the
        final databases of that top puts the worst eastbound crossing at
        2.06 ns, with the select at 0.84 to 0.96 ns across the column
        (pending item ``hop_table``)
@@ -713,7 +740,8 @@ kept ``buf_8``, so that a partition output pin meets a buffer.
      - Hop table on the extracted top.
      - fixed (commit aaee8ef). ``make hop-table`` on the final databases of
        the recorded top sign-off run of the flow of commit 8490cfe
-       (``runs/top_signoff.rst``, last section) reports the RAM hops by
+       (``runs/top_signoff.rst``, section "Sign-off of the top with the reset
+       spine and the SRAM clock buffers") reports the RAM hops by
        their parts, with the select at 0.84 to 0.96 ns, and times the
        one-cycle path across the column (-0.141 ns). The hops themselves
        miss (L7)

@@ -12,7 +12,7 @@ Hand-off views
 ``make handoff`` (commit bfb202b, written to ``commit.txt``) gathered
 both levels' views into ``build/handoff`` from
 the partition of the flow of commit 908b4ee (two ECO rounds) and the top
-of the flow of commit 8490cfe (``runs/top_signoff.rst``, last section):
+of the flow of commit 8490cfe (``runs/top_signoff.rst``, section "Sign-off of the top with the reset spine and the SRAM clock buffers"):
 GDS (the top's with the partitions and SRAMs merged), LEF (the
 partition's with its pin order file and abstract table), Liberty at ss,
 tt and ff, netlists with and without supply pins, SPEF at ss, tt and ff,

@@ -53,8 +53,9 @@ Where the figures come from:
 - Top: the flow of commit 8490cfe, built from placement to GDS on that
   partition's views, with the configuration reset spine up the west strip
   and a clock buffer of its own for each SRAM's port 1 clock pin, and
-  signed off with `--record` (`runs/top_route.rst` and
-  `runs/top_signoff.rst`, the last section of each; the top's rows in
+  signed off with `--record` (`runs/top_route.rst`, "Top with the reset
+  spine and the SRAM clock buffers", and `runs/top_signoff.rst`, "Sign-off
+  of the top with the reset spine and the SRAM clock buffers"; the top's rows in
   `runs/signoff.csv`). `signoff run --release` on the same build is in
   `runs/release.rst`.
 - Flat timing, hop table, `make measure` and scan shift: run on the final
@@ -223,7 +224,8 @@ Each sign-off miss stands in `signoff/pending` with its figure.
   a track output, into the next partition's track input), which the audit
   appears not to count. This is listed as a fault of the tool; the two
   `signoff run --only timing` runs on the same top, with and without the
-  line, stand in (`runs/top_signoff.rst`, last section).
+  line, stand in (`runs/top_signoff.rst`, "Sign-off of the top with the
+  reset tree and the I/O leaf tree").
 - The tiled partition routes only at 29% utilization, in a 1,700-site
   core; less wire in each tile is the way to a smaller die. The widths
   tried and the wire by kind are in `runs/partition_route.rst`, fifth
