@@ -23,6 +23,8 @@
     "rtl/efpga_config_controller.sv",
     "rtl/efpga_io_tile.sv",
     "rtl/efpga_crossing_select.sv",
+    "rtl/efpga_ram_west.sv",
+    "rtl/efpga_ram_east.sv",
     "rtl/efpga_ram_tile.sv",
     "rtl/efpga_top.sv"
   ],

@@ -36,6 +36,8 @@
       "rtl/efpga_run_control.sv",
       "rtl/efpga_io_tile.sv",
       "rtl/efpga_crossing_select.sv",
+      "rtl/efpga_ram_west.sv",
+      "rtl/efpga_ram_east.sv",
       "rtl/efpga_ram_tile.sv",
       "rtl/efpga_top.sv",
       "tb/efpga_tb.sv"

@@ -6,8 +6,9 @@ worked through with numbers, with its fix and the test or run that covers
 it. Rows R1 to R12 come from the review of the plan against the
 requirements, and rows R13 to R17 were found afterwards by reading the
 plan. Rows L1 to L12 come from the first layout pass, rows S1 to S4 from
-the review of the revised plan, and rows F1 to F6 from the review of the
-track-interface change that built it. The fixes are in the specification
+the review of the revised plan, rows F1 to F6 from the review of the
+track-interface change that built it, and rows T1 to T3 from the review of
+the RAM column and receiver revision after release 1.0. The fixes are in the specification
 and the interface specification. The status of each row gives its state
 in the latest run that shows it, mostly the recorded partition sign-off
 run of the flow of commit 908b4ee and the recorded top sign-off run of the
@@ -821,3 +822,135 @@ Checked and found sound in this review:
   against 1.5 ns.
 - The 576 ``buf_16`` cells add 15,855 um2 to a partition (about 8%), which
   comes to about 29,900 cells against the sign-off ceiling of 32,000.
+
+Third review: RAM column and receiver
+-------------------------------------
+
+The routed tops of release 1.0 sent SRAM read data, the westbound selects'
+insert bits and read values, and the SRAM pins through gaps of 59.6 um
+between the SRAMs, about 200 nets against about 87 met3 tracks, so some of
+them went round the die. On the same tops the receiver part of every hop
+measured 0.83 to 0.98 ns against 0.45 ns, and the crossing select 0.84 to
+0.96 ns. The plan was revised: the RAM tile is split into a west and an
+east half along the data flow, every net that crosses the column is
+counted and the gaps are sized from that count, the receiver's spread is
+cured inside the partition with a compact switch box, and every partition
+input gets an antenna diode. The revision was reviewed against the
+requirements and the whole plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 24 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - T1
+     - A port 0 write and a port 1 read of one address in one cycle, with
+       the port 0 logic in the west strip and the port 1 address in the
+       east strip. No strip holds both registered addresses, so port 1
+       cannot be held idle and the macro returns an undefined word, and
+       the east read data register lacks the write word. There is no byte
+       mask, so no masked-write case arises.
+     - high
+     - The compare and the forwarded word are counted as crossing nets
+       (about 42 a tile row) and placed where both addresses and the
+       write word reach every read data register that forwarding feeds.
+       The outcome stays the written word.
+     - Bench collision run on the RTL and both netlists. The top's net
+       list per tile row against the met5 and gap capacities.
+     - open
+   * - T2
+     - The gap count left out the nets that the split adds (forwarding,
+       the 2:1 selects, clock and pointer) and counted met1 that the
+       routed tops did not find usable: 127 to 174 nets at a gap's west
+       end against 61 (70% of 87 met3 tracks). One SRAM's ``dout1`` with
+       the next SRAM's port 0 bottom pins alone is about 70.
+     - high
+     - Every crossing net is listed per tile row. Strip-to-strip wires go
+       on the free met5 tracks over the SRAM, and the gaps are sized on
+       met3 alone until met1 is shown usable. They grow by a taller
+       partition (about 84 um gaps at a 500 um pitch, a partition about
+       1,000 um tall for 86 nets).
+     - Top global route with no overflow in the gaps and no net of the
+       RAM column over 1.5 times its Manhattan length.
+     - open
+   * - T3
+     - With the select on its 0.45 ns budget, the RAM column hop is still
+       0.27 + 0.45 + 0.10 + 0.83 = 1.65 ns eastbound and 1.69 ns westbound,
+       because the receiver's spread of 0.955 ns, seen inside the
+       partition too, lies outside the split. At today's parts the
+       one-cycle path across the column is about 13.0 of 12.82 ns.
+     - high
+     - The receiver keeps its 0.45 ns budget and must reach 0.68 ns at
+       most for the column hop to close. Its cure is a compact switch box
+       that keeps the receiver's loads within about a quarter tile, proven
+       first on the hop inside the partition.
+     - Hop table by part on the extracted top, every class within 1.5 ns.
+       Flat timing of the one-cycle path across the RAM column.
+     - open
+
+Checked and found sound in this review: the area of the two strips, scan,
+and configuration loading with a copy of the write bus up each strip.
+
+The RTL of the split RAM tile was read once in full against the interface
+specification before it was built, by someone who had not written it,
+with a tile simulation against a reference written from the interface
+text (40 configurations of 400 cycles, 321 collisions, and three
+deliberately broken tiles, all caught). It found the faults below. The
+tile's behaviour at its ports and registers was found correct in every
+case simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+   * - T4
+     - With inputs 0 to 42 in the west strip on the 32 eastbound tracks,
+       in groups of 8 tracks serving 11 inputs each, at most 32 of the 43
+       port 0 inputs are independent, so no configuration can write an
+       arbitrary word at an arbitrary address in one cycle.
+     - high
+     - The split is rebalanced: inputs 0 to 31 (enable, write, address,
+       write data bits 0 to 20) in the west, 32 to 52 (write data bits 21
+       to 31, port 1) in the east, at most 8 inputs to a group of 8
+       tracks. The RAM frame is 11 rows again.
+     - fixed in the RTL and the interface specification
+   * - T5
+     - The top is synthesized flat, and synthesis merges each half's copy
+       of the read data registers with the other's (same D, clock, reset
+       and enable): 1,025 flops at the top instead of 1,285. The
+       surviving copy sits in one strip, and the other strip's crossing
+       selects then read 64 bits across the column.
+     - high
+     - Both halves are kept modules in the top's synthesis, as the tiles
+       are in the partition's.
+     - open
+   * - T6
+     - With both copies kept, the top has about 1,285 flops, 429 on each
+       of its three scan chains against the limit of 400.
+     - high
+     - A fourth scan chain at the top, with its own port pair.
+     - open
+   * - T7
+     - The bench's readback mask assumed the RAM frame's stored bits to be
+       contiguous.
+     - medium
+     - The bench takes the frame's stored bits from the interface
+       specification's layout.
+     - open
+   * - T8
+     - The interface did not say what user reset does to the SRAM.
+     - low
+     - A write registered before user reset still reaches the SRAM, and
+       the SRAM keeps its contents through user reset (interface, "Read
+       pipeline").
+     - fixed

@@ -377,27 +377,43 @@ RAM tile r holds one ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of
 by east output track c of tile (1, r) of the west partition) and c = 32 to
 63 for the westbound tracks (west output track c - 32 of tile (3, r)).
 
+The tile is built in two halves, one in each strip beside its SRAM. The
+west half takes its inputs from the eastbound tracks and can put read data
+on them, and the east half does the same with the westbound tracks. Each
+half has its own word rows in the RAM frame (section "RAM frame") and its
+own copy of the read data registers, so the split is seen only in the input
+map and the frame layout.
+
 Inputs
 ~~~~~~
 
 The tile has 53 inputs, each an 8:1 select over crossing tracks, as driven
-by the sending tile, followed by an input register. The eight candidates of
-input m are four neighbouring tracks from each side: code k takes crossing
-track 4 (m mod 8) + k for k = 0 to 3, and track 32 + 4 (m mod 8) + k - 4
-for k = 4 to 7. For example, input 10 (port 0 address bit 8) takes
-eastbound tracks 8 to 11 with codes 0 to 3 and westbound tracks 40 to 43
-with codes 4 to 7.
+by the sending tile, followed by an input register. An input reads only the
+tracks of its own half. Inputs 0 to 31 stand in the west half, and code k
+of input m takes eastbound crossing track 8 (m mod 4) + k. Inputs 32 to 52
+stand in the east half, and code k of input m takes westbound crossing
+track 32 + 8 ((m - 32) mod 4) + k. For example, input 10 (port 0 address
+bit 8) takes eastbound tracks 16 to 23 with codes 0 to 7, and input 45
+(port 1 address bit 1) takes westbound tracks 40 to 47.
 
-====== =============================
-m      input
-====== =============================
-0      port 0 enable
-1      port 0 write (1) or read (0)
-2-10   port 0 address, bits 0 to 8
-11-42  port 0 write data, bits 0 to 31
-43     port 1 enable
-44-52  port 1 address, bits 0 to 8
-====== =============================
+====== ================================== ============ =================
+m      input                              half         reads
+====== ================================== ============ =================
+0      port 0 enable                      west         eastbound tracks
+1      port 0 write (1) or read (0)       west         eastbound tracks
+2-10   port 0 address, bits 0 to 8        west         eastbound tracks
+11-31  port 0 write data, bits 0 to 20    west         eastbound tracks
+32-42  port 0 write data, bits 21 to 31   east         westbound tracks
+43     port 1 enable                      east         westbound tracks
+44-52  port 1 address, bits 0 to 8        east         westbound tracks
+====== ================================== ============ =================
+
+Each group of eight tracks serves eight west inputs, or five or six east
+inputs, so every input can be given a track of its own. A general port 0
+write (any word to any address) and a port 1 read can therefore be taken
+in the same cycle. For example, code m / 4 (rounded down) for every west
+input and code (m - 32) / 4 for every east input gives each input its own
+track.
 
 Writes always store the whole word. There is no byte mask, because the
 same-address forwarding below could not return a correct word for a
@@ -421,6 +437,13 @@ either port requested in cycle 1 or later.
   the tile leaves port 1 of the SRAM idle and port 1 returns the word being
   written. Both registers clear while user reset is held.
 
+The SRAM keeps its contents through user reset. No reset clears it, so its
+contents after power-up are undefined. Let E be the first rising ``clk``
+edge at which user reset is held. A request taken by the input registers
+at the edge before E still reaches the SRAM at E, so a write requested in
+the last cycle before user reset is stored. Read data that is still in the
+pipeline at E is lost, because the read data registers clear at E.
+
 Track selects
 ~~~~~~~~~~~~~
 
@@ -439,9 +462,28 @@ slot data bit
 3    port 0 read data, bit (i + 16) mod 32
 ==== ==================================
 
-The RAM frame has 11 word rows. Input m's code is at bits 3m to 3m + 2.
-Crossing track c's enable is bit 159 + 3c and its slot code bits
-160 + 3c to 161 + 3c. Bit 351 has no storage.
+RAM frame
+~~~~~~~~~
+
+The RAM frame has 11 word rows. Bit b of the frame is bit (b mod 32) of
+word row (b / 32). Rows 0 to 5 configure the west half and rows 6 to 10
+the east half, so the east half's fields start at bit 192, the first bit of
+row 6.
+
+====================================== =====================================
+field                                  frame bits
+====================================== =====================================
+input m (0 to 31), code                3m to 3m + 2
+eastbound track c (0 to 31), enable    96 + 3c
+eastbound track c, slot code           97 + 3c to 98 + 3c
+input m (32 to 52), code               192 + 3 (m - 32) to 194 + 3 (m - 32)
+westbound track c (32 to 63), enable   255 + 3 (c - 32)
+westbound track c, slot code           256 + 3 (c - 32) to 257 + 3 (c - 32)
+no storage                             351
+====================================== =====================================
+
+For example, the enable of westbound track 40 is frame bit 279, which is
+bit 23 of word row 8. Bit 351 must be written 0 and reads back as 0.
 
 Configuration
 -------------

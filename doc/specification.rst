@@ -142,8 +142,7 @@ in all.
 
 The track interface (section "Track interface") adds to each tile a
 receiver on each of its 128 incoming tracks, a merge cell ahead of each of
-its 128 track drivers and a driver on each of its 16 outputs, and the
-partition's placement adds four edge buffers to each output. The counts
+its 128 track drivers and a driver on each of its 16 outputs. The counts
 above leave these out.
 
 A partition is then about 18,500 cells and 170,000 um2 of cell area, and
@@ -171,11 +170,13 @@ Top-level units
      - ``CONTROL.RUN`` taken into the ``clk`` domain, the bypass enable and
        user reset registers (``u_bypass_enable``, ``u_user_reset``)
    * - RAM tile (4)
-     - one ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind a wrapper, 53 input
-       selects (8:1 over four neighbouring crossing tracks from each side), input
-       registers, read data registers, same-address forwarding, and a
-       crossing select on each of the 64 crossing tracks that can put read
-       data on it
+     - one ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind a wrapper with a
+       buffer on each read data pin, and two halves (``u_west``,
+       ``u_east``) in the strips beside it. Each half has the 8:1 input
+       selects and input registers of its own inputs (32 west, 21 east), a
+       pair of read data registers, a crossing select on each of its 32
+       crossing tracks that can put read data on it, and its own
+       configuration rows
    * - I/O tile (4)
      - for the bottom tile of each logic column, 16 input registers, 16
        output registers and one interrupt register on the leg beside their
@@ -194,10 +195,34 @@ of the passing signal (section "Track interface"). That select is part of
 the hop. A read takes three cycles from the address register to data on
 the tracks (interface, section "Read pipeline"), within the four allowed.
 The SRAM has a typical-corner Liberty model only, so all SRAM timing
-figures are estimates, taken with a 10% derate. When port 0 writes and
-port 1 reads one address in the same cycle, the macro gives no defined
-result, so the tile compares the registered addresses, leaves port 1 idle
-and forwards the write data. For the same reason there is no byte mask.
+figures are estimates, taken with a 10% derate.
+
+The RAM tile is split along its data flow, because only met5 crosses an
+SRAM and the gaps between SRAMs are narrow. The west half takes port 0
+enable, write, address and write data bits 0 to 20 from the eastbound
+tracks and drives the SRAM's port 0 pins on its west edge and the west
+part of its bottom edge. The east half takes write data bits 21 to 31 and
+port 1 (enable and address) from the westbound tracks and drives the port 1
+pins, most of which lie on the SRAM's east edge. Its 11 write data input
+registers reach ``din0`` through the gap below the SRAM. We split the
+write word this way because each half's inputs share its 32 tracks, in
+groups of eight, and 43 port 0 inputs on the 32 eastbound tracks could not
+all be independent. With 32 inputs in the west and 21 in the east, every input can
+have a track of its own (interface, section "Inputs"). Each half puts
+read data on its own crossing tracks from its own copy of the two read
+data registers, and each SRAM read bit is buffered beside its pin
+(``u_sram.g_read[i].u_port0_buffer`` and ``u_port1_buffer``, ``buf_8``)
+and reaches both copies, so it crosses its gap once.
+
+When port 0 writes and port 1 reads one address in the same cycle, the
+macro gives no defined result. The east half compares the port 0 address,
+enable and write bit from the west half's input registers with its own
+port 1 request, and on a match it leaves port 1 of the SRAM idle. It then
+sends the west half two registered flags (port 1 read, forward). Each half
+also keeps its own write data bits for one more cycle in a forward
+register (``forward_west``, bits 0 to 20, and ``forward_east``, bits 21 to
+31) and sends them to the other half over the SRAM, so that both port 1 read data registers load the
+whole word being written. For the same reason there is no byte mask.
 Forwarding a whole word after a masked write would return bytes that were
 never stored, so each write stores the whole word, and no requirement asks
 for byte writes.
@@ -251,9 +276,11 @@ The bitstream has 16 tile frames, 4 I/O frames and 4 RAM frames, each
 followed by a CRC word (interface, section "Columns and frames"). An I/O
 frame is 3 words (17 select fields of 5 bits). A RAM frame is 11 words (53
 input codes and 64 track selects of 3 bits each), and the RAM tile has 53
-inputs because writes are whole words. A tile frame has F = ceil((92N +
-261)/32) words, and the bitstream is 16(F + 1) + 16 + 48 words. At two
-``cfg_clk`` cycles a word, the load at N = 8 takes 30 us.
+inputs because writes are whole words. The west half's 192 bits fill rows
+0 to 5 and the east half's 159 bits take rows 6 to 10, so that each half's
+rows stand in its own strip. A tile frame has F = ceil((92N + 261)/32)
+words, and the bitstream is 16(F + 1) + 16 + 48 words. At two ``cfg_clk``
+cycles a word, the load at N = 8 takes 30 us.
 
 ======= ===== ============ ==== ================ ====== ===============
 N       LUTs  tile bits    F    bitstream words  kbit   ``cfg_clk``
@@ -523,32 +550,31 @@ three parts, each sized for its own wire and kept from resizing.
      - In the switch box, a ``nand2_1`` (``u_merge``) joins the turn and
        the tile output, and a ``buf_8`` (``u_drive``) drives the wire to
        the next tile's receiver or to the RAM column's crossing select.
-     - At its tile edge, level with the partition pin of its track,
-       together with the track's turn and tile-output cells.
+     - The driver at its tile edge, level with the partition pin of its
+       track. The merge, turn and tile-output NAND in the switch-box group
+       of the track's index, on the tile's diagonal (section "Partition
+       floorplan").
    * - receiver
      - A ``buf_16`` (``u_receive``) on each incoming track, the only load
        of the wire. It drives the track's three switch-box turn inputs and
        its crossbar candidates.
-     - At the centroid of its loads.
+     - Just inside the edge where its track enters.
    * - output stage
      - The cut bypass multiplexer (``u_bypass``, ``mux2_4``) and a
        ``buf_16`` (``u_output_drive``) on the tile output net, which
-       drives the crossbar candidates and four ``buf_8`` edge buffers
-       (``u_side_drive_0`` to ``u_side_drive_3``). Each edge buffer drives
-       the two switch-box NANDs (``u_own``) of its own tile edge.
+       drives the crossbar candidates and the eight switch-box NANDs
+       (``u_own``) of the output.
      - The driver stays where the placer put it, between its flop and
-       its loads. The multiplexer and the edge buffers stand beside it,
-       and the flop stays where it was placed.
+       its loads. The multiplexer stands beside it, and the flop stays
+       where it was placed.
 
-The edge buffers are not in the RTL. The partition's placement script
-adds them after global placement, because one ``buf_16`` that drove all
-four edges and the crossbar on one net left the track outputs late
-against their budget. The crossbar candidates stay on the net that the RTL
-names, so that the loops through the crossbar are cut at the same points
-as in the RTL and the netlist stays equivalent to it. The placements of
-the output stage that were tried are compared in the run record
-*Partition routing: core size, clock trees and detailed route*, section
-"Tenth round: where the output stage stands".
+With the switch box along the tile edges, each output's NANDs lay on all
+four edges, and the placement added a ``buf_8`` for each edge beside the
+output driver. In the compact switch box they lie in two groups, so the
+output driver drives them directly. The placements of the output stage
+that were tried are compared in the run record *Partition routing: core
+size, clock trees and detailed route*, section "Tenth round: where the
+output stage stands".
 
 A partition track pin meets its driver or its receiver directly, with no
 port buffer in between. Sign-off's electrical check wants a buffer at every
@@ -556,9 +582,12 @@ port, and the ``buf_8`` and the ``buf_16`` are those buffers, so the
 abstract shows one known cell on every track pin, and the partition's
 placement stops if a track pin meets any cell other than its driver, its
 receiver or its diode. Each track input pin also carries a ``diode_2``
-beside its receiver, where the long wire from the pin ends. The abstract
-declares its diffusion (``ANTENNADIFFAREA`` on the pin), so that the top's
-antenna repair sees a diode on each long crossing net.
+beside its receiver, where the long wire from the pin ends, and every
+other input pin a ``diode_2`` beside its first cell (its port buffer, or
+the root of its clock tree). The abstract declares their diffusion
+(``ANTENNADIFFAREA`` on the pin), so that the top's antenna repair sees a
+diode on each long net into a partition, the configuration write bus
+among them, and the abstract is not written for an input without one.
 
 Each of the 64 crossing tracks of a RAM tile passes one crossing select
 (``u_crossing_select``). It is a NAND-NAND select and non-inverting, so
@@ -585,13 +614,15 @@ complement is decoded once, off the track's path.
        partition's receiver
    * - ``u_tap``
      - ``buf_2``
-     - takes the passing track to the RAM tile's input selects
+     - takes the passing track to the input selects of its own half
 
 The select stands beside the partition that drives the crossing, level with
 that partition's track output pin. Its ``nand2_8`` then drives the whole
 wire over the SRAM, and the partition's driver sees only a few microns of
-wire, one ``u_pass`` input and the tap. Without the tap, the six or seven
-input-select pins that read each track would load the driver too.
+wire, one ``u_pass`` input and the tap. Without the tap, the input-select
+pins that read each track would load the driver too: eight on an
+eastbound track and five or six on a westbound one. Each tap stays in its
+own strip, so none takes a met5 track over the SRAM.
 Eastbound selects stand in the west strip against the west partitions, and
 westbound ones in the east strip against the east partitions. The top's
 placement script holds the cells of each select in one row, from the
@@ -838,31 +869,31 @@ the notch to the SoC interconnect. Every pin is on the leg's bottom edge.
      - size (um)
      - derivation
    * - partition
-     - 802.24 x 952.00
-     - The height is two tile rows of 476 um, the SRAM pitch of the top,
-       which gives a core of 342 rows (930.24 um), and margins of 22 sites
-       and 4 rows keep the pins clear of the rows. The width is chosen at
-       global route of the tiled placement below. The core of 1,700 sites
-       (782 um) is the narrowest of the widths tried at which the global
-       route came close to no overflow and the detailed route ended clean
-       (run record *Partition routing: core size, clock trees and detailed
-       route*, section "Fifth round: tiled placement with the track
-       interface"). It is held in the flow settings, so that the abstract
-       and the top's floorplan do not move with the netlist. The tiles are
-       tall, so the vertical layers fill first and only a wider core adds
-       to them.
+     - 733.20 x 1,033.60
+     - The height is two tile rows at the top's SRAM pitch of 517.5 um,
+       which gives a core of 372 rows (1,011.84 um), and margins of 22
+       sites and 4 rows keep the pins clear of the rows. The width is
+       chosen at global route of the tiled placement below. The core of
+       1,550 sites (713 um) is the narrowest of the widths tried at which
+       the global route had no overflow and the receiver part of the hop
+       came within its budget (run record *Partition routing: core size,
+       clock trees and detailed route*, section "Twelfth round: compact
+       switch box and the taller partition"). It is held in the flow
+       settings, so that the abstract and the top's floorplan do not move
+       with the netlist.
    * - RAM column
      - 943.46 wide
      - Four SRAMs of 683.1 x 416.5 um, all R0, at a pitch of 476.1 um.
        That is 69 steps of 6.9 um, so every SRAM keeps the offset on that
        grid at which its met4 pins routed clean. The gaps are 59.6 um, and
        SRAM r lies beside tile row r. The top SRAM has 60 um above it for
-       its port 1 wiring. A 200.1 um strip on the west side holds the four
-       RAM tiles, the eastbound crossing selects and the clock spine. A
-       60.26 um strip on the east side holds the westbound crossing
-       selects and takes the other wiring up the column. Nothing routes
-       upward over an SRAM or a partition, and only met5 crosses an SRAM,
-       so the strips carry every vertical wire of the column.
+       its port 1 wiring. A 200.1 um strip on the west side holds the west
+       halves of the four RAM tiles, with the eastbound crossing selects,
+       and the clock spine. A 60.26 um strip on the east side holds the
+       east halves, with the westbound crossing selects, and takes the
+       other wiring up the column. Nothing routes upward over an SRAM or a
+       partition, and only met5 crosses an SRAM, so the strips carry every
+       vertical wire of the column.
    * - bottom strip and leg
      - 201.28 high
      - About 230 signals cross under the notch (132 user I/O runs, the
@@ -893,23 +924,29 @@ partitions are R0, the lower and upper pairs at the same x and the left
 and right pairs at the same y, so every track pin faces its partner
 straight across the channel or the RAM column.
 
-The RAM tiles sit in the west strip beside their SRAMs, with their input
-selects, registers and configuration rows. Each configuration row's
-pointer flop and clock gate are held in the middle of the strip, spread
-over the SRAM's height, and each RAM tile gets its own buffered copy of the
-write bus. Each crossing select stands beside the partition that drives
-its track (section "Track interface"), so eastbound selects are in the
-west strip and westbound ones in the east strip. With the RAM tiles split
-over both strips, their select codes, read data and readback crossed the
-SRAMs, which no layer but met5 can do.
+Each RAM tile's west half (``u_ram_tile_R.u_west``) sits in the west strip
+beside its SRAM and its east half (``u_ram_tile_R.u_east``) in the east
+strip, each with its input selects, input registers, read data registers,
+crossing selects and configuration rows. Each crossing select stands
+beside the partition that drives its track (section "Track interface"), so
+the split follows the selects. Each configuration row's pointer flop and
+clock gate are held in the middle of its strip, spread over the SRAM's
+height, and each half takes its own buffered copy of the write bus up its
+strip from the bottom strip. Each half's readback merges down its own
+strip, and the two buses are ORed at the foot of the column, so the word
+pointer is the only configuration wire that crosses. The first routed tops
+kept the whole RAM tile in the west strip, and the westbound selects'
+insert bits and read values then took 64 wires a tile row through the
+gaps, beside the SRAM pins, so that some nets went round the die.
 
 The gaps between SRAMs are soft placement blockages, so that the placer
 puts no logic there and they carry the wiring from the SRAM pins out to the
 strips. Their rows stay, for the antenna diodes of the SRAM pins. Only held
-cells stand in them: a ``buf_4`` on each SRAM read-data pin, about 17 um off
-the SRAM's edge and clear of its pin-access rows, because a ``dout`` pin
-is rated for 27.6 fF and its net runs to the RAM tile in the west strip,
-and the buffers at the ends of the westbound selects' gap wires (below).
+cells stand in them: the ``buf_8`` on each SRAM read data pin
+(``u_sram.g_read[i].u_port0_buffer`` and ``u_port1_buffer``), beside its
+pin and clear of the edge's pin-access rows, because a ``dout`` pin is
+rated for 27.6 fF and its net runs across the gap to the read data
+registers of both halves.
 
 Port 0 enters each SRAM on its west edge (address, clock, chip and write
 enable on met3 and met4) and on its bottom edge near the south-west
@@ -938,14 +975,9 @@ row run on met5. Over the 416.5 um of an SRAM there are 122 met5 tracks.
 Each met5 strap lies on a met5 track and closes that one (section "Power
 grid"). At the stock strap pitch of 27.2 um the straps would close about
 31 tracks over an SRAM, so every other pair is left out over the RAM
-column, at a pitch of 54.4 um. That leaves about 105 free tracks a tile row,
-of which the 64 crossings and the 32 taps of the westbound selects, which
-return the passing tracks to the RAM tile in the west strip, take 96. The
-westbound selects also take their insert bits and read values from that
-RAM tile, 64 more wires a tile row, which do not fit over the SRAM. Each is
-taken through the gap next to its half of the SRAM instead, at a height of
-its own, between two ``buf_4`` held at the gap's ends, where met1 to met4
-are free.
+column, at a pitch of 54.4 um. That leaves 106 free tracks over each SRAM
+(122 less at most 16 straps), which the 64 crossings and the wires between
+the two halves of the tile share (section "RAM column net list").
 
 The crossings are not left to the global router, which moved many of them
 off their row or off met5 beside the SRAMs, even with no other net routed
@@ -957,39 +989,241 @@ on met3. No two crossings share a row. Over an SRAM the other nets lose
 met5 in those rows entirely, and beside the SRAMs and in the gaps they keep
 half of it, because met5 also carries other nets across the column there.
 
+RAM column net list
+~~~~~~~~~~~~~~~~~~~
+
+Every net between the west and the east strip of a tile row is counted
+here, before the floorplan is fixed. Only met5 crosses an SRAM, so each
+net either crosses over its SRAM on met5 or runs through a gap between two
+SRAMs on met3. The counts below set the gap height, and with it the SRAM
+pitch and the partition height. Pin positions are those of the macro's
+LEF, with x measured from the SRAM's west edge (0 to 683.1 um).
+
+Over the SRAM, the crossings and the wires between the halves share 106
+free met5 tracks, which is about one track besides the crossing's in each
+6.9 um global-route row. The global-route stage closes the crossings' rows
+over an SRAM to every other net (section "Floorplan"), so the wires
+between the halves need guides of their own on those second tracks, as
+the crossings have, because a wire that the router sends round the SRAM
+lands in a gap.
+
+.. list-table:: Nets over SRAM r on met5, one tile row
+   :header-rows: 1
+   :widths: 34 8 20 38
+
+   * - group
+     - nets
+     - direction
+     - from and to
+   * - crossing tracks
+     - 64
+     - 32 each way
+     - crossing select (``u_crossing_drive``) to the far partition's pin
+   * - taps
+     - 0
+     -
+     - each half reads the tracks of its own strip
+   * - forwarded write data, bits 0 to 20
+     - 21
+     - west to east
+     - ``u_west`` forward register (``forward_west``) to the east port 1
+       read data register
+   * - forwarded write data, bits 21 to 31
+     - 11
+     - east to west
+     - ``u_east`` forward register (``forward_east``) to the west port 1
+       read data register
+   * - port 1 read and forward flags
+     - 2
+     - east to west
+     - ``u_east`` registers to the west port 1 read data register
+   * - word pointer
+     - 2
+     - west to east
+     - last west row to first east row of the tile, and last east row of
+       the tile above (down the east strip) to the first west row
+   * - total
+     - 100
+     -
+     - of 106 free tracks, 94%
+
+Each gap carries the top-edge pins of the SRAM below it and the
+bottom-edge pins of the SRAM above it. Port 0 has its clock, chip select,
+write enable and address bits 2 to 8 on the SRAM's west edge, and port 1
+its chip select and address bits 2 to 6 on the east edge, so those pins
+are reached from the strips and use no gap. The table lists the gap
+between SRAM r - 1 and SRAM r, which is the gap above SRAM r - 1 and the
+gap below SRAM r.
+
+.. list-table:: Nets through the gap below SRAM r on met3
+   :header-rows: 1
+   :widths: 30 7 33 30
+
+   * - group
+     - nets
+     - enters
+     - leaves
+   * - ``dout1`` of SRAM r - 1, after its ``buf_8``
+     - 32
+     - top edge of SRAM r - 1, x 143.7 to 530.6
+     - both strips (port 1 read data registers of tile r - 1)
+   * - ``dout0`` of SRAM r, after its ``buf_8``
+     - 32
+     - bottom edge of SRAM r, x 141.6 to 529.9
+     - both strips (port 0 read data registers of tile r)
+   * - ``din0[20:0]`` of SRAM r
+     - 21
+     - west strip (``u_west`` input registers)
+     - bottom edge, x 115.8 to 232.1
+   * - ``din0[31:21]`` of SRAM r
+     - 11
+     - east strip (``u_east`` input registers)
+     - bottom edge, x 238.2 to 296.0
+   * - ``addr0[1:0]`` of SRAM r
+     - 2
+     - west strip
+     - bottom edge, x 80.4 and 85.9
+   * - ``addr1[8:7]`` of SRAM r
+     - 2
+     - east strip
+     - bottom edge, x 616.3 and 617.0
+   * - ``addr1[1:0]`` of SRAM r - 1
+     - 2
+     - east strip
+     - top edge, x 592.5 and 598.6
+   * - ``clk1`` of SRAM r - 1
+     - 1
+     - clock tap in the east strip
+     - top edge, x 654.3
+   * - port 0 enable, write and address of tile r
+     - 11
+     - west strip (input registers)
+     - east strip (address compare, east port 0 read data register)
+
+The four ``wmask0`` pins are tied on by a tie cell beside each pin, so
+they cross no cut. The count at a vertical cut depends on where it falls,
+because the write data and address nets end at their pins:
+
+.. list-table:: Nets at a vertical cut of an inner gap
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cut at x (um)
+     - nets
+     - nets that cross it besides the 75 that run the whole gap
+   * - 0 to 80.4
+     - 98
+     - ``din0[20:0]``, ``addr0[1:0]``
+   * - 85.9 to 115.8
+     - 96
+     - ``din0[20:0]``
+   * - 232.1 to 238.2
+     - 75
+     - none
+   * - 296.0 to 592.5
+     - 86
+     - ``din0[31:21]``
+   * - 654.3 to 683.1
+     - 91
+     - ``din0[31:21]``, ``addr1[8:7]``, ``addr1[1:0]``, ``clk1``
+
+The 75 nets that run the whole gap are the two read buses, each driven by
+one buffer beside its pin for the registers in both strips, and the 11
+port 0 request bits for the east half. The worst cut is therefore at the
+gap's west end, with 98 nets, and the east end holds 91. Moving write data
+bits 21 to 31 to the east half took 11 nets off the west end and put them
+on the east end. The gap below SRAM 0 has no ``dout1`` and peaks at 66
+nets, and the space above SRAM 3 has only ``dout1`` with its address and
+clock pins, 35 nets. The configuration write bus, ``user_rst_n``,
+``cfg_rst_n`` and ``test_mode`` are brought up each strip from the bottom
+strip, and so are ``clk`` and ``cfg_clk`` for the east halves, on a branch
+of the clock trunk that climbs the east strip. None of them uses a gap.
+
+Each gap is sized for its nets at 70% of its met3 tracks (0.68 um pitch).
+met1 is not counted, because no global route of the top has shown it
+usable in the gaps yet, and met5 over the gaps is left to the crossings
+whose rows fall there. The 59.6 um gaps of the first routed tops hold only
+61 nets that way.
+
+.. list-table:: Gap, SRAM pitch and partition height
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - value
+     - derivation
+   * - gap needed
+     - 95.2 um
+     - 98 nets / 0.7 x 0.68 um
+   * - SRAM pitch
+     - 517.5 um
+     - 75 steps of 6.9 um, which keeps every SRAM at its 0.8 um offset on
+       the 6.9 um grid. 74 steps (510.6 um) leave a 94.06 um gap for
+       96.8 nets, too few.
+   * - gap
+     - 100.96 um
+     - 517.5 less the SRAM's 416.54 um, 103 nets at 70%, 5 to spare
+   * - partition height
+     - 1,033.60 um (die)
+     - two tile rows at the SRAM pitch, 1,035.0 um, on the row grid: 372
+       rows of 2.72 um and the two 10.88 um margins, rounded down as
+       952.00 um was for two rows at 476.1 um
+
+The partition keeps its core area, so it gets narrower as it gets taller,
+and the upright is about 163 um taller. The top's floorplan takes the
+pitch back from the partition height as whole 6.9 um steps, and 1,033.60 /
+2 rounds up to the same 75 steps.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
+
+The partition's core is 1,550 sites by 372 rows (713.0 by 1,011.84 um,
+a die of 733.2 by 1,033.6 um). Its height is two tile rows at the top's
+SRAM pitch of 517.5 um (section "RAM column net list"), and its width is
+the narrowest that the global route of the tiled placement takes with no
+overflow and with the receiver part of the hop inside its budget (run
+record *Partition routing: core size, clock trees and detailed route*,
+section "Twelfth round: compact switch box and the taller partition").
+The utilization is 29%. At 50% the global route overflowed by about
+24,000 edges.
 
 Each tile's cells are placed in their own quarter of the partition's core,
 so that the four tiles are laid out alike and every hop inside the
 partition has a known length. The quarters leave channels of 24 sites and
-4 rows between them. During global placement each outgoing track's four
-switch-box cells (turn, tile-output NAND, merge and driver) are held along
-their tile edge, level with the partition pin of the track, and an inner
-edge uses the same positions, so both sides of every hop look alike. Along
-the north and south edges the driver takes the row at the edge and the
-other three the rows inside it, and along the east and west edges each
-track has a row of its own. The placer then keeps the rest of each tile
-with its switch box, and the placement reports the share of each tile's
-cells within 20 um of its quarter. Exclusive placement regions for the
-tiles held every cell in its quarter too, but cost much more wire and
-global-route overflow (run record *Partition routing: core size, clock
-trees and detailed route*, section "Fifth round: tiled placement with the
-track interface"). The tiles are synthesized as kept modules and the
+4 rows between them. The tiles are synthesized as kept modules and the
 netlist is flattened afterwards, so every cell's name begins with its tile
 (``u_tile_1_0.``). The target density of global placement is the
 utilization plus 0.05.
 
-After global placement the 256 edge buffers are added beside the 64 output
-drivers, the 512 receivers are set at the centroid of their loads, and
-each of the 256 track input pins gets its diode beside its receiver. The
-track wires are kept from the start of placement and the 1,088 track cells
-(drivers, receivers and output drivers) after global placement, so repair
-leaves both alone. Each received track reaches the three turn multiplexers
-on the other edges of its tile, so the track interface with the switch
-boxes along the tile edges costs much placed wire. That is why the
-partition routes only in the wide core above, well below the 50%
-utilization planned.
+The switch box is compact. The turn, tile-output NAND and merge of every
+outgoing track stand in one group for each track index, the four sides'
+cells of index i together, since the four turns of index i read index i of
+the other three sides. The 32 groups stand on the tile's diagonal: group i
+is level with the east and west pins of index i and below the north and
+south pins of index i, so every wire between a group and its pins runs
+straight. Each side takes every third row of its group, and the rows
+between are left to the select decoders and crossbar gates. Each track's
+kept driver stands just inside its tile edge, level with the partition
+pin of the track, and an inner edge uses the same positions, so both sides
+of every hop look alike. These cells are held during global placement,
+and the placement reports the share of each tile's cells within 20 um of
+its quarter.
+
+After global placement each of the 512 receivers is set just inside the
+edge where its track enters, beside the driver across the edge or the
+partition pin, so that its ``buf_16`` drives the wire to its group and to
+the crossbar. Each of the 256 track input pins gets its antenna diode
+beside its receiver, and every other input pin one beside its first cell.
+The track wires are kept from the start of placement and the 1,088 track
+cells (drivers, receivers and output drivers) after global placement, so
+repair leaves both alone.
+
+The first trials gathered the 32 groups in a block at the middle of each
+tile. Every wire between the block and the tile's 256 track pins then
+converged on it, and the global route overflowed at every width tried
+below 1,550 sites. With the switch box along the tile edges, as first
+built, each received track reached turns on three edges of its tile
+(0.83 to 0.98 ns of receiver part on the routed top).
 
 Power grid
 ----------
@@ -1177,7 +1411,10 @@ cycle.
        user reset alone in mid-traffic with the first user cycle after it
        compared. Runs a random full configuration, clears RUN and sets it
        again at full rate in both modes with the exact release checked,
-       and pulses ``rst_n`` in test mode with user logic running.
+       and pulses ``rst_n`` in test mode with user logic running. Ends
+       with the collision case (below), a user reset in its traffic, a
+       full rerun after the restart, and RUN cleared and set again with
+       60 cycles compared.
    * - ``reload``
      - A random configuration cleared in mid-traffic, loads with bad CRC
        and data words, an all-ones load read back in full, ``rst_n`` with
@@ -1187,7 +1424,8 @@ cycle.
      - A random configuration with RAM traffic in all four RAM tiles and
        same-address collisions, read back part way during traffic,
        restarted and read in full, then the user reset and ``rst_n`` in
-       mid-traffic. Then the track-path case and the crossbar case.
+       mid-traffic. Then the track-path case, the crossbar case and the
+       crossing-pass case.
 
 The random configurations come from ``tools/make_random_case.py``. They set
 every field of every tile, I/O tile and RAM tile, leave no word row empty,
@@ -1202,7 +1440,13 @@ tiles of the south-west partition take crossbar code 12, which selects
 tracks 0, 4 and so on to 28 of each side, and every LUT is the XOR of its
 six pins. A pin that reads a wrong candidate then flips its LUT's output in
 that cycle, whatever the other pins carry, and the even outputs of both
-tile rows are compared at ``user_out``. The other hand-written cases (carry
+tile rows are compared at ``user_out``. In the collision case (``tests/cases/ram_collision.cfg``) every RAM tile
+takes 114 same-address port 0 writes with port 1 reads, 81 of them back
+to back, the first request after every user reset already a collision,
+and every crossing carries port 1 read data, so that every bit of both
+halves' port 1 registers reaches ``user_out`` through both slot codes. In
+the crossing-pass case (``tests/cases/crossing_pass.cfg``) a changing
+signal passes all 256 crossing selects. The other hand-written cases (carry
 and split LUTs, RAM traffic, two reload configurations) are kept and run
 singly with ``+test=case +case=NAME``. The test items share four runs
 because every load is slow to simulate with the kit's latch model (run

@@ -16,8 +16,13 @@ PARTITION_THREADS = 4
 
 # Core width in sites (0.46 um), chosen at global route of the tiled
 # placement (runs/partition_route.rst)
-PARTITION_CORE_SITES ?= 1700
+PARTITION_CORE_SITES ?= 1550
 export PARTITION_CORE_SITES
+
+# Core height in rows (2.72 um), two tile rows at the top's SRAM pitch,
+# which the RAM column's gaps set
+PARTITION_CORE_ROWS ?= 372
+export PARTITION_CORE_ROWS
 
 # Target density of global placement above the utilization
 PARTITION_DENSITY_MARGIN ?= 0.05
@@ -63,13 +68,13 @@ partition-views: $(PARTITION_VIEW_FOLDER)/efpga_partition.lef
 # Synthesis reads the clock period from config.mk, so the SDC is no input.
 PARTITION_INPUTS_synth = $(PARTITION_SOURCES) flow/partition/config.mk flow/partition/sources.mk
 PARTITION_INPUTS_floorplan = $(PARTITION_BUILD)/1_synth.v flow/partition/floorplan.tcl flow/partition/tiles.tcl flow/common/scan_replace.tcl $(PARTITION_COMMON)
-PARTITION_SETTINGS_floorplan = core_sites=$(PARTITION_CORE_SITES)
+PARTITION_SETTINGS_floorplan = core_sites=$(PARTITION_CORE_SITES) core_rows=$(PARTITION_CORE_ROWS)
 PARTITION_SETTINGS_place = density_margin=$(PARTITION_DENSITY_MARGIN)
 PARTITION_SETTINGS_eco = antenna_rounds=$(PARTITION_ECO_ANTENNA_ROUNDS)
 PARTITION_INPUTS_pdn = $(PARTITION_BUILD)/2_floorplan.odb flow/partition/pdn.tcl
 PARTITION_INPUTS_place = $(PARTITION_BUILD)/3_pdn.odb flow/partition/place.tcl flow/common/scan_stitch.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl
 PARTITION_INPUTS_cts = $(PARTITION_BUILD)/4_place.odb flow/partition/cts.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl
-PARTITION_INPUTS_grt = $(PARTITION_BUILD)/5_cts.odb flow/partition/global_route.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl
+PARTITION_INPUTS_grt = $(PARTITION_BUILD)/5_cts.odb flow/partition/global_route.tcl flow/partition/hops.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl
 PARTITION_INPUTS_route = $(PARTITION_BUILD)/5_global_route.odb flow/common/detail_route.tcl
 PARTITION_INPUTS_extract = $(PARTITION_BUILD)/5_route.odb flow/common/extract.tcl
 PARTITION_INPUTS_eco = $(PARTITION_BUILD)/5_route.odb $(PARTITION_BUILD)/eco/slow.spef flow/partition/eco.tcl flow/common/eco_route.tcl $(PARTITION_FLOW_SDC) $(PARTITION_COMMON) flow/partition/tiles.tcl

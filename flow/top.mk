@@ -147,7 +147,9 @@ $(PARTITION_LEF): $(PARTITION_VIEWS)/efpga_partition.lef
 # ORFS stops at the netlist. The floorplan stage links it with the views
 # itself, because the constraints source their shared files from the
 # repository and ORFS would read them from a copy. The RAM tiles' kept
-# modules are flattened afterwards, with names joined by dots as elsewhere.
+# modules are flattened afterwards, with names joined by dots as elsewhere,
+# and the wires that joined their ports are merged before pass-through
+# buffers go in.
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sum
 	rm -rf $(TOP_BUILD)/orfs
 	$(TOP_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -157,7 +159,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sum
 	  -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" \
 	  -p "read_liberty -lib $(PARTITION_VIEWS)/efpga_partition_tt.lib $(TOP_BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib" \
 	  -p "read_verilog $(ORFS_RESULTS)/1_2_yosys.v; hierarchy -top efpga_top" \
-	  -p "setattr -mod -unset keep_hierarchy; flatten; write_verilog -noattr $@"
+	  -p "setattr -mod -unset keep_hierarchy; flatten; opt_clean -purge" \
+	  -p "insbuf -buf sky130_fd_sc_hd__buf_4 A X; write_verilog -noattr $@"
 
 # Own OpenROAD stages
 define openroad_stage

@@ -13,16 +13,34 @@ IO_OUTPUTS = 16
 IO_FRAME_WORDS = 3
 IO_CONFIG_BITS = 85
 RAM_INPUTS = 53
+RAM_WEST_INPUTS = 32
 RAM_CROSSING = 64
 RAM_FRAME_WORDS = 11
 RAM_CONFIG_BITS = 351
-RAM_TRACK_BASE = 159
+RAM_WEST_TRACK_BASE = 96
+RAM_EAST_BASE = 192
+RAM_EAST_TRACK_BASE = 255
 RAM_WORDS = 512
 
 
 def ram_candidate(m, code):
     """Crossing track that RAM input m takes with select code `code`."""
-    return 32 * (code // 4) + 4 * (m % 8) + code % 4
+    if m < RAM_WEST_INPUTS:
+        return 8 * (m % 4) + code
+    return TRACKS + 8 * ((m - RAM_WEST_INPUTS) % 4) + code
+
+
+def ram_input_offset(m):
+    if m < RAM_WEST_INPUTS:
+        return 3 * m
+    return RAM_EAST_BASE + 3 * (m - RAM_WEST_INPUTS)
+
+
+def ram_track_offset(c):
+    """Frame bit of crossing track c's enable; its slot code follows."""
+    if c < TRACKS:
+        return RAM_WEST_TRACK_BASE + 3 * c
+    return RAM_EAST_TRACK_BASE + 3 * (c - TRACKS)
 
 
 class ModelError(Exception):
@@ -173,9 +191,9 @@ class IoConfig:
 
 class RamConfig:
     def __init__(self, vector):
-        self.input_code = [(vector >> (3 * m)) & 7 for m in range(RAM_INPUTS)]
-        self.enable = [(vector >> (RAM_TRACK_BASE + 3 * c)) & 1 for c in range(RAM_CROSSING)]
-        self.slot = [(vector >> (RAM_TRACK_BASE + 3 * c + 1)) & 3 for c in range(RAM_CROSSING)]
+        self.input_code = [(vector >> ram_input_offset(m)) & 7 for m in range(RAM_INPUTS)]
+        self.enable = [(vector >> ram_track_offset(c)) & 1 for c in range(RAM_CROSSING)]
+        self.slot = [(vector >> (ram_track_offset(c) + 1)) & 3 for c in range(RAM_CROSSING)]
 
 
 def crossbar_track(g, k, pins):

@@ -29,9 +29,18 @@ package efpga_pkg;
   parameter int IO_FRAME_WORDS = 3;
   parameter int RAM_INPUTS = 53;
   parameter int RAM_CROSSING = 2 * TRACKS;
-  parameter int RAM_TRACK_BASE = 3 * RAM_INPUTS;
-  parameter int RAM_CONFIG_BITS = RAM_TRACK_BASE + 3 * RAM_CROSSING;
   parameter int RAM_FRAME_WORDS = 11;
+
+  // RAM tile halves, west rows first in the frame
+  parameter int RAM_WEST_INPUTS = 32;
+  parameter int RAM_WEST_WRITE_BITS = RAM_WEST_INPUTS - 11;
+  parameter int RAM_WEST_TRACK_BASE = 3 * RAM_WEST_INPUTS;
+  parameter int RAM_WEST_BITS = RAM_WEST_TRACK_BASE + 3 * TRACKS;
+  parameter int RAM_WEST_ROWS = 6;
+  parameter int RAM_EAST_INPUTS = RAM_INPUTS - RAM_WEST_INPUTS;
+  parameter int RAM_EAST_TRACK_BASE = 3 * RAM_EAST_INPUTS;
+  parameter int RAM_EAST_BITS = RAM_EAST_TRACK_BASE + 3 * TRACKS;
+  parameter int RAM_EAST_ROWS = RAM_FRAME_WORDS - RAM_WEST_ROWS;
 
   // Grid and bitstream
   parameter int GRID_COLUMNS = 5;

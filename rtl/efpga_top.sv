@@ -1,8 +1,8 @@
 // Fabric top: four partitions, the RAM column, the I/O tiles and the configuration controller.
 // The routing grid is five columns by four rows with the RAM tiles in column
 // 2, and each grid column is one configuration chain, loaded from the north
-// down. Readback merges down each chain, and the controller ORs the west, RAM
-// and east buses together.
+// down. Readback merges down each chain, the RAM column's in each of its two
+// strips, and the controller ORs the west, RAM and east buses together.
 module efpga_top
   import efpga_pkg::*;
 (
@@ -36,8 +36,8 @@ module efpga_top
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [6:0]  scan_in,
-  output logic [6:0]  scan_out
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
 );
 
   logic                          cfg_clk;
@@ -92,7 +92,9 @@ module efpga_top
   logic [31:0]                   nw_rdata;
   logic [31:0]                   se_rdata;
   logic [31:0]                   ne_rdata;
-  logic [GRID_ROWS-1:0][31:0]    ram_rdata;
+  logic [GRID_ROWS-1:0][31:0]    ram_west_rdata;
+  logic [GRID_ROWS-1:0][31:0]    ram_east_rdata;
+  logic [31:0]                   ram_rdata;
   logic [3:0][31:0]              io_rdata;
 
   // Clocks, resets and release
@@ -136,7 +138,7 @@ module efpga_top
     .s_axi_rresp   (s_axi_rresp),
     .user_rst_n    (user_rst_n),
     .readback_west (io_rdata[1]),
-    .readback_ram  (ram_rdata[0]),
+    .readback_ram  (ram_rdata),
     .readback_east (io_rdata[3]),
     .run           (run),
     .cfg_wdata     (cfg_wdata),
@@ -261,7 +263,7 @@ module efpga_top
   );
 
   // The top's own chains are stitched after placement.
-  assign scan_out[6:4] = 3'b000;
+  assign scan_out[7:4] = 4'b0000;
 
   // Crossings over the RAM column
   // Tracks 31:0 run east from tile (1, r), tracks 63:32 west from tile (3, r).
@@ -277,76 +279,87 @@ module efpga_top
 
   // RAM tiles, chained from RAM tile 3 down to RAM tile 0
   efpga_ram_tile u_ram_tile_3 (
-    .clk           (clk),
-    .user_rst_n    (user_rst_n),
-    .crossing_in   (crossing_in[3]),
-    .crossing_out  (crossing_out[3]),
-    .cfg_clk       (cfg_clk),
-    .cfg_rst_n     (cfg_rst_n),
-    .test_mode     (test_mode),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_write     (cfg_write),
-    .cfg_advance   (cfg_advance),
-    .cfg_clear     (cfg_clear),
-    .cfg_token_in  (cfg_token[RAM_COLUMN]),
-    .cfg_token_out (ram_token_out[3]),
-    .cfg_rdata_in  (32'h0),
-    .cfg_rdata_out (ram_rdata[3])
+    .clk                (clk),
+    .user_rst_n         (user_rst_n),
+    .crossing_in        (crossing_in[3]),
+    .crossing_out       (crossing_out[3]),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_n),
+    .test_mode          (test_mode),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_write          (cfg_write),
+    .cfg_advance        (cfg_advance),
+    .cfg_clear          (cfg_clear),
+    .cfg_token_in       (cfg_token[RAM_COLUMN]),
+    .cfg_token_out      (ram_token_out[3]),
+    .cfg_rdata_west_in  (32'h0),
+    .cfg_rdata_west_out (ram_west_rdata[3]),
+    .cfg_rdata_east_in  (32'h0),
+    .cfg_rdata_east_out (ram_east_rdata[3])
   );
 
   efpga_ram_tile u_ram_tile_2 (
-    .clk           (clk),
-    .user_rst_n    (user_rst_n),
-    .crossing_in   (crossing_in[2]),
-    .crossing_out  (crossing_out[2]),
-    .cfg_clk       (cfg_clk),
-    .cfg_rst_n     (cfg_rst_n),
-    .test_mode     (test_mode),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_write     (cfg_write),
-    .cfg_advance   (cfg_advance),
-    .cfg_clear     (cfg_clear),
-    .cfg_token_in  (ram_token_out[3]),
-    .cfg_token_out (ram_token_out[2]),
-    .cfg_rdata_in  (ram_rdata[3]),
-    .cfg_rdata_out (ram_rdata[2])
+    .clk                (clk),
+    .user_rst_n         (user_rst_n),
+    .crossing_in        (crossing_in[2]),
+    .crossing_out       (crossing_out[2]),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_n),
+    .test_mode          (test_mode),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_write          (cfg_write),
+    .cfg_advance        (cfg_advance),
+    .cfg_clear          (cfg_clear),
+    .cfg_token_in       (ram_token_out[3]),
+    .cfg_token_out      (ram_token_out[2]),
+    .cfg_rdata_west_in  (ram_west_rdata[3]),
+    .cfg_rdata_west_out (ram_west_rdata[2]),
+    .cfg_rdata_east_in  (ram_east_rdata[3]),
+    .cfg_rdata_east_out (ram_east_rdata[2])
   );
 
   efpga_ram_tile u_ram_tile_1 (
-    .clk           (clk),
-    .user_rst_n    (user_rst_n),
-    .crossing_in   (crossing_in[1]),
-    .crossing_out  (crossing_out[1]),
-    .cfg_clk       (cfg_clk),
-    .cfg_rst_n     (cfg_rst_n),
-    .test_mode     (test_mode),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_write     (cfg_write),
-    .cfg_advance   (cfg_advance),
-    .cfg_clear     (cfg_clear),
-    .cfg_token_in  (ram_token_out[2]),
-    .cfg_token_out (ram_token_out[1]),
-    .cfg_rdata_in  (ram_rdata[2]),
-    .cfg_rdata_out (ram_rdata[1])
+    .clk                (clk),
+    .user_rst_n         (user_rst_n),
+    .crossing_in        (crossing_in[1]),
+    .crossing_out       (crossing_out[1]),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_n),
+    .test_mode          (test_mode),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_write          (cfg_write),
+    .cfg_advance        (cfg_advance),
+    .cfg_clear          (cfg_clear),
+    .cfg_token_in       (ram_token_out[2]),
+    .cfg_token_out      (ram_token_out[1]),
+    .cfg_rdata_west_in  (ram_west_rdata[2]),
+    .cfg_rdata_west_out (ram_west_rdata[1]),
+    .cfg_rdata_east_in  (ram_east_rdata[2]),
+    .cfg_rdata_east_out (ram_east_rdata[1])
   );
 
   efpga_ram_tile u_ram_tile_0 (
-    .clk           (clk),
-    .user_rst_n    (user_rst_n),
-    .crossing_in   (crossing_in[0]),
-    .crossing_out  (crossing_out[0]),
-    .cfg_clk       (cfg_clk),
-    .cfg_rst_n     (cfg_rst_n),
-    .test_mode     (test_mode),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_write     (cfg_write),
-    .cfg_advance   (cfg_advance),
-    .cfg_clear     (cfg_clear),
-    .cfg_token_in  (ram_token_out[1]),
-    .cfg_token_out (ram_token_out[0]),
-    .cfg_rdata_in  (ram_rdata[1]),
-    .cfg_rdata_out (ram_rdata[0])
+    .clk                (clk),
+    .user_rst_n         (user_rst_n),
+    .crossing_in        (crossing_in[0]),
+    .crossing_out       (crossing_out[0]),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_n),
+    .test_mode          (test_mode),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_write          (cfg_write),
+    .cfg_advance        (cfg_advance),
+    .cfg_clear          (cfg_clear),
+    .cfg_token_in       (ram_token_out[1]),
+    .cfg_token_out      (ram_token_out[0]),
+    .cfg_rdata_west_in  (ram_west_rdata[1]),
+    .cfg_rdata_west_out (ram_west_rdata[0]),
+    .cfg_rdata_east_in  (ram_east_rdata[1]),
+    .cfg_rdata_east_out (ram_east_rdata[0])
   );
+
+  // The two strips' readback buses join at the foot of the column.
+  assign ram_rdata = ram_west_rdata[0] | ram_east_rdata[0];
 
   // I/O tiles under logic columns 0 to 3 (grid columns 0, 1, 3 and 4)
   efpga_io_tile u_io_tile_0 (

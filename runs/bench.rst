@@ -129,3 +129,50 @@ configuration latches close inverting loops through bypassed LUTs: the
 partitions are simulated as RTL, and the delay that the partition's own
 netlist runs give the loop-cut cells does not reach them
 (``signoff/pending``). Runs from all ones pass with the bench as it was.
+
+RAM tile split
+--------------
+
+The RAM tile was split into a west and an east half, with a new input map
+(inputs 0 to 31 on the eastbound tracks, 32 to 52 on the westbound tracks)
+and the RAM frame laid out by halves. The model, the assembler, the random
+case generator and every case that drives a RAM tile moved to the new map
+with their traffic kept, and two cases were added: the collision case and
+the crossing-pass case (specification, "Bench runs"). A copy of the
+collision vectors with one forwarded bit wrong (bit 25) failed the bench
+from cycle 5 on. The four runs pass on the split RTL, in 8.2, 10.8, 9.7
+and 8.8 s (37.5 s against the 40 s allowed, so little room is left).
+
+The first mutant draw on the split RTL caught 26 of 30 and 19 of 20; one
+survivor was a crossing select's pass input stuck at 1 (RAM tile 2, track
+18), which the crossing-pass case now catches:
+
+============================= ========= =========
+draw                          caught    bar
+============================= ========= =========
+all modules                   27 of 30  26 of 30
+control logic                 19 of 20  14 of 20
+============================= ========= =========
+
+The survivors of the last draw (``signoff run --only mutants``, report
+of this round) are:
+
+- ``u_ram_tile_1.u_west.port0_read_pending`` without its user reset.
+  User reset lasts at least about six ``clk`` edges, the flag reloads from
+  the cleared input registers after one edge, and the read data registers
+  stay clear throughout, so no sequence at the ports shows it, by that
+  reading; no test was written for it.
+- ``run`` stuck at 1 in the release-delay term of the run control, the
+  survivor of the earlier rounds above.
+- Bit 2 of ``select_high & group`` stuck at 0 in the crossbar of tile
+  (0,0) of the south-east partition. The crossbar case exercises every
+  crossbar candidate in the south-west partition only. This needs a
+  better test, which is not yet written.
+- In the control draw, ``group_generate[26]`` inverted in the carry
+  lookahead of tile (1,1) of the south-west partition. This needs a better
+  test, which is not yet written.
+
+Not checked by the bench: that the
+SRAM keeps its contents through user reset and that a write in the last
+cycle before it is stored, since every case writes each word before it
+reads it.

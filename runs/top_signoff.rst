@@ -306,3 +306,40 @@ wires go round changes from build to build, so the setup figure of one
 build says nothing about the clock changes. This build is not recorded,
 and release 1.0 stays on the top of the flow of commit 8490cfe. The own
 checks other than scan shift were not run on it.
+
+Gate-level runs of the top with the partitions' netlists
+--------------------------------------------------------
+
+From random starts every gate-level run of the top stopped at the first
+settle: random configuration latches close inverting loops through
+bypassed LUTs, and the partitions were simulated as their RTL, where the
+partition's own ``sim.delay_ps`` on its two loop-cut cells does not
+reach. At the top ``sim.delay_ps`` applies to the top's own flattened
+netlist only; given ``*u_turn`` it stopped with "sim.delay_ps: ``*u_turn``
+must match an instance or cell of the final netlist". The partition macro
+now takes its routed netlist as its simulation model, together with
+``signoff/efpga_loop_cut_cells.v``, which gives the ``a222oi_1`` and
+``mux2_4`` kit cells 50 ps. The partition uses those masters only for its
+``u_turn`` and ``u_bypass`` cells, and its placement stops otherwise. The
+model is used only where the netlist stands in for the partition's RTL,
+so the RTL bench keeps its zero-delay cells.
+
+The trials ran ``signoff run --only gatesim`` (``-j 4``) on the
+databases of release 1.0 with trial copies of the configuration.
+
+=================================================== ==================== ==========
+partition model at the top                          gatesim              wall time
+=================================================== ==================== ==========
+RTL (recorded)                                      random starts stop   6 min
+netlist, ``mux2_4`` alone delayed                   3 of 8 fail to       12 min
+                                                    settle
+netlist, both cells delayed in ``sim.models``       8 of 8 pass          51 min
+                                                    (RTL bench 12 times
+                                                    slower)
+netlist, both cells delayed in the macro's model    8 of 8 pass          55 min
+=================================================== ==================== ==========
+
+No run failed on a mismatch. A single run took 185 to 437 s, within the
+20 minutes that ``patience = 4`` allows. The configuration was then
+changed to the last row. It has not yet run on a top built with the split
+RAM tile.

@@ -744,10 +744,13 @@ module efpga_tb;
   endtask
 
   // Frame data with every stored bit set
+  // The RAM frame's two halves fill bits 0 to 350 together.
+  localparam int RAM_FRAME_BITS = 351;
+
   function automatic logic [31:0] frame_row_mask(input int frame, input int row);
     int bits;
     if (frame_length[frame] == RAM_FRAME_WORDS)
-      bits = RAM_CONFIG_BITS;
+      bits = RAM_FRAME_BITS;
     else if (frame_length[frame] == IO_FRAME_WORDS)
       bits = IO_CONFIG_BITS;
     else
@@ -1493,6 +1496,36 @@ module efpga_tb;
     test_mode_stream(24);
     check_register(WORD_COUNT_ADDRESS, 24, "WORD_COUNT after a test mode stream");
     check_register(STATUS_ADDRESS, LOADING, "STATUS after a test mode stream");
+
+    test_collision();
+  endtask
+
+  // Port 0 writes meet port 1 reads of the same address on all four RAM
+  // tiles, with both read data registers of each on tracks. The case's first
+  // request is made from cleared inputs, so it collides in the first cycle
+  // after every user reset.
+  task automatic test_collision();
+    load_case("ram_collision");
+    configure();
+
+    // User reset in mid-traffic
+    set_run(1'b1, OKAY);
+    wait_user_cycle(vector_count / 2);
+    set_run(1'b0, OKAY);
+    flush_judge();
+    if (compared_cycles < vector_count / 2)
+      fail($sformatf("ram_collision: only %0d user cycles compared before RUN was cleared", compared_cycles));
+
+    // Every word in use is written in the case's first cycles, so the whole
+    // run repeats after the restart
+    set_run(1'b1, OKAY);
+    finish_traffic(vector_count);
+    $display("ram_collision: %0d user cycles compared after the restart", compared_cycles);
+
+    compare_limit = 60;
+    quick_restart("ram_collision quick restart");
+    finish_traffic(60);
+    set_run(1'b0, OKAY);
   endtask
 
   task automatic bad_load(input int count, input int first_word, input int second_word, input int error_frame);
@@ -1605,6 +1638,10 @@ module efpga_tb;
     // Crossbar code 12 on every pin, behind XOR LUTs
     set_run(1'b0, OKAY);
     run_case("crossbar");
+
+    // A changing signal through the pass path of every crossing select
+    set_run(1'b0, OKAY);
+    run_case("crossing_pass");
   endtask
 
   // Any case on its own, outside the sign-off runs
@@ -1632,6 +1669,7 @@ module efpga_tb;
       "axi_rules": test_axi_rules();
       "reload": test_reload();
       "readback": test_readback();
+      "collision": test_collision();
       "case": test_case();
       default: abort($sformatf("unknown test %s", test_name));
     endcase

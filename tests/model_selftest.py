@@ -39,6 +39,32 @@ expect("RAM tile 0 data start", layout.frame("ram", 2, 0).start, 308)
 expect("bitstream words at N = 6", model.Layout(6).bitstream_words, 16 * 27 + 16 + 48)
 expect("tile frame words at N = 10", model.Layout(10).tile_words, 37)
 
+# RAM input selects: each half reads the tracks of its own strip
+expect("port 0 address bit 8, code 5", model.ram_candidate(10, 5), 21)
+expect("write data bit 20, code 7", model.ram_candidate(31, 7), 31)
+expect("write data bit 21, code 0", model.ram_candidate(32, 0), 32)
+expect("write data bit 31, code 2", model.ram_candidate(42, 2), 50)
+expect("port 1 enable, code 0", model.ram_candidate(43, 0), 56)
+expect("port 1 address bit 8, code 3", model.ram_candidate(52, 3), 35)
+expect("west codes", sorted({model.ram_candidate(m, k) for m in range(32) for k in range(8)}),
+       list(range(32)))
+expect("east codes", sorted({model.ram_candidate(m, k) for m in range(32, 53) for k in range(8)}),
+       list(range(32, 64)))
+expect("a track of its own for every west input",
+       len({model.ram_candidate(m, m // 4) for m in range(32)}), 32)
+expect("a track of its own for every east input",
+       len({model.ram_candidate(m, (m - 32) // 4) for m in range(32, 53)}), 21)
+
+# RAM frame fields
+expect("input 31 code", model.ram_input_offset(31), 93)
+expect("input 32 code", model.ram_input_offset(32), 192)
+expect("input 52 code", model.ram_input_offset(52), 252)
+expect("eastbound track 31 slot", model.ram_track_offset(31) + 2, 191)
+expect("westbound track 32 enable", model.ram_track_offset(32), 255)
+expect("westbound track 40 enable", model.ram_track_offset(40), 8 * 32 + 23)
+expect("westbound track 63 slot", model.ram_track_offset(63) + 2, 350)
+expect("last RAM row", layout.frame("ram", 2, 0).mask(10), 0x7FFFFFFF)
+
 # CRC-32 of one zero word and of the bytes "12345678"
 expect("CRC of a zero word", model.frame_crc([0]), 0x2144DF1C)
 expect("CRC of 12345678", model.frame_crc([0x34333231, 0x38373635]), 0x9AE0DAAF)
@@ -108,7 +134,7 @@ expect("unused ring found", [sorted(names) for names in fabric.all_loops()],
 
 # Port 0 read of a word never written: tile (1,0) drives en0 = 1 and we0 = 0
 # Its output 0 is on eastbound tracks 0 and 16, which with every select code
-# cleared also reach address bits 6 and 2, so the read is of address 0x044.
+# cleared also reach the even address bits, so the read is of address 0x155.
 frames = empty()
 tile = frames[8]
 tile[1] = 0xFFFFFFFF
@@ -119,7 +145,7 @@ try:
         fabric.step(0)
     failures.append("read of an unwritten word not reported")
 except model.ModelError as error:
-    expect("unwritten read", "port 0 reads address 0x044" in str(error), True)
+    expect("unwritten read", "port 0 reads address 0x155" in str(error), True)
 
 for line in failures:
     print("FAIL", line)

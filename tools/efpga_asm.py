@@ -26,11 +26,12 @@ given a free pin by the route that ends on it.
 SRC is xXyY.oK, inK (user_in bit) or ramR.pP.dB (read data bit B of port P).
 DST is xXyY.lutL.PIN, xXyY.cin, outK, irqJ or ramR.INPUT, with INPUT one of
 inM, en0, we0, en1, addr0.B, addr1.B, wdata.B. HOPs are the sides by which
-the signal leaves each tile in turn. A RAM source starts with E or W (the
-tile it enters), a user_in source at the bottom tile of its column, and a
-route to outK or irqJ ends with S from that bottom tile. The track index is
-kept through every switch box. The route takes the first index that fits and
-stops on any code already set to a different value.
+the signal leaves each tile in turn, and SIDE*K stands for K such hops (K may
+be 0). A RAM source starts with E or W (the tile it enters), a user_in source
+at the bottom tile of its column, and a route to outK or irqJ ends with S
+from that bottom tile. The track index is kept through every switch box. The
+route takes the first index that fits and stops on any code already set to a
+different value.
 
   for VAR A B ... end        repeat with VAR = A..B, {arithmetic} substituted
 
@@ -41,6 +42,7 @@ Stimulus and length:
   input random FIELD         pseudo-random bits of user_in
   input count FIELD [step S] field counts from 0
   input const FIELD VALUE
+  input same FIELD as FIELD  field repeats another, as the lines above set it
   at T FIELD VALUE           field value in cycle T alone
 
 FIELD is LO HI (bits LO..HI) or bits B0,B1,.. (least significant first). An
@@ -88,6 +90,8 @@ class Stimulus:
                     field = sum(((noise >> b) & 1) << k for k, b in enumerate(positions))
                 elif kind == "count":
                     field = (t - start) * argument
+                elif kind == "same":
+                    field = sum(((word >> b) & 1) << k for k, b in enumerate(argument))
                 else:
                     field = argument
                 word = scatter(word, positions, field)
@@ -297,7 +301,10 @@ class Assembler:
                 track = self._number(destination[2])
             elif len(destination) != 1:
                 self.fail("route ends with DST [track I]")
-            hops = [self._side(h) for h in rest[1:split]]
+            hops = []
+            for word in rest[1:split]:
+                side, _, count = word.partition("*")
+                hops += [self._side(side)] * (self._number(count) if count else 1)
             self.routes.append((self.line, (rest[0], hops, destination[0], track)))
         elif head == "cycles":
             self.stimulus.cycles = self._number(rest[0])
@@ -318,8 +325,12 @@ class Assembler:
                 argument = self._number(rest[1])
             elif kind == "const" and len(rest) == 1:
                 argument = self._number(rest[0])
+            elif kind == "same" and rest and rest[0] == "as":
+                argument, rest = self._field(rest[1:])
+                if rest or len(argument) != len(positions):
+                    self.fail("use: input same FIELD as FIELD, both of one width")
             else:
-                self.fail("use: input random|count|const FIELD [step S|VALUE] [from T]")
+                self.fail("use: input random|count|const|same FIELD [step S|VALUE|as FIELD] [from T]")
             self.stimulus.fields.append((kind, positions, argument, start))
         elif head == "at":
             t = self._number(rest[0])
@@ -655,12 +666,11 @@ class Assembler:
             elif kind == "io":
                 set_field("io", model.LOGIC_COLUMNS[key[1]], -1, 5 * key[2], 5, value)
             elif kind == "ramin":
-                set_field("ram", model.RAM_COLUMN, key[1], 3 * key[2], 3, value)
+                set_field("ram", model.RAM_COLUMN, key[1], model.ram_input_offset(key[2]), 3, value)
             elif kind == "ramen":
-                set_field("ram", model.RAM_COLUMN, key[1], model.RAM_TRACK_BASE + 3 * key[2], 1, value)
+                set_field("ram", model.RAM_COLUMN, key[1], model.ram_track_offset(key[2]), 1, value)
             elif kind == "ramslot":
-                set_field("ram", model.RAM_COLUMN, key[1],
-                          model.RAM_TRACK_BASE + 3 * key[2] + 1, 2, value)
+                set_field("ram", model.RAM_COLUMN, key[1], model.ram_track_offset(key[2]) + 1, 2, value)
 
         data = []
         for frame in layout.frames:

@@ -287,7 +287,26 @@ if {$level eq "flat" && $mode eq "user"} {
 }
 
 # Partition-internal slack, register to register
+# The worst setup path is named in the summary. A path into a configuration
+# latch borrows time while the latch is open, so its slack reads exactly
+# zero, and the borrowed time is given against the most it may borrow.
+proc internal_path_text {path_end} {
+  set text "[get_full_name [[[$path_end path] start_path] pin]] to [get_full_name [$path_end pin]]"
+  if {![$path_end is_latch_check]} {
+    return $text
+  }
+  sta::redirect_string_begin
+  sta::report_path_ends [list $path_end]
+  set report [sta::redirect_string_end]
+  if {![regexp {actual time borrow\s+(-?[\d.]+)} $report -> borrowed]
+      || ![regexp {max time borrow\s+(-?[\d.]+)} $report -> most]} {
+    error "no time borrowing in the report of the latch path $text"
+  }
+  return [format "%s, a latch borrowing %.3f of at most %.3f ns" $text $borrowed $most]
+}
+
 set internal [open $out/internal.txt w]
+set internal_paths [dict create]
 foreach instance $instances {
   set registers [all_registers -cells]
   if {$level eq "flat"} {
@@ -300,16 +319,23 @@ foreach instance $instances {
   }
   set line $instance
   foreach {delay check} {max setup min hold} {
-    set slacks [lmap path_end [find_timing_paths -path_delay $delay -from $registers -to $registers \
-      -group_path_count 1 -endpoint_path_count 1] { sta::time_sta_ui [$path_end slack] }]
-    if {[llength $slacks] == 0} {
+    set path_ends [find_timing_paths -path_delay $delay -from $registers -to $registers \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
       error "no internal $check path in $instance"
     }
-    append line [format " %s %.3f" $check [tcl::mathfunc::min {*}$slacks]]
+    set worst [lindex [lsort -real -index 0 [lmap path_end $path_ends { list [sta::time_sta_ui [$path_end slack]] $path_end }]] 0]
+    lassign $worst slack path_end
+    append line [format " %s %.3f" $check $slack]
+    if {$check eq "setup"} {
+      dict set internal_paths $instance [list $slack [internal_path_text $path_end]]
+    }
   }
   puts $internal $line
 }
 close $internal
+set internal_worst [lindex [lsort -real -index 0 [dict values $internal_paths]] 0]
+set internal_path [lindex $internal_worst 1]
 
 # Comparison with the partition alone
 set comparison ""
@@ -337,8 +363,10 @@ if {$level eq "flat_pin"} {
   }
   close $flat_file
   close $compared
-  set comparison [format "  internal setup %.3f (alone %.3f)  hold %.3f (alone %.3f)" \
-    [tcl::mathfunc::min {*}$flat_setup] $own_setup [tcl::mathfunc::min {*}$flat_hold] $own_hold]
+  set comparison [format "  internal setup %.3f (alone %.3f)  hold %.3f (alone %.3f)  worst internal setup path: %s" \
+    [tcl::mathfunc::min {*}$flat_setup] $own_setup [tcl::mathfunc::min {*}$flat_hold] $own_hold $internal_path]
+} else {
+  set comparison "  worst internal setup path: $internal_path"
 }
 
 # Summary line

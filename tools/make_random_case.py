@@ -236,8 +236,11 @@ class RandomCase:
                 if low <= 5 * k < high:
                     fields.append((("io", j, k), None))
         else:
+            for m in range(model.RAM_INPUTS):
+                if low < model.ram_input_offset(m) + 3 and model.ram_input_offset(m) < high:
+                    fields.append((("ramin", frame.y, m), None))
             for c in range(model.RAM_CROSSING):
-                if low <= model.RAM_TRACK_BASE + 3 * c < high:
+                if low <= model.ram_track_offset(c) < high:
                     fields.append((("ramen", frame.y, c), 1))
         return [(key, value) for key, value in fields if key not in self.locked]
 
@@ -261,7 +264,7 @@ class RandomCase:
         return filled
 
     def _nonzero(self, key):
-        width = {"table": 64, "xbar": 4, "io": 5}[key[0]]
+        width = {"table": 64, "xbar": 4, "io": 5, "ramin": 3}[key[0]]
         return self.random.randrange(1, 1 << width)
 
     def empty_rows(self):

@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] ports.sdc]
 # only 0 while user reset is held, and user reset is released no earlier
 # than two cfg_clk cycles after the last write, so no flop captures these
 # paths in this mode.
-set_false_path -through [get_pins u_ram_tile_*.u_config_rows.*.u_latch/Q] \
+set_false_path -through [get_pins u_ram_tile_*.u_*.u_config_rows.*.u_latch/Q] \
   -to [get_pins {u_part_*/track_east_in* u_part_*/track_west_in*}]
 
 # Configuration latches to the partitions' track outputs

@@ -47,19 +47,28 @@ set flop_count [dict size $roots]
 # Flops are visited in horizontal strips, alternately east and west. A strip
 # height of sqrt(2 A / n) for n flops spread over an area A keeps the path
 # near its shortest. Synchronizer first stages go to the front of their tree,
-# so that no chain ends on one.
+# so that no chain ends on one. A caller that sets scan_sides (a list of x
+# positions) gets each side between them visited whole before the next, up
+# the first side and down the second, so that chains cross each such line
+# once a tree.
 set die [$block getDieArea]
 set strip [expr {sqrt(2.0 * [$die dx] * [$die dy] / $flop_count)}]
+set sides [expr {[info exists scan_sides] ? [lsort -integer $scan_sides] : {}}]
 set order {}
 foreach root [lsort [dict keys $groups]] {
   set keyed {}
   foreach flop [dict get $groups $root] {
     lassign [$flop getLocation] x y
+    set side 0
+    foreach line $sides {
+      if {$x >= $line} { incr side }
+    }
     set row [expr {int($y / $strip)}]
-    lappend keyed [list [expr {[first_stage $flop] ? 0 : 1}] $row [expr {$row % 2 ? -$x : $x}] $flop]
+    if {$side % 2} { set row [expr {-$row}] }
+    lappend keyed [list [expr {[first_stage $flop] ? 0 : 1}] $side $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend order [lindex $entry 3]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]] {
+    lappend order [lindex $entry 4]
   }
   puts "Clock tree $root: [llength [dict get $groups $root]] scan flops"
 }

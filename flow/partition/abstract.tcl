@@ -19,7 +19,7 @@ if {[regexp {LAYER met5 ;} $text]} {
 # Antenna areas of the pins
 # write_abstract_lef leaves them out, and the top's antenna repair then sees
 # no gate behind an input pin. Each input gets the gate area of the cell
-# pins on its net, and the diffusion of a track input's antenna diode, and
+# pins on its net and the diffusion of its antenna diode, and
 # each output the diffusion area of its driver, from the cell library's
 # abstract.
 proc area {areas key} { return [expr {[dict exists $areas $key] ? [dict get $areas $key] : 0.0}] }
@@ -54,8 +54,8 @@ foreach bterm [$block getBTerms] {
   set pattern "(\n  PIN [regsub -all {[][]} $name {\\&}]\n    DIRECTION \\w+ ;\n)"
   if {[$bterm getIoType] eq "INPUT"} {
     if {$gate <= 0.0} { error "input $name reaches no gate" }
-    set antenna [format "    ANTENNAGATEAREA %.4f ;" $gate]
-    if {$diff > 0.0} { append antenna [format "\n    ANTENNADIFFAREA %.4f ;" $diff] }
+    if {$diff <= 0.0} { error "input $name has no antenna diode" }
+    set antenna [format "    ANTENNAGATEAREA %.4f ;\n    ANTENNADIFFAREA %.4f ;" $gate $diff]
   } else {
     if {$diff <= 0.0} { error "output $name has no driver diffusion" }
     set antenna [format "    ANTENNADIFFAREA %.4f ;" $diff]

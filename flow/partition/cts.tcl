@@ -19,6 +19,12 @@ set_dont_use {sky130_fd_sc_hd__a222oi_1 sky130_fd_sc_hd__mux2_* sky130_fd_sc_hd_
 # Clusters of 20 left ten pointer flops at 157 ps of clock slew at the
 # typical corner, against 150 ps, and clusters of 12 still two at 150.36 ps
 # on the clean tiled build, so they hold 10.
+# The clock pins' antenna diodes come off their nets while the trees are
+# built, since the tree builder's latency balance crashes on a load without
+# an output pin (signal 11 in LatencyBalancer::buildGraph).
+foreach name {clk cfg_clk} {
+  [[$block findInst [input_diode_name $name]] findITerm DIODE] disconnect
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -96,6 +102,8 @@ estimate_parasitics -placement
 set_dont_use {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__buf_1}
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -skip_pin_swap -skip_gate_cloning -max_buffer_percent 5
+
+settle_input_diodes
 detailed_placement
 check_placement -verbose
 

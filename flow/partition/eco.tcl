@@ -37,6 +37,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end
 
+# Clock trees stay as routed
+# In the eleventh round the second ECO round upsized an output flop, and its
+# leaf net was routed again with 183 fF of wire against 79 fF, which put
+# nine clk pins over the clock slew limit. Registers, clock-tree cells and
+# clock nets are kept out of the repair, so that no clock net loses its
+# wires. Registers are kept from resizing by their masters, since a kept
+# register stops the repair of the net on its D pin (RSZ-3006).
+set kept_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch true
+    incr kept_clock
+  }
+}
+set register_masters [lsort -unique [lmap cell [all_registers -cells] { get_property $cell ref_name }]]
+set_dont_use $register_masters
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName]]} { $inst setDoNotTouch true }
+}
+puts "ECO: $kept_clock clock nets, the clock-tree cells and [llength $register_masters] register masters kept"
+
 # Cells before the repair
 eco_begin
 
@@ -76,6 +97,18 @@ set_case_analysis 0 [get_ports test_mode]
 # input delays have reference pins, which OpenSTA can neither replace nor
 # unset. Sign-off times shift hold, and the first run of the tiled
 # partition found none missed there.
+# An input diode that a new port-side buffer took off its pin's net goes
+# back onto it where it stands, since the legalization holds every cell
+# that kept its master.
+foreach bterm [$block getBTerms] {
+  set diode [$block findInst [input_diode_name [$bterm getName]]]
+  if {$diode eq "NULL"} continue
+  set iterm [$diode findITerm DIODE]
+  if {[$iterm getNet] ne [$bterm getNet]} {
+    $iterm disconnect
+    $iterm connect [$bterm getNet]
+  }
+}
 eco_legalize
 
 # Nets of new, moved, flipped and resized cells lose their wires

@@ -9,13 +9,11 @@ link_design efpga_partition
 source flow/common/scan_replace.tcl
 
 # Core size
-# The core height is two tile rows, set by the SRAM pitch of the top (476 um
-# for each tile row). The width is given in sites by PARTITION_CORE_SITES
-# and held, so that small changes of the netlist leave the abstract and the
-# top's floorplan as they are. The fabric's wiring sets it, not its cells:
-# the tiles are tall, so the vertical layers (met2, met4) fill first, and
-# only a wider core adds to them. Widths snap to the site (0.46 um) and
-# heights to the row (2.72 um).
+# The core height is two tile rows at the top's SRAM pitch, given in rows
+# by PARTITION_CORE_ROWS, since the RAM column's gaps set that pitch. The
+# width is given in sites by PARTITION_CORE_SITES and held, so that small
+# changes of the netlist leave the abstract and the top's floorplan as they
+# are. Widths snap to the site (0.46 um) and heights to the row (2.72 um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -23,7 +21,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_rows 342
+set core_rows $::env(PARTITION_CORE_ROWS)
 set core_sites $::env(PARTITION_CORE_SITES)
 set core_height [expr {$core_rows * 2.72}]
 set core_width [expr {$core_sites * 0.46}]

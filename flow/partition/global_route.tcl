@@ -60,3 +60,6 @@ report_worst_slack -min
 report_tns
 
 write_db $::env(PARTITION_BUILD)/5_global_route.odb
+
+# Hops inside the partition, at the same parasitics
+source flow/partition/hops.tcl

@@ -80,9 +80,7 @@ set density [format %.2f [expr {min(0.9, $cell_area / $core_area + $::env(PARTIT
 puts "Utilization [format %.1f [expr {100.0 * $cell_area / $core_area}]]%, target density $density"
 global_placement -density $density -timing_driven
 
-# Each tile output's edge loads on buffers of their own, then receivers
-# at their loads
-split_output_sides
+# Receivers at their loads
 place_track_loads
 release_track_muxes
 global_connect
@@ -119,6 +117,7 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$name -net_name ${name}_buffered
   puts "Port buffer for $name"
 }
+place_input_diodes
 global_connect
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -135,6 +134,8 @@ foreach bterm [$block getBTerms] {
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+settle_input_diodes
 
 # Legalization
 # conb_1 beside some cells breaks npc.2, so it gets a site of padding.

@@ -1,7 +1,8 @@
 # Tile quarters and track cells of the partition
-# Each tile's switch-box cells sit along the edges of its own quarter of the
-# core, so that the four tiles are laid out alike and every hop has a known
-# length. The quarters leave a channel of 24 sites and 4 rows between them.
+# Each tile's cells are placed in its own quarter of the core, with its
+# switch-box cells and receivers held by script, so that the four tiles are
+# laid out alike and every hop has a known length. The quarters leave a
+# channel of 24 sites and 4 rows between them.
 
 # Quarter of tile (column, row) in database units: x0 y0 x1 y1
 proc tile_box {column row} {
@@ -62,33 +63,52 @@ proc instance_tile {name} {
   return {}
 }
 
-# Centroid of the loads of an output pin, in database units
-proc load_centroid {iterm} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isOutputSignal] || ![[$load getInst] isPlaced]} continue
-    lassign [[$load getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
+# Where a receiver's track enters its tile: the partition pin or the driver
+# across the edge, held 20 um inside the tile, in database units
+proc track_entry {receiver} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(2.72 * $dbu)}]
+  regexp {^u_tile_(\d)_(\d)\.} [$receiver getName] -> column row
+  lassign [tile_box $column $row] x0 y0 x1 y1
+  set net [[$receiver findITerm A] getNet]
+  set source {}
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set source [list [$box xMin] [$box yMin]]
   }
-  if {$count == 0} { error "[[$iterm getInst] getName] drives no placed load" }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set source [[$iterm getInst] getLocation] }
+  }
+  if {$source eq ""} { error "[$receiver getName] has no source" }
+  lassign $source x y
+  set margin [expr {round(20.0 * $dbu)}]
+  set x [expr {max($x0 + $margin, min($x1 - $margin - [[$receiver getMaster] getWidth], $x))}]
+  set y [expr {max($y0 + $margin, min($y1 - $margin, $y))}]
+  return [list $x [expr {$y0 + ($y - $y0) / $row_height * $row_height}]]
 }
 
-# Switch-box multiplexers along their tile edge
-# Side 0 is north, 1 east, 2 south and 3 west. Each outgoing track's four
-# cells (the turn, the tile output's NAND, the merge and the kept driver)
-# sit inside their edge, level with the partition pin of the track (out
-# then in on north and east, in then out on south and west), and an inner
-# edge uses the same positions, so that both sides of every hop look
-# alike. Along the north and south edges the driver takes the row at the
-# edge and the other three the rows inside it, since 32 tracks of all four
-# cells do not fit in one row of a tile's width. Along the east and west
-# edges each track has a row of its own. The cells are held while the rest
-# is placed around them.
+# Switch boxes
+# Side 0 is north, 1 east, 2 south and 3 west. The kept driver of each
+# outgoing track sits inside its tile edge, level with the partition pin of
+# the track (out then in on north and east, in then out on south and west),
+# and an inner edge uses the same positions, so that both sides of every
+# hop look alike. The other three cells of every track (the turn, the tile
+# output's NAND and the merge) stand together in one group for each track
+# index. The four turns of index i read index i of the other three sides,
+# so each receiver's turn loads lie within its group. With the turns along
+# the edges, each receiver's wire spanned its tile to reach three edges
+# (0.83 to 0.98 ns at ss on the routed top, against 0.45 ns). The groups
+# stand on the tile's diagonal, group i level with the east and west pins
+# of index i and below the north and south pins of index i, so that every
+# wire between a group and its pins runs straight. Gathered in a block at
+# the middle of the tile, the same groups made the global route overflow
+# wherever the wires converged (runs/partition_route.rst, twelfth round).
+# The wire between a group and its edge is driven by the merge towards the
+# driver, ahead of the hop, and by the receiver after it. Each side takes
+# every third row of its group, which leaves room for the select decoders
+# and the crossbar gates. The cells are held while the rest is placed
+# around them.
 proc place_track_muxes {die_width die_height} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -101,60 +121,69 @@ proc place_track_muxes {die_width die_height} {
     if {![regexp {^(u_tile_(\d)_(\d)\.u_switch_box\.g_side\\?\[(\d)\\?\]\.g_track\\?\[(\d+)\\?\]\.u_mux)\.u_drive$} $name \
           -> mux column row side track]} continue
     lassign [tile_box $column $row] x0 y0 x1 y1
-    set cells {}
-    foreach part {u_drive u_merge u_own u_turn} {
-      set cell [$block findInst $mux.$part]
-      if {$cell eq "NULL"} { error "$mux.$part not found" }
-      lappend cells $cell
-    }
+
+    # Driver at the edge
     set first [expr {$side in {0 1}}]
     set position [expr {($track * 4 + ($first ? 0 : 2) + 0.5) / 128.0}]
     switch $side {
       0 - 2 {
         set x [expr {round(($column + $position) * $die_width / 2.0 * $dbu)}]
         set x [expr {max($x0 + $site_width, min($x1 - round(8.0 * $dbu), $x))}]
-        set inward [expr {$side == 0 ? -1 : 1}]
-        set edge_row [expr {$side == 0 ? $y1 - 2 * $row_height : $y0 + $row_height}]
-        set places [list \
-          [list $x $edge_row] \
-          [list $x [expr {$edge_row + $inward * 2 * $row_height}]] \
-          [list [expr {$x + round(1.38 * $dbu)}] [expr {$edge_row + $inward * 2 * $row_height}]] \
-          [list $x [expr {$edge_row + $inward * $row_height}]]]
+        set y [expr {$side == 0 ? $y1 - 2 * $row_height : $y0 + $row_height}]
       }
       1 - 3 {
         set y [expr {round(($row + $position) * $die_height / 2.0 * $dbu)}]
         set y [expr {max($y0 + $row_height, min($y1 - 2 * $row_height, $y))}]
         set y [expr {$y0 + ($y - $y0) / $row_height * $row_height}]
-        set order [expr {$side == 1 ? [lreverse $cells] : $cells}]
-        set width 0
-        foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+        set width [[$inst getMaster] getWidth]
         set x [expr {$side == 1 ? $x1 - $width - 4 * $site_width : $x0 + 4 * $site_width}]
-        set by_cell [dict create]
-        foreach cell $order {
-          dict set by_cell $cell [list $x $y]
-          incr x [[$cell getMaster] getWidth]
-        }
-        set places {}
-        foreach cell $cells { lappend places [dict get $by_cell $cell] }
       }
     }
-    foreach cell $cells place $places {
-      $cell setLocation {*}$place
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr placed
+
+    # Turn, own NAND and merge in the track's group
+    lassign [track_group $column $row $track] x y
+    incr y [expr {3 * $side * $row_height}]
+    foreach part {u_turn u_own u_merge} {
+      set cell [$block findInst $mux.$part]
+      if {$cell eq "NULL"} { error "$mux.$part not found" }
+      $cell setLocation $x $y
       $cell setPlacementStatus FIRM
+      incr x [[$cell getMaster] getWidth]
       incr placed
     }
   }
   if {$placed != 2048} { error "$placed switch-box cells placed, 2048 expected" }
-  puts "Switch-box cells: $placed held along their tile edges"
+  puts "Switch-box cells: $placed held, drivers at their tile edges and the rest in groups on each tile's diagonal"
 }
 
-# Receivers at the centroid of their loads, output drivers where placed
-# A receiver is the only driver of a wire that spreads over its tile, so it
-# sits where the loads are. An output driver's loads are its edge buffers,
-# which stand beside it, and crossbar inputs over the tile: the placer puts
-# it between them and its flop, and moved to their centroid it drew the
-# flop's Q out to 152 fF. A partition track input gets an antenna diode beside
-# its receiver, where the long wire from the pin ends.
+# Switch-box group of track index i in a tile: x y of its first row
+proc track_group {column row index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(2.72 * $dbu)}]
+  set site_width [expr {round(0.46 * $dbu)}]
+  set group_pitch [expr {44 * $site_width}]
+  set group_rows 12
+  lassign [tile_box $column $row] x0 y0 x1 y1
+  set x [expr {$x0 + round(($index + 0.5) / 32.0 * ($x1 - $x0 - $group_pitch)) / $site_width * $site_width}]
+  set y [expr {$y0 + round(($index + 0.5) / 32.0 * ($y1 - $y0 - $group_rows * $row_height)) / $row_height * $row_height}]
+  return [list $x $y]
+}
+
+# Receivers at their tile edge, output drivers where placed
+# A receiver stands just inside the edge where its track enters, beside the
+# driver across the edge or the partition pin, so that the buf_16 drives
+# the wire to its group and the crossbar. At the centroid of its loads the
+# receivers left 0.75 ns of receiver part and -2.74 ns of slack at global
+# route, against 0.47 ns and -0.48 ns at the edge (runs/partition_route.rst,
+# twelfth round), since the driver's buf_8 then drove the long wire and the
+# receiver took its slow edge. An output driver stays where the placer put
+# it, between its flop and its loads; moved to their centroid it drew the
+# flop's Q out to 152 fF. A partition track input gets an antenna diode
+# beside its receiver.
 proc place_track_loads {} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -165,11 +194,9 @@ proc place_track_loads {} {
     if {![regexp {\.(u_receive|u_output_drive)$} $name -> kind]} continue
     set output [$inst findITerm X]
     if {$kind eq "u_output_drive"} {
-      # The output driver stays where the placer put it, between its flop
-      # and its loads, with its edge buffers beside it.
       lassign [$inst getLocation] x y
     } else {
-      lassign [load_centroid $output] x y
+      lassign [track_entry $inst] x y
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -184,61 +211,7 @@ proc place_track_loads {} {
     $cell setPlacementStatus PLACED
   }
   if {$moved != 576 || $diodes != 256} { error "$moved receivers and output drivers, $diodes diodes" }
-  puts "Track loads: $moved receivers and output drivers at their loads, $diodes input diodes"
-}
-
-# Tile output edges
-# A tile output reaches its crossbar candidates inside the tile and two
-# switch-box NANDs on each of the four edges. On one net the kept buf_16
-# drove 597 fF, 540 of it wire, and the NAND at the far edge switched 1.41
-# ns after it, so track outputs left up to 0.91 ns after their 2.9 ns
-# budget (sign-off run of the clean build without the split of commit
-# 4f316bc). Each edge's two NANDs now hang on a buf_8 of their own beside
-# the output driver, fed from the tile output net, which keeps the crossbar
-# loads and its name: the loops through the crossbar stay cut on that net
-# as in the RTL, where the earlier split, which fed the crossbar from a
-# parallel buffer, moved them.
-proc split_output_sides {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  set buffers 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match *.u_output_drive $name]} continue
-    set output_net [[$inst findITerm X] getNet]
-    set sides [dict create]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[regexp {\.u_switch_box\.g_side\\?\[(\d)\\?\]\.} [[$iterm getInst] getName] -> side]} {
-        dict lappend sides $side $iterm
-      }
-    }
-    if {[dict size $sides] != 4} { error "$name reaches [dict size $sides] edges, 4 expected" }
-    $output_net setDoNotTouch false
-    dict for {side loads} $sides {
-      set buffer_name [string map [list .u_output_drive .u_side_drive_$side] $name]
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      set net [odb::dbNet_create $block "${buffer_name}_X"]
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm A] connect $output_net
-      [$buffer findITerm X] connect $net
-      # Beside the output driver, so that each edge's wire has a driver of
-      # its own: set at the centroid of its loads, the four buffers left the
-      # buf_16 with a tree to all four edges (374 fF of wire, 1.06 ns to the
-      # far buffer's input at ss).
-      lassign [$inst getLocation] x y
-      set offset [expr {($side - 1.5) * 2 * [$master getWidth]}]
-      $buffer setLocation [expr {int($x + $offset)}] $y
-      $buffer setPlacementStatus PLACED
-      incr buffers
-    }
-    $output_net setDoNotTouch true
-  }
-  if {$buffers != 256} { error "$buffers edge buffers, 256 expected" }
-  puts "Tile outputs: $buffers edge buffers"
+  puts "Track loads: $moved receivers at their edges and output drivers as placed, $diodes input diodes"
 }
 
 # Kept track cells
@@ -282,11 +255,80 @@ proc repair_antennas_on_kept_nets {args} {
   foreach net $kept { $net setDoNotTouch true }
 }
 
-# Release the switch-box cells for legalization
+# Release the held cells for legalization
 proc release_track_muxes {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *.u_mux.u_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
     }
+  }
+}
+
+# Antenna diodes on the other inputs
+# The top's long nets into a partition, the configuration write bus among
+# them, end on the first cell behind each pin, so that cell gets a diode
+# beside it, which the abstract declares. Track inputs have theirs beside
+# the receiver already. An input with several loads gets its diode beside
+# the load nearest its pin. After repair and after the clock trees, each
+# diode goes back onto its pin's net beside the first cell; the clock pins'
+# diodes are taken off their nets while the trees are built.
+proc nearest_load {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set nearest NULL
+  set best 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest [$iterm getInst]
+      set best $distance
+    }
+  }
+  if {$nearest eq "NULL"} { error "input [$bterm getName] reaches no cell" }
+  return $nearest
+}
+
+# Diode of an input pin. Brackets stay out of the name, since OpenSTA read
+# the extraction's escaped bus brackets in an instance name as another
+# instance and left 66 input nets partly annotated at sign-off.
+proc input_diode_name {pin} {
+  return "input_diode_[string map {[ _ ] _} $pin]"
+}
+
+proc place_input_diodes {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [string match track_* $name]} continue
+    set load [nearest_load $bterm]
+    set cell [odb::dbInst_create $block $diode [input_diode_name $name]]
+    [$cell findITerm DIODE] connect [$bterm getNet]
+    lassign [$load getLocation] x y
+    $cell setLocation [expr {$x + [[$load getMaster] getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    incr diodes
+  }
+  puts "Input diodes: $diodes beside the first cells of the other partition inputs"
+}
+
+proc settle_input_diodes {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set cell [$block findInst [input_diode_name $name]]
+    if {$cell eq "NULL"} continue
+    # Port and tree buffers go in behind the pin with every load of its net,
+    # the diode among them.
+    set iterm [$cell findITerm DIODE]
+    if {[$iterm getNet] ne [$bterm getNet]} {
+      $iterm disconnect
+      $iterm connect [$bterm getNet]
+    }
+    set load [nearest_load $bterm]
+    lassign [$load getLocation] x y
+    $cell setLocation [expr {$x + [[$load getMaster] getWidth]}] $y
   }
 }

@@ -9,6 +9,7 @@ load_routing_database ${::groute_to}_guides
 proc um {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 set reports $::env(TOP_BUILD)/reports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 route_layers
 estimate_parasitics -global_routing
 
@@ -26,8 +27,16 @@ estimate_parasitics -global_routing
 # underflow), so there are two.
 # Each crossing ends on a partition input with its own diode beside the
 # receiver.
+# The links between the strips end on cell inputs 700 um away on met5, so
+# they are released from dont_touch for their diodes.
+set links {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ram_tile_\d_strip_link\d*$} [$inst getName]]} { lappend links [[$inst findITerm X] getNet] }
+}
+foreach net $links { $net setDoNotTouch 0 }
 repair_antennas -jumper_only -iterations 3 -allow_congestion
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin 10 -allow_congestion
+foreach net $links { $net setDoNotTouch 1 }
 check_placement -verbose
 
 # Slack at global-route parasitics
@@ -99,5 +108,112 @@ close $crossings
 puts [format "crossings: %d, %d straight on met5, worst pin to pin %.3f ns at ss" $count $straight $worst]
 
 if {$count != 256} { error "crossing report: $count crossings found, 256 expected" }
+
+# RAM column
+# Overflow by region, from the global route's congestion report, and every
+# net with a pin on a RAM tile cell or an SRAM, with its length in the
+# guides against its Manhattan length, both in 6.9 um global-route cells:
+# a wire guide of n cells is n - 1 cells of wire, and the Manhattan length
+# is half the perimeter of the box of the pins' cells. For a net of two or
+# three pins that is the shortest route, so a ratio over 1.5 there is a
+# detour. Nets shorter than five cells are left out, since reaching their
+# pins alone can add a cell or two.
+set sram_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8" ? [$inst getBBox] : [continue]} }]
+set sram_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $sram_boxes]
+set west_edge [[$block getCoreArea] xMin]
+set east_edge [[$block getCoreArea] xMax]
+set band_top [[$block getCoreArea] yMax]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "efpga_partition"} continue
+  set box [$inst getBBox]
+  lappend partition_boxes $box
+  if {[$box xMax] <= $column_left} { set west_edge [expr {max($west_edge, [$box xMax])}] }
+  if {[$box xMin] >= $column_right} { set east_edge [expr {min($east_edge, [$box xMin])}] }
+  set band_top [expr {min($band_top, [$box yMin])}]
+}
+proc region {x y} {
+  global sram_boxes partition_boxes column_left column_right west_edge east_edge band_top
+  if {$y < $band_top} { return "band and leg" }
+  foreach box $partition_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return "partitions" }
+  }
+  if {$x >= $column_left && $x < $column_right} {
+    set index 0
+    foreach box $sram_boxes {
+      if {$y >= [$box yMin] && $y < [$box yMax]} { return "over SRAM $index" }
+      if {$y < [$box yMin]} { return "gap below SRAM $index" }
+      incr index
+    }
+    return "above SRAM 3"
+  }
+  if {$x >= $west_edge && $x < $column_left} { return "west strip" }
+  if {$x >= $column_right && $x < $east_edge} { return "east strip" }
+  return "channels and edges"
+}
+set overflow [dict create]
+if {[file exists $reports/${::groute_to}_congestion.rpt]} {
+  set file [open $reports/${::groute_to}_congestion.rpt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> edges]} continue
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      dict incr overflow [region [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]] $edges
+    }
+  }
+  close $file
+}
+
+set ram_nets [open $reports/${::groute_to}_ram_column.txt w]
+puts $ram_nets "overflow by region (gcell edges, from the global route's congestion report)"
+foreach name [lsort [dict keys $overflow]] { puts $ram_nets [format "  %-24s %6d" $name [dict get $overflow $name]] }
+if {![dict size $overflow]} { puts $ram_nets "  none" }
+puts $ram_nets [format "\n%-64s %5s %10s %10s %6s" net pins "guides um" "manhattan" ratio]
+set rows {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set ram 0
+  set columns {}
+  set cell_rows {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match u_ram_tile_* $name]} { set ram 1 }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend columns [expr {$x / [um 6.9]}]
+      lappend cell_rows [expr {$y / [um 6.9]}]
+    }
+  }
+  if {!$ram || [llength $columns] < 2} continue
+  set manhattan [expr {[tcl::mathfunc::max {*}$columns] - [tcl::mathfunc::min {*}$columns] \
+    + [tcl::mathfunc::max {*}$cell_rows] - [tcl::mathfunc::min {*}$cell_rows]}]
+  if {$manhattan < 5} continue
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy]) / [um 6.9] - 1}]
+  }
+  lappend rows [list [expr {double($length) / $manhattan}] [$net getName] [llength $columns] \
+    [expr {$length * [um 6.9]}] [expr {$manhattan * [um 6.9]}]]
+}
+set rows [lsort -real -decreasing -index 0 $rows]
+set over 0
+set detours 0
+set listed 0
+foreach row $rows {
+  lassign $row ratio name pins length manhattan
+  if {$ratio > 1.5} {
+    incr over
+    if {$pins <= 3} { incr detours }
+  }
+  if {$ratio > 1.5 || [incr listed] <= 40} {
+    puts $ram_nets [format "%-64s %5d %10.1f %10.1f %6.2f" $name $pins [expr {double($length) / $dbu}] \
+      [expr {double($manhattan) / $dbu}] $ratio]
+  }
+}
+set summary [format "RAM column: %d nets, %d over 1.5 times their Manhattan length, %d of them with two or three pins" \
+  [llength $rows] $over $detours]
+puts $ram_nets $summary
+close $ram_nets
+puts $summary
 
 write_db $::env(TOP_BUILD)/$::groute_to.odb

@@ -8,7 +8,7 @@ set partition_file $::env(PARTITION_PLACED)
 set top_utilization 45.0
 set partition_utilization 68.0
 set chain_length 400
-set edge_strip 20.0
+set edge_strip 40.5
 
 set failures 0
 proc verdict {pass text} {
@@ -321,6 +321,40 @@ foreach inst [$top getInsts] {
 verdict [expr {$selects == 256 && [llength $strays] == 0}] \
   "crossing selects beside their driving partitions ($selects selects, [llength $strays] cells elsewhere: [lrange $strays 0 2])"
 
+# RAM tile halves
+# Every cell of a west half stands in the strip between the west partitions
+# and the SRAMs, every cell of an east half in the strip east of them, and
+# in the column above the band only the SRAMs, their read buffers, taps and
+# tie cells stand.
+set west_edge [$die xMin]
+set east_edge [$die xMax]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box xMax] <= [$column xMin]} { set west_edge [expr {max($west_edge, [$box xMax])}] }
+  if {[$box xMin] >= [$column xMax]} { set east_edge [expr {min($east_edge, [$box xMin])}] }
+}
+set strays {}
+set halves [dict create west 0 east 0]
+set in_column {}
+foreach inst [$top getInsts] {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[regexp {^u_ram_tile_\d\.u_(west|east)\.} $name -> half]} {
+    dict incr halves $half
+    set strip [expr {$half eq "west" ? [list $west_edge [$column xMin]] : [list [$column xMax] $east_edge]}]
+    if {[$box xMin] < [lindex $strip 0] || [$box xMax] > [lindex $strip 1]} { lappend strays $name }
+  }
+  if {[$box xMax] <= [$column xMin] || [$box xMin] >= [$column xMax] || [$box yMax] <= $partition_bottom} continue
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {\.u_sram\.g_read\\?\[\d+\\?\]\.u_port[01]_buffer$} $name]} continue
+  if {[regexp {__(tapvpwrvgnd|conb)_} [[$inst getMaster] getName]]} continue
+  lappend in_column $name
+}
+verdict [expr {[dict get $halves west] > 0 && [dict get $halves east] > 0 && [llength $strays] == 0}] \
+  "RAM tile halves in their strips ([dict get $halves west] west and [dict get $halves east] east cells, [llength $strays] elsewhere: [lrange $strays 0 2])"
+verdict [expr {[llength $in_column] == 0}] \
+  "no logic in the RAM column besides the SRAM read buffers ([llength $in_column]: [lrange $in_column 0 2])"
+
 # I/O registers
 # The user I/O registers stand on the leg, beside the bottom edge.
 set astray {}
@@ -372,11 +406,34 @@ verdict [expr {[llength $found] == 0}] "top shapes on met1 to met5 ([llength $fo
 verdict [routing_setting flow/top met5] "top flow routes signals on met1 to met5"
 
 # Top scan
+# A scan port pair that feeds no partition's chain is a top chain. Each
+# partition's scan_in is traced back through buffers to its port. The top
+# has three or four chains.
 lassign [flops $top] plain scan
 verdict [expr {[llength $plain] == 0 && [llength $scan] > 0}] \
   "every top flop is a scan flop ([llength $scan] scan, [llength $plain] plain: [lrange $plain 0 4])"
+set partition_chains {}
+foreach inst $partitions {
+  set net [[$inst findITerm scan_in] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|dlygate\w*)_} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne "NULL" && [regexp {^scan_in\[(\d+)\]$} [[lindex [$net getBTerms] 0] getName] -> chain]} {
+    lappend partition_chains $chain
+  }
+}
+verdict [expr {[llength [lsort -unique $partition_chains]] == 4}] \
+  "each partition's chain starts at a scan port of its own ([lsort -integer $partition_chains])"
+set top_chains {}
+foreach term [$top getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain] && $chain ni $partition_chains} { lappend top_chains $chain }
+}
+set top_chains [lsort -integer $top_chains]
+verdict [expr {[llength $top_chains] in {3 4}}] "top has [llength $top_chains] scan chains ($top_chains), three or four"
 set chained 0
-for {set chain 4} {$chain < 7} {incr chain} {
+foreach chain $top_chains {
   set length [chain_length $top "scan_in\[$chain\]" "scan_out\[$chain\]"]
   verdict [expr {$length > 0 && $length <= $chain_length}] "top chain $chain has $length flops from scan_in to scan_out (at most $chain_length)"
   incr chained [expr {max($length, 0)}]

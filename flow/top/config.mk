@@ -29,10 +29,23 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
 
-# Each RAM tile's configuration rows are synthesised on their own. Flat, ABC
-# merged the readback of all four tiles into shared gate trees, whose wires
-# ran the length of the RAM column: global-route overflow fell from 191,163
-# to 50,715 with this alone. The netlist is flattened again afterwards.
-export SYNTH_KEEP_MODULES = $(foreach tile,0 1 2 3,efpga_config_rows$$efpga_top.u_ram_tile_$(tile).u_config_rows)
+# The configuration rows of each RAM tile half are synthesised on their own.
+# Flat, ABC merged the readback of all four tiles into shared gate trees,
+# whose wires ran the length of the RAM column: global-route overflow fell
+# from 191,163 to 50,715 with this alone.
+# The halves are kept as well. Flat, synthesis merged the east half's read
+# data registers into the west half's equal ones (1,025 flops in place of
+# 1,285), and the 64 read values of each tile row would then cross the
+# column again. The netlist is flattened afterwards.
+RAM_KEEP = $(foreach tile,0 1 2 3,$(foreach half,west east,\
+  efpga_ram_$(half)$$efpga_top.u_ram_tile_$(tile).u_$(half) \
+  efpga_config_rows$$efpga_top.u_ram_tile_$(tile).u_$(half).u_config_rows))
+export SYNTH_KEEP_MODULES = $(RAM_KEEP)
+
+# Synthesis would buffer every output port of a kept module that a named
+# wire inside it also drives, which put a buf_4 after each crossing select's
+# nand2_8. Pass-through wires are buffered after flattening instead
+# (flow/top.mk), where only the top's own ports remain.
+export SYNTH_INSBUF = 0
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 12820

@@ -33,14 +33,17 @@ set srams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBB
 set core [$block getCoreArea]
 set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] yMin }]]
 set band_y [expr {([$core yMin] + $band_top) / 2}]
-# The column's spine climbs the west strip beside the SRAMs, since nothing
-# routes upward over an SRAM.
+# The column has a spine up each strip beside the SRAMs, since nothing
+# routes upward over an SRAM, so the east halves' clocks never cross a gap.
 set sram_box [[lindex $srams 0] getBBox]
 set strip_west [$core xMin]
+set strip_east [$core xMax]
 foreach inst $partitions {
   if {[[$inst getBBox] xMax] <= [$sram_box xMin]} { set strip_west [expr {max($strip_west, [[$inst getBBox] xMax])}] }
+  if {[[$inst getBBox] xMin] >= [$sram_box xMax]} { set strip_east [expr {min($strip_east, [[$inst getBBox] xMin])}] }
 }
 set column_x [expr {($strip_west + [$sram_box xMin]) / 2}]
+set east_column_x [expr {([$sram_box xMax] + $strip_east) / 2}]
 set west_x [expr {[tcl::mathfunc::min {*}[lmap inst $partitions { [$inst getBBox] xMin }]] \
   + [[[lindex $partitions 0] getBBox] getDX] / 2}]
 set clock_pin [[$block findBTerm clk] getBBox]
@@ -70,10 +73,11 @@ set cfg_clk_net [[$clock_mux findITerm X] getNet]
 lassign [$clock_mux getLocation] mux_x mux_y
 
 # Trunk route
-# Nodes are {x y parent}, with parent -1 for the root. From the column's base
-# one branch runs on to the west partitions and one climbs straight to the
-# middle gap, and from there the spine runs up and down with a node in every
-# gap, so that gaps at equal distance from the middle are at equal depth.
+# Nodes are {x y parent}, with parent -1 for the root. The band runs from
+# the pin past the foot of each strip to the west partitions. From each
+# strip's foot a spine climbs straight to the middle gap's height, and from
+# there it runs up and down the strip with a node beside every gap, so that
+# gaps at equal distance from the middle are at equal depth.
 proc band_points {from to} {
   set steps [expr {max(1, int(ceil(abs($to - $from) / double([um 600.0]))))}]
   set points {}
@@ -84,23 +88,24 @@ proc band_points {from to} {
 }
 set route {}
 set parent -1
-foreach x [band_points $pin_x $column_x] {
-  lappend route [list $x $band_y $parent]
-  set parent [expr {[llength $route] - 1}]
-}
-set column_base $parent
-foreach x [band_points $column_x $west_x] {
-  lappend route [list $x $band_y $parent]
-  set parent [expr {[llength $route] - 1}]
-}
-lappend route [list $column_x $middle_y $column_base]
-set middle [expr {[llength $route] - 1}]
-foreach side [list [lsort -real -increasing $gaps] [lsort -real -decreasing $gaps]] {
-  set parent $middle
-  foreach gap $side {
-    if {($gap - $middle_y) * ([lindex $side end] - $middle_y) <= 0} continue
-    lappend route [list $column_x $gap $parent]
+set strip_feet {}
+foreach {from to} [list $pin_x $east_column_x $east_column_x $column_x $column_x $west_x] {
+  foreach x [band_points $from $to] {
+    lappend route [list $x $band_y $parent]
     set parent [expr {[llength $route] - 1}]
+  }
+  if {$to != $west_x} { lappend strip_feet $to $parent }
+}
+foreach {x foot} $strip_feet {
+  lappend route [list $x $middle_y $foot]
+  set middle [expr {[llength $route] - 1}]
+  foreach side [list [lsort -real -increasing $gaps] [lsort -real -decreasing $gaps]] {
+    set parent $middle
+    foreach gap $side {
+      if {($gap - $middle_y) * ([lindex $side end] - $middle_y) <= 0} continue
+      lappend route [list $x $gap $parent]
+      set parent [expr {[llength $route] - 1}]
+    }
   }
 }
 
@@ -600,12 +605,12 @@ estimate_parasitics -placement
 # The word-row clock gates have moved away from their enable logic. As at
 # placement, the write strobe and test_mode are released for repair_design,
 # which leaves nets held constant by case analysis alone.
-# The crossing selects are released for repair as at placement, since
-# repair's buffering stops at a kept load (RSZ-3006), and kept again with
-# their sizes after it.
+# The crossing selects and the strip links are released for repair as at
+# placement, since repair's buffering stops at a kept load (RSZ-3006), and
+# kept again with their sizes after it.
 set select_masters [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {\.u_crossing_select\.u_\w+$} [$inst getName]]} continue
+  if {![regexp {\.u_crossing_select\.u_\w+$|^u_ram_tile_\d_strip_link\d*$} [$inst getName]]} continue
   dict set select_masters [$inst getName] [[$inst getMaster] getName]
   $inst setDoNotTouch 0
 }
@@ -628,7 +633,9 @@ dict for {name master} $select_masters {
   $inst setDoNotTouch 1
 }
 
+set column_blockages [keep_out_of_column]
 detailed_placement -max_displacement {1600 100}
+release_column $column_blockages
 optimize_mirroring
 check_placement -verbose
 write_db $::env(TOP_BUILD)/5_cts.odb

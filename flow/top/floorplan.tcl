@@ -15,17 +15,74 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
+# SRAM pitch
+# SRAM r sits beside tile row r, so the SRAM pitch is half the partition's
+# height rounded up to whole 6.9 um steps: 75 steps (517.5 um) for the
+# 1,033.6 um partition. The steps keep every top edge 0.8 um above a
+# multiple of 6.9 um, the offset at which the SRAMs' met4 pins routed
+# clean. The busiest cut of a gap, at its west end, carries 98 nets on met3
+# at 70% of its 0.68 um tracks, so a gap needs 95.2 um, and 75 steps give
+# 100.96 um.
+set step 6.9
+set met3_pitch 0.68
+set gap_nets 98
+set pitch [expr {ceil($partition_height / 2.0 / $step) * $step}]
+set gap [expr {$pitch - $sram_height}]
+if {$gap < $gap_nets * $met3_pitch / 0.7} {
+  error [format "SRAM gaps of %.2f um hold fewer than %d nets: the partition (%.2f um) is too short" \
+    $gap $gap_nets $partition_height]
+}
+puts [format "SRAM pitch %.1f um, gaps %.2f um" $pitch $gap]
+
+# RAM column strips
+# Each strip holds one half of every RAM tile beside its SRAM, and the
+# strips carry every vertical wire of the column, since nothing routes
+# upward over an SRAM or a partition and only met5 crosses an SRAM
+# (runs/top_route.rst). A strip must hold its largest half, scan flops
+# included, at a quarter of the area beside one tile row, the density at
+# which the 200 um west strip of the earlier tops routed with the whole RAM
+# tile in it, with the 20 um band in front of the SRAMs' port 0 pins on top
+# in the west. It must also carry its vertical wires: in the first global
+# route of the split tiles about 300 nets crossed a cut through either
+# strip (the half's own wiring, its copy of the write bus, readback, resets
+# and the buses up to the upper partitions), and met2 and met4 give 3.0
+# tracks a micron after derating, so at 70% of them a strip needs 141 um.
+# A 10 um column for the clock spine and its taps comes on top of both.
+set strip_density 0.25
+set strip_nets 300
+set vertical_tracks [expr {0.8 / 0.46 + 0.9 / 0.69}]
+set half_area [dict create west 0.0 east 0.0]
+foreach tile {0 1 2 3} {
+  foreach half {west east} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {![string match u_ram_tile_$tile.u_$half.* [$inst getName]]} continue
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    }
+    if {$area == 0.0} { error "u_ram_tile_$tile.u_$half has no cells" }
+    dict set half_area $half [expr {max([dict get $half_area $half], $area)}]
+  }
+}
+proc strip_width {area band} {
+  set cells [expr {$area / $::strip_density / $::pitch + $band}]
+  set wires [expr {$::strip_nets / 0.7 / $::vertical_tracks}]
+  return [expr {ceil((max($cells, $wires) + 10.0) / 0.46) * 0.46}]
+}
+set west_strip [strip_width [dict get $half_area west] 20.0]
+set east_strip [strip_width [dict get $half_area east] 0.0]
+puts [format "RAM halves %.0f um2 west and %.0f um2 east, strips %.2f um and %.2f um wide" \
+  [dict get $half_area west] [dict get $half_area east] $west_strip $east_strip]
+
 # Outline
 # The upright holds the partitions at its outer sides and the RAM column
-# between them: the SRAM stack, a 200 um strip west of it that holds the RAM
-# tiles, the eastbound crossing selects and the clock spine, and a 60 um
-# strip east of it for the westbound crossing selects and the other wiring
-# up the column. Nothing routes upward over an SRAM or a partition, so the
-# strips carry every vertical wire of the column, and only met5 crosses an
-# SRAM (runs/top_route.rst). A 20 um edge strip on the outer sides and at
-# the top carries the tie cells of the outer track inputs. The leg is 600 um
-# long. Every edge is snapped to the site and row grid, so that no sliver
-# row is left beside a macro.
+# between them: the SRAM stack with its two strips. A 20 um edge strip on
+# the outer sides and at the top carries the tie cells of the outer track
+# inputs. The one beside the notch also carries the write bus, resets,
+# clocks and scan up to the north-east partition's south edge, about 60
+# nets, and at 20 um its foot kept 37 edges over capacity in the first
+# global route of the taller partition, so it is 40 um wide. The leg is
+# 600 um long. Every edge is snapped to the site and row
+# grid, so that no sliver row is left beside a macro.
 #
 # The band along the bottom and the leg beside it are sized by the signals
 # that cross under the notch: the 132 user I/O runs, the configuration bus,
@@ -37,11 +94,9 @@ set site_width 0.46
 set row_height 2.72
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 set edge 20.24
-set west_strip 200.1
-set east_strip 60.26
+set notch_edge 40.48
 set channel [expr {floor(($partition_height + 30.0) / $row_height) * $row_height - $partition_height}]
 set crossing_signals 230
-set met3_pitch 0.68
 set met3_usable 0.9
 set band_rows [expr {int(ceil($crossing_signals * $met3_pitch / $met3_usable * 1.15 / $row_height))}]
 set band [expr {$band_rows * $row_height}]
@@ -49,7 +104,7 @@ set leg [snap 600.0 $site_width]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set sram_column [snap $sram_width $site_width]
-set upright [expr {2 * $edge + 2 * [snap $partition_width $site_width] + $west_strip + $east_strip + $sram_column}]
+set upright [expr {$edge + $notch_edge + 2 * [snap $partition_width $site_width] + $west_strip + $east_strip + $sram_column}]
 set core_width [expr {$upright + $leg}]
 set core_height [snap [expr {$band + 2 * $partition_height + $channel + $edge}] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -108,14 +163,11 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM stack
-# SRAM r sits beside tile row r, sorted by instance name. All are R0, so port
-# 0 pins face west and down and port 1 pins face up into the gaps, which
-# carry only the SRAM pins' wiring. Top edges are 0.8 um above a multiple of
-# 6.9 um, the offset at which their met4 pins routed clean, which sets the
-# pitch to 69 steps and the gaps to 59.6 um. The top SRAM has the same 60 um
+# SRAM r sits beside tile row r, sorted by instance name, at the pitch
+# above. All are R0, so port 0 pins face west and down and port 1 pins face
+# east and up into the gaps, which carry only the SRAM pins' wiring, the
+# read data and the port 0 request to the east half. The top SRAM has 60 um
 # above it for its port 1 wiring.
-set step 6.9
-set pitch [expr {round(($sram_height + 60.0) / $step) * $step}]
 set top_edge [expr {floor(($core_y + $core_height - 60.0 - 0.8) / $step) * $step + 0.8}]
 set sram_x [expr {$left_x + [snap $partition_width $site_width] + $west_strip}]
 set srams {}
@@ -157,9 +209,10 @@ foreach name $srams {
 # gaps above and below one SRAM was joined straight over it, and global
 # route put about 89,000 edges over capacity there, however wide the strips
 # (runs/top_route.rst). The gaps are soft placement blockages, so that they
-# carry only the wiring of the SRAM pins out to the strips, where the RAM
-# tiles sit. Their rows stay for the diodes of the SRAM's bottom- and
-# top-edge input pins, which found no place when the rows were cut.
+# hold no logic and carry only wiring between the SRAM pins and the strips.
+# Their rows stay for the read data buffers, which placement holds beside
+# their pins, and for the diodes of the SRAM's bottom- and top-edge input
+# pins, which found no place when the rows were cut.
 set column_left [um $sram_x]
 set column_right [expr {$column_left + [$sram getWidth]}]
 set gap_bottom [um $lower_y]

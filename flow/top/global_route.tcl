@@ -44,12 +44,52 @@ foreach inst [$block getInsts] {
   lappend crossing_routes [list $net $driver_column $driver_row $receiver_column $receiver_row]
 }
 if {[llength $crossing_routes] != 256} { error "expected 256 crossing nets, found [llength $crossing_routes]" }
+
+# Links between the strips
+# Each link of a tile row leaves its kept buffer against the SRAM and
+# crosses on the second met5 track of a crossing's row over the SRAM, or on
+# one of two in a row with no crossing (strip_link_rows), which the router
+# would not give it: over an SRAM the
+# crossings' rows are closed to other nets, and a link sent round the SRAM
+# lands in a gap. Each link takes the free row nearest its buffer, and gets
+# a route of its own like the crossings: up from its buffer, across on met5
+# to the farthest load's column, and down to each load on met4 in the
+# load's own column.
+set link_rows [strip_link_rows]
+set link_routes {}
+set taken {}
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
+  if {![regexp {^u_ram_tile_(\d)_strip_link\d*$} $inst -> tile]} continue
+  set driver [[$block findInst $inst] findITerm X]
+  set net [$driver getNet]
+  set box [$driver getBBox]
+  set driver_column [gcell_index [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set driver_row [gcell_index [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set row ""
+  foreach candidate [concat {*}[lindex $link_rows $tile]] {
+    if {$candidate in $taken} continue
+    if {$row eq "" || abs($candidate - $driver_row) < abs($row - $driver_row)} { set row $candidate }
+  }
+  if {$row eq ""} { error "$inst: no free met5 row over its SRAM" }
+  lappend taken $row
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend loads [list [gcell_index [expr {([$box xMin] + [$box xMax]) / 2}]] [gcell_index [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  if {![llength $loads] || [llength [$net getBTerms]]} { error "[$net getName]: a link drives cells alone" }
+  lappend link_routes [list $net $driver_column $driver_row $row $loads]
+}
+puts "[llength $link_routes] links between the strips on their own met5 rows"
+
 # Over an SRAM nothing else may run in a crossing's row, and met5 there is
 # taken whole. Beside the SRAMs and in the gaps between them, met5 also
 # carries other nets across the column: taken whole there too, it pushed a
 # gap wire of the westbound selects round the foot of the column (806 fF,
 # -2.95 ns at global route), so there other nets keep half of it, the
-# track that the crossing does not use.
+# track that the crossing does not use. In a row that also carries a link,
+# they lose that track too over the link's length.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} { lappend srams [$inst getBBox] }
@@ -59,6 +99,13 @@ proc adjust_met5 {low bottom high adjustment} {
   set_global_routing_region_adjustment [list [expr {($low + [um 0.5]) / double($::dbu)}] \
     [expr {($bottom + [um 0.5]) / double($::dbu)}] [expr {($high - [um 0.5]) / double($::dbu)}] \
     [expr {($bottom + $::gcell - [um 0.5]) / double($::dbu)}]] -layer met5 -adjustment $adjustment
+}
+set link_spans [dict create]
+foreach route $link_routes {
+  lassign $route net driver_column driver_row row loads
+  set columns [concat [list $driver_column] [lmap load $loads { lindex $load 0 }]]
+  dict set link_spans $row [list [expr {[tcl::mathfunc::min {*}$columns] * $gcell}] \
+    [expr {([tcl::mathfunc::max {*}$columns] + 1) * $gcell}]]
 }
 set rows {}
 foreach route $crossing_routes {
@@ -74,23 +121,39 @@ foreach route $crossing_routes {
   }
   if {$over eq ""} {
     adjust_met5 $low $bottom $high 0.5
+  } elseif {[dict exists $link_spans $receiver_row]} {
+    lassign [dict get $link_spans $receiver_row] link_low link_high
+    set link_low [expr {min($link_low, [$over xMin])}]
+    set link_high [expr {max($link_high, [$over xMax])}]
+    adjust_met5 $low $bottom [expr {max($low, $link_low)}] 0.5
+    adjust_met5 [expr {max($low, $link_low)}] $bottom [expr {min($high, $link_high)}] 1.0
+    adjust_met5 [expr {min($high, $link_high)}] $bottom $high 0.5
   } else {
     adjust_met5 $low $bottom [$over xMin] 0.5
     adjust_met5 [$over xMin] $bottom [$over xMax] 1.0
     adjust_met5 [$over xMax] $bottom $high 0.5
   }
 }
+# A link in a row with no crossing leaves the other nets one of the two
+# tracks over its length.
+dict for {row span} $link_spans {
+  if {$row in $rows} continue
+  lassign $span low high
+  adjust_met5 $low [expr {$row * $gcell}] $high 0.5
+}
 
 # Repair at global-route parasitics ran for two hours without ending in an
 # earlier round, so the top is repaired after the tree and by ECO after
 # routing.
 set crossing_nets [dict create]
-foreach route $crossing_routes { dict set crossing_nets [lindex $route 0] 1 }
+foreach route [concat $crossing_routes $link_routes] { dict set crossing_nets [lindex $route 0] 1 }
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $crossing_nets $net]} continue
   grt::add_net_to_route $net
 }
+# The router writes no congestion report when nothing is over capacity.
+file delete -force $reports/${::groute_to}_congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/${::groute_to}_congestion.rpt
 
@@ -132,6 +195,30 @@ foreach route $crossing_routes {
     [cell_box $driver_column $receiver_row $receiver_column $receiver_row] 0
   odb::dbGuide_create $net [$tech findLayer met4] [$tech findLayer met5] [cell_box $receiver_column $receiver_row] 0
   odb::dbGuide_create $net [$tech findLayer met3] [$tech findLayer met4] [cell_box $receiver_column $receiver_row] 0
+}
+
+proc stack {net column row top} {
+  set layers {li1 met1 met2 met3 met4 met5}
+  for {set level 0} {$level < [lsearch $layers $top]} {incr level} {
+    odb::dbGuide_create $net [$::tech findLayer [lindex $layers $level]] [$::tech findLayer [lindex $layers [expr {$level + 1}]]] \
+      [cell_box $column $row] 0
+  }
+}
+foreach route $link_routes {
+  lassign $route net driver_column driver_row row loads
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set columns [list $driver_column]
+  foreach pin [concat [list [list $driver_column $driver_row]] $loads] {
+    lassign $pin column pin_row
+    stack $net $column $pin_row met4
+    if {$pin_row != $row} {
+      odb::dbGuide_create $net [$tech findLayer met4] [$tech findLayer met4] [cell_box $column $pin_row $column $row] 0
+    }
+    odb::dbGuide_create $net [$tech findLayer met4] [$tech findLayer met5] [cell_box $column $row] 0
+    lappend columns $column
+  }
+  odb::dbGuide_create $net [$tech findLayer met5] [$tech findLayer met5] \
+    [cell_box [tcl::mathfunc::min {*}$columns] $row [tcl::mathfunc::max {*}$columns] $row] 0
 }
 
 write_db $::env(TOP_BUILD)/${::groute_to}_guides.odb

@@ -73,3 +73,155 @@ proc route_layers {} {
   # at its full count.
   set_global_routing_layer_adjustment met5 0.0
 }
+
+# Rows for the links between the strips
+# Over an SRAM the crossings' 6.9 um global-route rows are closed to every
+# other net. A crossing's row with a second met5 track free of straps
+# carries one link between the two strips of its tile row. Where those run
+# short, a row with no crossing and two free tracks gives one of them.
+# Returns, for each SRAM from the bottom up, the crossings' rows and then
+# the other rows that lie wholly over it, counted in global-route cells
+# from the origin.
+proc strip_link_rows {} {
+  set block [ord::get_db_block]
+  set gcell [expr {round(6.9 * [$block getDbUnitsPerMicron])}]
+  set met5 [[ord::get_db_tech] findLayer met5]
+
+  set crossing_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {u_crossing_select\.u_crossing_drive$} [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "efpga_partition"} continue
+      set box [$iterm getBBox]
+      dict set crossing_rows [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}] 1
+    }
+  }
+
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $met5} { lappend straps $wire }
+      }
+    }
+  }
+  lassign [[$block findTrackGrid $met5] getGridPatternY 0] origin count step
+
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} { lappend srams [$inst getBBox] }
+  }
+  set result {}
+  foreach box [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $srams] {
+    set rows {}
+    set others {}
+    for {set row [expr {([$box yMin] + $gcell - 1) / $gcell}]} {($row + 1) * $gcell <= [$box yMax]} {incr row} {
+      set low [expr {$row * $gcell}]
+      set high [expr {$low + $gcell}]
+      set tracks 0
+      for {set y [expr {$origin + max(0, ($low - $origin + $step - 1) / $step) * $step}]} {$y < $high} {incr y $step} {
+        incr tracks
+      }
+      # A strap closes the track under its centre line.
+      foreach wire $straps {
+        set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && $centre >= $low && $centre < $high} {
+          incr tracks -1
+        }
+      }
+      if {$tracks < 2} continue
+      if {[dict exists $crossing_rows $row]} {
+        lappend rows $row
+      } else {
+        lappend others $row
+      }
+    }
+    lappend result [list $rows $others]
+  }
+  return $result
+}
+
+# Cells out of the RAM column
+# Neither the global placer nor repair keeps to the soft blockages over the
+# gaps, and the placer pulls a few cells of one half into the other strip.
+# Ahead of each legalization, every movable cell over the column above the
+# band goes to the nearer strip, and every cell of a RAM tile half to its
+# own strip, each at its own height. The SRAM read buffers, taps, tie cells
+# and diodes stay. The west strip's target ends at the 20 um band in front
+# of the SRAMs' port 0 pins. The legalizer still filled the foot of the
+# lowest gap from the crowded band below, and the first sites beside the
+# SRAMs' east edge, so each gap is a hard blockage while it runs, less 25 um
+# beside each SRAM over the span of its read pins for the read buffers,
+# and the caller releases it afterwards (release_column), since the antenna
+# diodes of the SRAM pins need its rows.
+proc keep_out_of_column {} {
+  set block [ord::get_db_block]
+  set band [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+  set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+  set core_left [[$block getCoreArea] xMin]
+  set column ""
+  set west_edge [[$block getCoreArea] xMin]
+  set east_edge [[$block getCoreArea] xMax]
+  set band_top [[$block getCoreArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} { set column [$inst getBBox] }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "efpga_partition"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$column xMin]} { set west_edge [expr {max($west_edge, [$box xMax])}] }
+    if {[$box xMin] >= [$column xMax]} { set east_edge [expr {min($east_edge, [$box xMin])}] }
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+  set middle [expr {([$column xMin] + [$column xMax]) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[regexp {__(tapvpwrvgnd|conb|diode)_} [$master getName]] || [regexp {\.u_sram\.g_read} [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[regexp {^u_ram_tile_\d\.u_(west|east)\.} [$inst getName] -> half]} {
+    } elseif {[$box xMax] > [$column xMin] && [$box xMin] < [$column xMax] && [$box yMax] > $band_top} {
+      set half [expr {[$box xMin] + [$box xMax] < 2 * $middle ? "west" : "east"}]
+    } else {
+      continue
+    }
+    if {$half eq "west"} {
+      set x [expr {max($west_edge, min([$box xMin], [$column xMin] - $band - [$master getWidth]))}]
+    } else {
+      set x [expr {min($east_edge - [$master getWidth], max([$box xMin], [$column xMax] + $site))}]
+    }
+    set x [expr {$x - ($x - $core_left) % $site}]
+    if {$x == [$box xMin]} continue
+    $inst setLocation $x [$box yMin]
+    incr moved
+  }
+  puts "$moved cells moved out of the RAM column or into their own strip"
+
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round(25.0 * $dbu)}]
+  set pins_left [expr {[$column xMin] + round(130.0 * $dbu)}]
+  set pins_right [expr {[$column xMax] - round(145.0 * $dbu)}]
+  set edges [list $band_top 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    lappend edges [[$inst getBBox] yMin] $clearance [[$inst getBBox] yMax] $clearance
+  }
+  lappend edges [[$block getCoreArea] yMax] 0
+  set edges [lsort -integer -stride 2 -index 0 $edges]
+  set blockages {}
+  foreach {bottom bottom_clear top top_clear} [lrange $edges 0 end] {
+    if {$top eq "" || $top <= $bottom} continue
+    lappend blockages [odb::dbBlockage_create $block [$column xMin] $bottom $pins_left $top]
+    lappend blockages [odb::dbBlockage_create $block $pins_right $bottom [$column xMax] $top]
+    if {$top - $top_clear > $bottom + $bottom_clear} {
+      lappend blockages [odb::dbBlockage_create $block $pins_left [expr {$bottom + $bottom_clear}] $pins_right [expr {$top - $top_clear}]]
+    }
+  }
+  return $blockages
+}
+
+proc release_column {blockages} {
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}

@@ -22,6 +22,32 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# Top scan chains
+# Every scan port pair that feeds no partition's chain is a top chain. Each
+# partition's scan_in is traced back through buffers to its port, here
+# where only the port buffer stands between them.
+set partition_chains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "efpga_partition"} continue
+  set net [[$inst findITerm scan_in] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/scan_in is not driven from a scan port"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![regexp {^scan_in\[(\d+)\]$} [[lindex [$net getBTerms] 0] getName] -> chain]} {
+    error "[$inst getName]/scan_in comes from [[lindex [$net getBTerms] 0] getName]"
+  }
+  lappend partition_chains $chain
+}
+set top_chains {}
+foreach term [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain] && $chain ni $partition_chains} { lappend top_chains $chain }
+}
+set top_chains [lsort -integer $top_chains]
+
 # I/O registers on the leg
 # Each I/O register sits in the rows just above its own pin, so the port
 # paths are short and the registers take their clock from the root of the
@@ -81,14 +107,13 @@ foreach {inst x} $io_registers {
 }
 puts "[expr {[llength $io_registers] / 2}] I/O registers held on the leg beside their pins"
 
-# RAM tiles
-# Over an SRAM only met5 runs, across it. Every RAM tile is kept in the strip
-# west of the SRAMs (input selects, registers, slot selects and
-# configuration rows), so that little else than the crossing tracks crosses
-# an SRAM. Split over both strips, their select codes, read data and
-# readback crossed too, and with alternate tiles in alternate strips the
-# readback and word pointer crossed from tile to tile (runs/top_route.rst).
-# The gaps between SRAMs hold no cells, only wiring.
+# RAM column
+# Over an SRAM only met5 runs, across it. Each RAM tile is split along its
+# data flow into two halves, each in the strip beside its own SRAM: the west
+# half (eastbound selects, port 0 and its configuration rows) west of it and
+# the east half (westbound selects, port 1 and its rows) east of it. Every
+# cell of a half carries the half's name, since the halves are
+# synthesized as kept modules. The gaps between SRAMs hold no logic.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "efpga_partition"} { dict set partitions [$inst getName] [$inst getBBox] }
@@ -107,15 +132,34 @@ dict for {name partition} $partitions {
   if {[$partition xMin] >= [$column xMax]} { set east_edge [expr {min($east_edge, [$partition xMin])}] }
 }
 
+# Middle of each strip, the west one clear of the 20 um band in front of
+# the SRAMs' port 0 pins
+set strip_middle [dict create \
+  west [expr {($west_edge + [$column xMin] - [um 20.0]) / 2}] \
+  east [expr {([$column xMax] + $east_edge) / 2}]]
+set band_top [tcl::mathfunc::min {*}[lmap {name box} $partitions { $box yMin }]]
+
+# Cells that belong to a strip: the halves' own and the buffers placed for them
+set strip_of [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ram_tile_\d\.u_(west|east)\.} [$inst getName] -> half]} { dict set strip_of [$inst getName] $half }
+}
+proc hold {inst half} {
+  global held strip_of
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  dict set strip_of [$inst getName] $half
+}
+
 # Crossing selects
 # Each crossing track passes one select beside the partition that drives
 # it, level with that partition's track output pin, so that the select's
 # kept nand2_8 drives the whole wire over the SRAM to the far partition's
 # receiver and the partition's own driver sees only a few microns. Eastbound
 # selects stand in the west strip against the west partitions, westbound
-# ones in the east strip against the east partitions. The inverter of the
-# static select stands with its select, and so does the tap buffer, whose
-# westbound copy carries its track across to the RAM tile's input selects.
+# ones in the east strip against the east partitions, each in the half that
+# owns it. The inverter of the static select and the tap buffer, which
+# feeds the half's own input selects, stand with their select.
 #
 # The select's row is the one nearest the pin whose middle lies in the
 # pin's own 6.9 um global-route cell. Over an SRAM no vertical layer is
@@ -125,7 +169,6 @@ set site [expr {round(0.46 * $dbu)}]
 set gcell [um 6.9]
 set senders [list u_part_sw track_east_out u_part_nw track_east_out u_part_se track_west_out u_part_ne track_west_out]
 set select_cells {}
-set westbound {}
 foreach {name bus} $senders {
   set inst [$block findInst $name]
   set count 0
@@ -139,6 +182,8 @@ foreach {name bus} $senders {
       if {[regexp {^(.*u_crossing_select)\.u_pass$} [[$load getInst] getName] -> group]} break
     }
     if {$group eq ""} { error "$name/[[$iterm getMTerm] getName] reaches no crossing select" }
+    set half [expr {$bus eq "track_east_out" ? "west" : "east"}]
+    if {![string match "*.u_$half.*" $group]} { error "$group drives a $bus crossing from the wrong half" }
 
     # From the partition edge: pass stage, inverter, tap, insert stage, crossing driver
     set kept [lmap cell {u_pass u_tap u_insert u_crossing_drive} { $block findInst $group.$cell }]
@@ -153,79 +198,22 @@ foreach {name bus} $senders {
     set row_y [expr {$y - ($y - [$core yMin]) % $row_height}]
     while {($row_y + $row_height / 2) / $gcell > $y / $gcell} { incr row_y -$row_height }
     while {($row_y + $row_height / 2) / $gcell < $y / $gcell} { incr row_y $row_height }
-    if {$bus eq "track_east_out"} {
+    if {$half eq "west"} {
       set cell_x [expr {$west_edge + round(2.76 * $dbu)}]
     } else {
       set cells [lreverse $cells]
       set width [tcl::mathop::+ {*}[lmap cell $cells { expr {[[$cell getMaster] getWidth] + $site} }]]
       set cell_x [expr {$east_edge - round(2.76 * $dbu) - $width}]
-      lappend westbound $group $y
     }
     foreach cell $cells {
       $cell setLocation $cell_x $row_y
-      $cell setPlacementStatus FIRM
-      lappend held $cell
+      hold $cell $half
       incr cell_x [expr {[[$cell getMaster] getWidth] + $site}]
     }
     incr count
   }
   puts "$name: $count crossing selects held beside $bus"
 }
-
-# Westbound select inputs through the gaps
-# A westbound select takes its static insert bit and its read value from the
-# RAM tile in the west strip. With the 64 crossings and 32 westbound taps of
-# a tile row on met5 over the SRAM, about 105 free tracks a row, these 64
-# wires would not fit there too. Each is taken through the gap next to its
-# half of the SRAM instead, on a height of its own, between two buffers
-# held at the gap's ends, where met1 to met4 are free.
-set gaps {}
-set previous [[dict get $partitions u_part_sw] yMin]
-foreach sram $srams {
-  lappend gaps [list $previous [[$sram getBBox] yMin]]
-  set previous [[$sram getBBox] yMax]
-}
-lappend gaps [list $previous [[dict get $partitions u_part_nw] yMax]]
-set gap_wires [dict create]
-foreach {group y} $westbound {
-  set row 0
-  set below 0
-  foreach sram $srams {
-    if {$y >= [[$sram getBBox] yMin] - [um 30.0]} { set below $row }
-    incr row
-  }
-  set sram_box [[lindex $srams $below] getBBox]
-  set gap [expr {$y < ([$sram_box yMin] + [$sram_box yMax]) / 2 ? $below : $below + 1}]
-  set insert [$block findInst $group.u_insert]
-  foreach pin {A B} {
-    set loads {}
-    foreach load [[[$insert findITerm $pin] getNet] getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne "NULL" && [[$load getInst] getPlacementStatus] eq "FIRM"} { lappend loads $load }
-    }
-    dict lappend gap_wires $gap $loads
-  }
-}
-set gap_buffers 0
-dict for {gap wires} $gap_wires {
-  lassign [lindex $gaps $gap] bottom top
-  set step [expr {($top - $bottom - [um 6.0]) / max(1, [llength $wires] - 1)}]
-  set wire_y [expr {$bottom + [um 3.0]}]
-  foreach loads $wires {
-    set loads [lmap iterm $loads { sta::find_pin [$iterm getName] }]
-    foreach x [list [expr {[$column xMax] + [um 3.0]}] [expr {[$column xMin] - [um 25.0]}]] {
-      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($wire_y) / $dbu}]] \
-        -buffer_name gap_buffer -net_name gap_buffer_net]
-      set cell [$block findInst [get_full_name $buffer]]
-      $cell setPlacementStatus FIRM
-      lappend held $cell
-      set loads [list [sta::find_pin [get_full_name $buffer]/A]]
-      incr gap_buffers
-    }
-    incr wire_y $step
-  }
-}
-puts "$gap_buffers buffers take the westbound select inputs through the gaps"
 
 # Each select stage is sized for its wire. The crossing wires are kept from
 # buffering throughout. The cells themselves are kept only after repair,
@@ -238,128 +226,357 @@ foreach cell $select_cells {
 }
 
 # Configuration rows
-# Each row's pointer flop and clock gate are held in the middle of the
-# strip, spread over its SRAM's height, so that the row's latches gather
-# round them. Each tile gets its own buffered copy of the write bus. The
-# configuration reset reaches each row through the row's own buffer.
-set middle [expr {($west_edge + [$column xMin]) / 2}]
+# Each row's pointer flop and clock gate are held in the middle of its
+# half's strip, spread over its SRAM's height, so that the row's latches
+# gather round them. Each half gets its own buffered copy of the write bus.
+# The configuration reset reaches each row through the row's own buffer.
 foreach sram $srams {
-  set name [lindex [split [$sram getName] .] 0]
+  set tile [lindex [split [$sram getName] .] 0]
   set box [$sram getBBox]
-  set rows $name.u_config_rows
-  set separator .
-  if {[$block findInst [format {%s/pointer\[0\]$_DFFE_PN0P_} $rows]] ne "NULL"} { set separator / }
-  set pairs {}
-  for {set row 0} {[set pointer [$block findInst [format {%s%spointer\[%d\]$_DFFE_PN0P_} $rows $separator $row]]] ne "NULL"} {incr row} {
-    lappend pairs [list $pointer [$block findInst [format {%s%sg_row\[%d\].u_clock_gate.u_gate} $rows $separator $row]]]
-  }
-  if {[llength $pairs] == 0 || "NULL" in [join $pairs]} { error "$name: word pointer cells not found" }
-  set pitch [expr {[$box getDY] / [llength $pairs]}]
-  set y [expr {[$box yMin] + $pitch / 2}]
-  foreach pair $pairs {
-    lassign $pair pointer gate
-    set row_y [expr {$y - $y % $row_height}]
-    $pointer setLocation [expr {$middle - round(12 * $dbu)}] $row_y
-    $gate setLocation [expr {$middle + round(2 * $dbu)}] $row_y
-    foreach cell $pair {
-      $cell setPlacementStatus FIRM
-      lappend held $cell
+  foreach half {west east} {
+    set name ${tile}_$half
+    set rows $tile.u_$half.u_config_rows
+    set middle [dict get $strip_middle $half]
+    set separator .
+    if {[$block findInst [format {%s/pointer\[0\]$_DFFE_PN0P_} $rows]] ne "NULL"} { set separator / }
+    set pairs {}
+    for {set row 0} {[set pointer [$block findInst [format {%s%spointer\[%d\]$_DFFE_PN0P_} $rows $separator $row]]] ne "NULL"} {incr row} {
+      lappend pairs [list $pointer [$block findInst [format {%s%sg_row\[%d\].u_clock_gate.u_gate} $rows $separator $row]]]
     }
-    incr y $pitch
-  }
-
-  set loads [dict create]
-  foreach latch [get_cells $name.u_config_rows*g_latch.u_latch.u_latch] {
-    foreach pin [get_pins -of_objects $latch] {
-      if {[get_property $pin lib_pin_name] ne "D"} continue
-      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    if {[llength $pairs] == 0 || "NULL" in [join $pairs]} { error "$rows: word pointer cells not found" }
+    set pitch [expr {[$box getDY] / [llength $pairs]}]
+    set y [expr {[$box yMin] + $pitch / 2}]
+    foreach pair $pairs {
+      lassign $pair pointer gate
+      set row_y [expr {$y - $y % $row_height}]
+      $pointer setLocation [expr {$middle - round(12 * $dbu)}] $row_y
+      $gate setLocation [expr {$middle + round(2 * $dbu)}] $row_y
+      foreach cell $pair { hold $cell $half }
+      incr y $pitch
     }
-  }
-  set pitch [expr {double([$box getDY]) / $dbu / [dict size $loads]}]
-  set x [expr {double($middle) / $dbu + 12.0}]
-  set y [expr {double([$box yMin]) / $dbu + $pitch / 2}]
-  set index 0
-  dict for {net pins} $loads {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] \
-      -load_pins $pins -location [list $x $y] -buffer_name ${name}_config_buffer_$index
-    set y [expr {$y + $pitch}]
-    incr index
-  }
 
-  # Configuration reset
-  # Left to repair, the reset of RAM tile 3's latches ran through 18 buffers
-  # in series from the synchronizer and missed recovery by 2.48 ns at ss
-  # (runs/top_signoff.rst). Each row's reset buffer stands beside the row's
-  # pointer flop with a buf_4 after it for the row's latches, and the rows
-  # of a tile take the reset from one buffer in the middle of the strip, so
-  # that repair has only the run from the synchronizer to the four tile
-  # buffers left to buffer.
-  set reset_x [expr {double($middle) / $dbu - 26.0}]
-  set resets [dict create]
-  foreach latch [get_cells $name.u_config_rows*g_latch.u_latch.u_latch] {
-    if {![regexp {g_row\\?\[([0-9]+)\\?\]} [get_full_name $latch] -> row]} { error "[get_full_name $latch]: no row in its name" }
-    foreach pin [get_pins -of_objects $latch -filter "lib_pin_name == RESET_B"] {
-      dict lappend resets [list $row [get_full_name [get_nets -of_objects $pin]]] $pin
+    # Write bus copy
+    # Each bit's buffer stands at the same x in every tile, spread over the
+    # middle 60 um of the strip, so that the bit climbs the strip in a
+    # straight line and the bus does not crowd one column of its tracks.
+    set loads [dict create]
+    foreach latch [get_cells ${rows}*g_latch.u_latch.u_latch] {
+      foreach pin [get_pins -of_objects $latch] {
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
-  }
-  if {[llength [lsort -unique [lmap key [dict keys $resets] { lindex $key 0 }]]] != [llength $pairs]} {
-    error "$name: latch resets found in [dict size $resets] rows and nets, [llength $pairs] rows"
-  }
-  set tile_resets [dict create]
-  dict for {key pins} $resets {
-    lassign $key row net
-    set row_y [expr {double([lindex [[lindex $pairs $row 0] getLocation] 1]) / $dbu}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list $reset_x $row_y] -buffer_name ${name}_reset_row_$row
-  }
-  foreach cell [get_cells $name.u_config_rows*u_reset_buffer] {
-    if {![regexp {g_row\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> row]} { error "[get_full_name $cell]: no row in its name" }
-    set inst [sta::sta_to_db_inst $cell]
-    $inst setLocation [um [expr {$reset_x - 6.0}]] [lindex [[lindex $pairs $row 0] getLocation] 1]
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    dict lappend tile_resets [get_full_name [get_nets -of_objects $input]] $input
-  }
-  dict for {net pins} $tile_resets {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list [expr {$reset_x - 18.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
-      -buffer_name ${name}_reset_tile
-  }
+    set spacing [expr {double([$box getDY]) / $dbu / [dict size $loads]}]
+    set y [expr {double([$box yMin]) / $dbu + $spacing / 2}]
+    set index 0
+    foreach net [lsort -dictionary [dict keys $loads]] {
+      set pins [dict get $loads $net]
+      set x [expr {double($middle) / $dbu - 30.0 + 60.0 * $index / max(1, [dict size $loads] - 1)}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -location [list $x $y] -buffer_name ${name}_config_buffer_$index
+      set y [expr {$y + $spacing}]
+      incr index
+    }
 
-  foreach buffer [$block getInsts] {
-    if {![string match ${name}_config_buffer_* [$buffer getName]] && ![string match ${name}_reset_* [$buffer getName]]} continue
-    $buffer setPlacementStatus FIRM
-    lappend held $buffer
+    # Configuration reset
+    # Left to repair, the reset of RAM tile 3's latches ran through 18
+    # buffers in series from the synchronizer and missed recovery by
+    # 2.48 ns at ss (runs/top_signoff.rst). Each row's reset buffer stands
+    # beside the row's pointer flop with a buf_4 after it for the row's
+    # latches, and the rows of a half take the reset from one buffer in the
+    # middle of the strip, which the spine below feeds.
+    set reset_x [expr {double($middle) / $dbu - 20.0}]
+    set resets [dict create]
+    foreach latch [get_cells ${rows}*g_latch.u_latch.u_latch] {
+      if {![regexp {g_row\\?\[([0-9]+)\\?\]} [get_full_name $latch] -> row]} { error "[get_full_name $latch]: no row in its name" }
+      foreach pin [get_pins -of_objects $latch -filter "lib_pin_name == RESET_B"] {
+        dict lappend resets [list $row [get_full_name [get_nets -of_objects $pin]]] $pin
+      }
+    }
+    if {[llength [lsort -unique [lmap key [dict keys $resets] { lindex $key 0 }]]] != [llength $pairs]} {
+      error "$rows: latch resets found in [dict size $resets] rows and nets, [llength $pairs] rows"
+    }
+    set half_resets [dict create]
+    dict for {key pins} $resets {
+      lassign $key row net
+      set row_y [expr {double([lindex [[lindex $pairs $row 0] getLocation] 1]) / $dbu}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list $reset_x $row_y] -buffer_name ${name}_reset_row_$row
+    }
+    foreach cell [get_cells ${rows}*u_reset_buffer] {
+      if {![regexp {g_row\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> row]} { error "[get_full_name $cell]: no row in its name" }
+      set inst [sta::sta_to_db_inst $cell]
+      $inst setLocation [um [expr {$reset_x - 6.0}]] [lindex [[lindex $pairs $row 0] getLocation] 1]
+      hold $inst $half
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      dict lappend half_resets [get_full_name [get_nets -of_objects $input]] $input
+    }
+    dict for {net pins} $half_resets {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [expr {$reset_x - 12.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+        -buffer_name ${name}_reset_tile
+    }
+
+    foreach buffer [$block getInsts] {
+      if {![string match ${name}_config_buffer_* [$buffer getName]] && ![string match ${name}_reset_* [$buffer getName]]} continue
+      hold $buffer $half
+    }
+    puts "$name: [llength $pairs] rows and [dict size $loads] configuration nets held in the $half strip, [dict size $half_resets] reset buffer for the rows"
   }
-  puts "$name: [llength $pairs] rows and [dict size $loads] configuration nets held in the west strip, [dict size $tile_resets] reset buffer for the rows"
 }
 
-# Configuration reset spine
+# Configuration reset spines
 # With a buffer a tile, repair still strung 15 buffers in series from the
 # synchronizer up the strip to RAM tile 3 (recovery -0.64 ns at ss,
 # runs/top_signoff.rst), because the reset net also feeds the partitions
-# and the controller on the way. A spine of buf_8 cells beside the tile
-# buffers, each driving its tile's buffer and the next one up, carries the
-# reset up the strip, and repair buffers only the run to its foot.
-set spine_loads {}
-foreach sram [lreverse $srams] {
-  set name [lindex [split [$sram getName] .] 0]
-  set tile_buffer ""
-  foreach inst [$block getInsts] {
-    if {[string match ${name}_reset_tile* [$inst getName]]} { set tile_buffer $inst }
+# and the controller on the way. In each strip a spine of buf_8 cells
+# beside the halves' buffers, each driving its half's buffer and the next
+# one up, carries the reset up the strip, and its foot is fed from the band
+# below (strip feeds).
+foreach half {west east} {
+  set spine_loads {}
+  foreach sram [lreverse $srams] {
+    set name [lindex [split [$sram getName] .] 0]_$half
+    set half_buffer ""
+    foreach inst [$block getInsts] {
+      if {[string match ${name}_reset_tile* [$inst getName]]} { set half_buffer $inst }
+    }
+    if {$half_buffer eq ""} { error "$name: no reset buffer for the rows" }
+    lassign [$half_buffer getLocation] x y
+    set loads [concat [list [sta::find_pin [[$half_buffer findITerm A] getName]]] $spine_loads]
+    set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+      -location [list [expr {double($x) / $dbu - 6.0}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_reset_spine -net_name ${name}_reset_spine_net]
+    set spine [$block findInst [get_full_name $spine]]
+    hold $spine $half
+    set spine_loads [list [sta::find_pin [[$spine findITerm A] getName]]]
   }
-  if {$tile_buffer eq ""} { error "$name: no reset buffer for the rows" }
-  lassign [$tile_buffer getLocation] x y
-  set loads [concat [list [sta::find_pin [[$tile_buffer findITerm A] getName]]] $spine_loads]
-  set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
-    -location [list [expr {double($x) / $dbu - 12.0}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${name}_reset_spine -net_name ${name}_reset_spine_net]
-  set spine [$block findInst [get_full_name $spine]]
-  $spine setPlacementStatus FIRM
-  lappend held $spine
-  set spine_loads [list [sta::find_pin [[$spine findITerm A] getName]]]
 }
+
+# Links between the strips
+# The forwarded write word runs between the halves that hold its parts,
+# the port 1 read and forward flags back to the west half, and the word
+# pointer from each half to the next, 36 wires a tile row. Each crosses its
+# SRAM on met5 in a row of its own, on the second track of a crossing's row
+# where there are enough of them (strip_link_rows), so it leaves through a
+# kept buf_8 held against the SRAM at that row's height on its driver's
+# side, which drives the wire alone. The port 0 request bits go to the SRAM
+# pins as well and run through the gap instead.
+set links [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^u_ram_tile_\d\.u_(west|east)\.} [$inst getName] -> half]} continue
+  if {[regexp {\.u_west\.request} [$inst getName]]} continue
+  set other [expr {$half eq "west" ? "east" : "west"}]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[regexp "^u_ram_tile_(\\d)\\.u_$other\\." [[$iterm getInst] getName] -> tile]} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  if {[llength [lsort -unique [lmap iterm $far { lindex [split [[$iterm getInst] getName] .] 0 }]]] != 1} {
+    error "[$net getName] reaches the $other half of more than one tile"
+  }
+  dict lappend links $tile [list [$inst getName] $half $far]
+}
+set link_rows [strip_link_rows]
+dict for {tile wires} $links {
+  lassign [lindex $link_rows $tile] rows others
+  set count [llength $wires]
+  if {$count > [llength $rows]} { set rows [lsort -integer [concat $rows $others]] }
+  if {$count > [llength $rows]} { error "u_ram_tile_$tile: $count links between the strips, [llength $rows] rows for them" }
+  set wires [lsort -dictionary -index 0 $wires]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $wires $index] source half far
+    set row [lindex $rows [expr {$count > 1 ? round($index * double([llength $rows] - 1) / ($count - 1)) : 0}]]
+    set row_y [expr {$row * $gcell + $gcell / 2}]
+    set row_y [expr {$row_y - ($row_y - [$core yMin]) % $row_height}]
+    if {$half eq "west"} {
+      set x [expr {[$column xMin] - [um 28.0]}]
+    } else {
+      set x [expr {[$column xMax] + [um 6.0]}]
+    }
+    set x [expr {$x - ($x - [$core xMin]) % $site}]
+    set name u_ram_tile_${tile}_strip_link
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -load_pins [lmap iterm $far { sta::find_pin [$iterm getName] }] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set cell [$block findInst [get_full_name $buffer]]
+    $cell setLocation $x $row_y
+    hold $cell $half
+    [[$cell findITerm X] getNet] setDoNotTouch 1
+    dict set select_masters [$cell getName] [[$cell getMaster] getName]
+
+    # A single load on the far side is held against the SRAM in the same
+    # row, so that the placer does not draw it over to the driver's strip.
+    set load [[lindex $far 0] getInst]
+    if {[llength $far] == 1 && [$load getPlacementStatus] ne "FIRM"} {
+      if {$half eq "west"} {
+        set load_x [expr {[$column xMax] + [um 2.0]}]
+      } else {
+        set load_x [expr {[$column xMin] - [um 20.0] - [[$load getMaster] getWidth] - [um 2.0]}]
+      }
+      $load setLocation [expr {$load_x - ($load_x - [$core xMin]) % $site}] $row_y
+      hold $load [expr {$half eq "west" ? "east" : "west"}]
+    }
+  }
+  puts "u_ram_tile_$tile: $count links between the strips on [llength $rows] free met5 rows over its SRAM"
+}
+
+# SRAM read data
+# A dout pin is rated for 27.6 fF, and its read bit runs across the gap to
+# the read data registers of both halves. Each pin's buf_8 is held in the
+# gap about 17 um off its edge, clear of the edge's pin-access rows, and
+# is kept once placed, so that repair neither removes nor moves it.
+set read_buffers {}
+foreach inst $srams {
+  set sram_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set buffer ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[regexp {\.u_sram\.g_read\\?\[\d+\\?\]\.u_port[01]_buffer$} [[$load getInst] getName]]} { set buffer [$load getInst] }
+    }
+    if {$buffer eq "" || [llength [[$iterm getNet] getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] does not drive its read buffer alone"
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    set y [expr {[$pin yMin] <= [$sram_box yMin] ? [$sram_box yMin] - 7 * $row_height : [$sram_box yMax] + 6 * $row_height}]
+    $buffer setLocation [expr {$x - ($x - [$core xMin]) % $site}] [expr {$y - ($y - [$core yMin]) % $row_height}]
+    $buffer setPlacementStatus FIRM
+    lappend held $buffer
+    lappend read_buffers $buffer $iterm
+  }
+}
+if {[llength $read_buffers] != 4 * 64 * 2} { error "[expr {[llength $read_buffers] / 2}] SRAM read buffers found, 256 expected" }
+puts "[expr {[llength $read_buffers] / 2}] SRAM read buffers held beside their pins"
+
+# Read data at the gaps' mouths
+# The placer's wire model runs straight over the SRAM, so it put the read
+# data loads of both halves at mid-height beside the SRAM, and global route
+# took some read bits through the other gap, up to 2.2 times their
+# Manhattan length. Each read buffer's load in each half is held in that
+# half's strip beside the buffer's own gap: port 0 read data in the four
+# rows under its SRAM, port 1 read data in the four rows over it, eight
+# loads a row, so that every read bit runs straight along its gap.
+set mouth_columns 8
+set mouth_rows 4
+set groups [dict create]
+foreach {buffer iterm} $read_buffers {
+  set sram [$iterm getInst]
+  set port [expr {[string match dout0* [[$iterm getMTerm] getName]] ? 0 : 1}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach load [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$load isInputSignal] || ![regexp {^u_ram_tile_\d\.u_(west|east)\.} [[$load getInst] getName] -> half]} continue
+    dict lappend groups [list [$sram getName] $port $half] [list $pin_x [$load getInst]]
+  }
+}
+set load_pitch [um 10.0]
+dict for {key loads} $groups {
+  lassign $key sram_name port half
+  set box [[$block findInst $sram_name] getBBox]
+  if {[llength $loads] > $mouth_columns * $mouth_rows} { error "$key: [llength $loads] read loads for [expr {$mouth_columns * $mouth_rows}] places" }
+  set index 0
+  foreach entry [lsort -integer -index 0 $loads] {
+    set load [lindex $entry 1]
+    if {[$load getPlacementStatus] eq "FIRM"} continue
+    set slot_column [expr {$index % $mouth_columns}]
+    set slot_row [expr {$index / $mouth_columns}]
+    if {$half eq "west"} {
+      set x [expr {[$box xMin] - [um 20.0] - ($mouth_columns - $slot_column) * $load_pitch}]
+    } else {
+      set x [expr {[$box xMax] + [um 2.0] + $slot_column * $load_pitch}]
+    }
+    if {$port == 0} {
+      set y [expr {[$box yMin] - (2 + $slot_row) * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + (1 + $slot_row) * $row_height}]
+    }
+    $load setLocation [expr {$x - ($x - [$core xMin]) % $site}] [expr {$y - ($y - [$core yMin]) % $row_height}]
+    hold $load $half
+    incr index
+  }
+}
+puts "read data loads held at the gaps' mouths: [dict size $groups] groups"
+
+# Port 0 request to the east half
+# The port 0 enable, write and address reach the SRAM's west and bottom
+# pins and the east half's address compare, through the gap under the
+# SRAM. Each gets a buf_4 held at the gap's east mouth for the east half's
+# loads, so that the wire runs straight along the gap and the compare
+# gathers at its end.
+set requests 0
+foreach sram $srams {
+  set tile [lindex [split [$sram getName] .] 0]
+  set box [$sram getBBox]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $tile.u_west.request* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend nets [[$inst findITerm Q] getNet]
+    }
+  }
+  set index 0
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match $tile.u_east.* [[$iterm getInst] getName]]} { lappend loads [sta::find_pin [$iterm getName]] }
+    }
+    if {![llength $loads]} continue
+    set x [expr {double([$box xMax]) / $dbu + 2.0}]
+    set y [expr {double([$box yMin]) / $dbu - 18.0 - 3.0 * $index}]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location [list $x $y] \
+      -buffer_name ${tile}_request -net_name ${tile}_request_net]
+    hold [$block findInst [get_full_name $buffer]] east
+    incr index
+    incr requests
+  }
+}
+puts "$requests port 0 request bits buffered at the east mouths of the gaps"
+
+# Strip feeds
+# The write bus, the pointer into the column, the resets, test_mode and
+# scan_en reach the halves from the leg. Each such net gets a buf_8 at the
+# foot of each strip that takes the strip's loads, so that it comes up its
+# own strip from the band and never crosses the column through a gap.
+# Clocks get their own spines in the tree stage.
+set feeds [dict create]
+dict for {name half} $strip_of {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked] || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set source [$driver getInst]
+      if {[dict exists $strip_of [$source getName]] || [string match u_ram_tile_* [$source getName]]} continue
+      if {[[$source getMaster] isBlock] || [string match *__conb_* [[$source getMaster] getName]]} continue
+    }
+    dict lappend feeds [list [$net getName] $half] [sta::find_pin [$iterm getName]]
+  }
+}
+# Each feed stands under the mean x of its held loads, within the middle
+# 60 um of the strip, in one of the ten rows above the band.
+set feed_count [dict create west 0 east 0]
+dict for {key pins} $feeds {
+  lassign $key net half
+  set index [dict get $feed_count $half]
+  set middle [dict get $strip_middle $half]
+  set xs {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] getPlacementStatus] eq "FIRM"} { lappend xs [lindex [$iterm getAvgXY] 1] }
+  }
+  set x [expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : $middle}]
+  set x [expr {max($middle - [um 30.0], min($middle + [um 30.0], $x)) / double($dbu)}]
+  set y [expr {double($band_top + (1 + $index % 10) * $row_height) / $dbu}]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name ${half}_strip_feed -net_name ${half}_strip_feed_net]
+  hold [$block findInst [get_full_name $buffer]] $half
+  dict incr feed_count $half
+}
+puts "strip feeds: [dict get $feed_count west] west, [dict get $feed_count east] east, for [lsort -unique [lmap key [dict keys $feeds] { lindex $key 0 }]]"
 
 # I/O runs
 # The run of an input register is its output net to the tile's south pins,
@@ -432,37 +649,6 @@ foreach {inst x} $io_registers {
 }
 puts "$repeaters repeaters on the I/O runs"
 
-# SRAM read data
-# A dout pin is rated for 27.6 fF, and its read data runs to the RAM tile in
-# the west strip: the first top sign-off run found up to 146 fF on it. Each
-# dout pin drives one buffer held in the gap about 17 um off its edge, clear
-# of the edge's pin-access rows, and the buffer drives the rest of the net. The buffers are kept once placed, so
-# that repair neither removes nor moves them.
-set read_buffers {}
-foreach inst $srams {
-  set sram_box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend loads [sta::find_pin [$load getName]] }
-    }
-    if {![llength $loads]} continue
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {[$pin yMin] <= [$sram_box yMin] ? [$sram_box yMin] - 7 * $row_height : [$sram_box yMax] + 6 * $row_height}]
-    set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]read_buffer
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
-    set cell [$block findInst [get_full_name $buffer]]
-    $cell setPlacementStatus FIRM
-    lappend held $cell
-    lappend read_buffers $cell $iterm
-  }
-}
-if {![llength $read_buffers]} { error "no SRAM read data buffered" }
-puts "[expr {[llength $read_buffers] / 2}] SRAM read data pins buffered at the pin"
-
 set held_names [lmap inst $held { $inst getName }]
 
 # Global placement
@@ -476,13 +662,19 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 unset_dont_touch $scan_enable
 
 # Scan chains of the top's own flops
-set scan_chains {{scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]}}
+set scan_chains {}
+foreach chain $top_chains { lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
+puts "[llength $scan_chains] top scan chains: [join [lmap pair $scan_chains { lindex $pair 0 }] {, }]"
 set scan_chain_file $::env(TOP_BUILD)/scan_chains.txt
 # The scan ports keep a budget in the user and config modes, where a chain's
 # end flops are port registers, so the chains start and end on I/O registers,
 # which are clocked apart for pin timing. Ends in the RAM tiles missed the
 # port skew limit by 0.10 ns (runs/top_signoff.rst).
 set scan_port_flops u_io_tile_*
+# A chain that ran from strip to strip would cross the RAM column at every
+# strip of its order, through a gap or round it, so each chain keeps to one
+# side of the column's middle until that side's flops are done.
+set scan_sides [expr {([$column xMin] + [$column xMax]) / 2}]
 source flow/common/scan_stitch.tcl
 set removed {}
 foreach name $held_names {
@@ -524,7 +716,9 @@ foreach {cell iterm} $read_buffers { $cell setDoNotTouch 1 }
 # Detailed placement
 # Repair buffers that land in the empty gaps of the RAM column are up to
 # 340 um from a row, beyond the legalizer's stock reach of 500 sites.
+set column_blockages [keep_out_of_column]
 detailed_placement -max_displacement {1600 100}
+release_column $column_blockages
 optimize_mirroring
 check_placement -verbose
 

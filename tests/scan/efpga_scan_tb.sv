@@ -2,15 +2,15 @@
 `timescale 1ns / 1ps
 module efpga_scan_tb;
 
-  localparam int CHAINS = 7;
+  localparam int CHAINS = 8;
   localparam int MAX_BITS = 4096;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
   logic       test_mode = 1'b1;
   logic       scan_en = 1'b1;
-  logic [6:0] scan_in = '0;
-  wire  [6:0] scan_out;
+  logic [7:0] scan_in = '0;
+  wire  [7:0] scan_out;
 
   wire        s_axi_awready;
   wire        s_axi_wready;
