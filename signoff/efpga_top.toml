@@ -34,10 +34,6 @@ name = "efpga_partition"
 lef = "$top_build/partition/efpga_partition.lef"
 gds = "$partition_gds"
 lib = { slow = "$partition_views/efpga_partition_ss.lib", typical = "$partition_views/efpga_partition_tt.lib", fast = "$partition_views/efpga_partition_ff.lib" }
-# Gate-level runs take the partition's routed netlist in place of its RTL.
-# sim.delay_ps reaches only the top's own cells, so the 50 ps of the
-# partition's own netlist runs on its two loop-cut cells come with the model.
-model = ["$partition_views/efpga_partition.v", "signoff/efpga_loop_cut_cells.v"]
 
 # The SRAM inputs' 0.04 ns slew limit is met by no cell of the kit. They are
 # held to the constraints' 0.75 ns instead.
