@@ -50,7 +50,7 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=axi_rules",

@@ -954,3 +954,40 @@ case simulated.
        the SRAM keeps its contents through user reset (interface, "Read
        pipeline").
      - fixed
+
+Reset ordering
+--------------
+
+A read of the reset paths after the third review found that ``rst_n``
+reached the D inputs of the RAM tiles' input registers between ``clk``
+edges, by two routes. The change that mends it moves every reset onto
+``clk`` edges (specification, "Configuration reset").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 24 20 12
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - X1
+     - ``rst_n`` falls 0.1 ns before a rising ``clk`` edge while user
+       logic writes a RAM tile every cycle. It cleared the run control's
+       user reset flop at once, and that flop is the synchronous clear of
+       the tile's input registers. The configuration latches that select
+       and drive those registers' inputs cleared at the same moment. With
+       wire delays the 53 register bits could take a mix of the old
+       request, 0 and metastable values, and the SRAM then wrote a mixed
+       word to a mixed address.
+     - high
+     - ``rst_n`` reaches only the first stage of a two-flop synchronizer
+       on ``clk``. User reset is asserted on a ``clk`` edge (held at F+3)
+       and the configuration reset a full cycle later, after F+3
+       (interface, "Reset edges").
+     - Bench runs ``reload`` and ``readback`` (reset edges and the SRAM
+       contents after a reset during writes). The top's crossings check
+       on ``rst_n``.
+     - fixed in the RTL

@@ -51,6 +51,16 @@ diffusion of its diode too, and each output pin the diffusion of its
 driver, so that the top's antenna repair sees the nets into and out of
 the partitions.
 
+The RTL instantiates kit flops (``u_write_strobe``, ``u_user_reset``,
+``u_bypass_enable``, the partitions' rank and reset-stage flops) beside RTL
+flops of the same clocks. With the kit's zero-delay primitives, a
+simulator can change a kit flop's output before the RTL flops of the same
+edge sample it. Simulate the RTL with models of the kit cells that have
+flop semantics, such as the sign-off's. From random state, also give the
+two loop-cut cells (``sky130_fd_sc_hd__a222oi_1`` and
+``sky130_fd_sc_hd__mux2_4``) a small delay, because the configuration is
+random until the reset clears it.
+
 The top's Liberty views stand for the user mode and carry no OCV, because
 the SoC derates the block as a whole. The partition's Liberty views are
 written from its port budgets without case analysis, with its built tree
@@ -126,8 +136,8 @@ the leg:
      - last x (um)
      - region in the script (um)
    * - ``clk``, ``rst_n``, ``cfg_phase``, ``test_mode``, ``scan_en``,
-       ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 19
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 21
      - 2,604.29
      - 2,629.13
      - 2,603.02 to 2,663.02
@@ -200,50 +210,54 @@ Resets
 ------
 
 The block has one reset pin, ``rst_n``, active low. It may fall and rise at
-any time, because it is released through a synchronizer in each clock
-domain. The SoC can't reset one domain alone through it, but the domains
-come out of reset at different times, and user logic has a reset of its
-own under software control.
+any time: it reaches only the first stage of a two-flop synchronizer on
+``clk``, and every reset of the block follows from that synchronizer on
+``clk`` edges. The SoC can't reset one domain alone through it, but the
+domains come out of reset at different times, and user logic has a reset
+of its own under software control. Edges are counted from F, the first
+rising ``clk`` edge after ``rst_n`` falls, and R, the first after it rises.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 20 22 22 36
 
    * - reset
+     - asserted
      - released
      - what it clears, and what keeps working
-   * - ``rst_n`` (pin)
-     - asserted at once, asynchronously
-     - every register and configuration latch, through the three resets
-       below
    * - ``clk`` domain
-     - at the second rising ``clk`` edge after ``rst_n`` rises
-     - the divider, ``cfg_phase`` (to 1) and the run control, which
-       asserts the user reset
-   * - configuration (``cfg_clk`` domain)
-     - at the second rising ``cfg_clk`` edge, the fifth of ``clk``
-     - the AXI slave, the controller's registers (``CONTROL.RUN`` to 0),
-       every word pointer and every configuration latch (in the partitions
-       one ``cfg_clk`` edge later)
+     - after F+1
+     - after R+1
+     - the run control, which asserts the user reset
    * - user reset
+     - after F+2, held at F+3
      - when software sets ``CONTROL.RUN``
      - tile flops, I/O and RAM tile registers, and every bypass. The
        configuration store and the AXI slave keep working.
+   * - configuration (``cfg_clk`` domain)
+     - after F+3
+     - at R+4, the first rising edge of ``cfg_clk``
+     - the AXI slave, the controller's registers (``CONTROL.RUN`` to 0),
+       every word pointer and every configuration latch (in the partitions
+       released one ``cfg_clk`` edge later). ``cfg_clk`` stops low and
+       ``cfg_phase`` is 1 from F+4 until R+4.
 
-The user registers clear through their D inputs, so ``clk`` must run while
-``rst_n`` is low. Hold ``rst_n`` low for at least two ``clk`` cycles.
-``user_out`` and ``user_irq`` are 0 from the first rising ``clk`` edge
-after ``rst_n`` falls. While the configuration domain is in reset, the
-slave holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, and a transfer in
-flight is lost. The interface specification, section "Clocks and resets",
-gives the cycle at which the first transfer after reset is accepted.
+Every reset acts on ``clk`` edges, so ``clk`` must run while ``rst_n`` is
+low. Hold ``rst_n`` low for at least two ``clk`` cycles. ``user_out`` and
+``user_irq`` are 0 after F+3, and a RAM tile stores the writes that its
+input registers took up to F+2 and no other. While the configuration domain is
+in reset, the slave holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, and
+a transfer in flight is lost. The interface specification, section "Reset
+edges", gives every edge and the cycle at which the first transfer after
+reset is accepted. After power-up, outputs and the configuration are
+undefined until F+3.
 
 After ``rst_n`` the fabric is cleared, which is a valid, empty
 configuration, and user logic stays in reset until software sets
 ``CONTROL.RUN``. Clearing ``CONTROL.RUN`` resets user logic alone, in the
 cycles given in the interface specification, section "User logic release".
-In test mode (``test_mode`` at 1) both synchronizers are held released and
-``rst_n`` has no effect.
+In test mode (``test_mode`` at 1) both domains' resets are held released
+and ``rst_n`` has no effect.
 
 Configuration load and readback
 -------------------------------
@@ -326,7 +340,8 @@ SoC's timing must use.
 
 Inputs are assumed driven by a ``sky130_fd_sc_hd__buf_2`` and outputs
 loaded with 10 fF. ``rst_n`` has no budget. It is bounded to 6.0 ns inside
-the block and has no hold check, because it is asynchronous.
+the block and has no hold check, because it is asynchronous and enters only
+a synchronizer.
 ``test_mode`` and ``scan_en`` are held at 0 in the user and config modes and
 at 1 in shift. ``test_mode`` must change only in a low phase of ``clk`` in
 which ``cfg_phase`` is high.

@@ -25,13 +25,15 @@ clocked by ``clk`` can use it as its clock enable. Its reset value is 1.
 =============== ============================================================
 reset           effect
 =============== ============================================================
-``rst_n``       Asserted asynchronously, released through a synchronizer
-                in each clock domain. Clears every configuration latch,
-                every word pointer, every register of the controller and
-                every user register. User logic stays in reset afterwards,
-                because ``CONTROL.RUN`` resets to 0. The partitions release
-                their word pointers and latches one ``cfg_clk`` edge after
-                the controller (section "Partition ports").
+``rst_n``       Taken on ``clk`` by a two-flop synchronizer, the only cell
+                that it reaches, so it is asserted and released on ``clk``
+                edges in both domains (section "Reset edges"). Clears
+                every configuration latch, every word pointer, every
+                register of the controller and every user register. User
+                logic stays in reset afterwards, because ``CONTROL.RUN``
+                resets to 0. The partitions release their word pointers
+                and latches one ``cfg_clk`` edge after the controller
+                (section "Partition ports").
 user reset      Held while ``CONTROL.RUN`` is 0, and by ``rst_n``. Clears
                 the tile flops and the I/O and RAM tile registers at the
                 next rising ``clk`` edge, and turns every bypass off. The
@@ -42,14 +44,36 @@ User reset is synchronous: it is gated into the D input of every user flop.
 While user logic is in reset every tile output is a cleared flop, so a
 partly loaded configuration can close no loop through a LUT.
 
-While ``rst_n`` is low, ``cfg_phase`` is 1 and the AXI slave holds
-``AWREADY``, ``WREADY`` and ``ARREADY`` low. When ``rst_n`` rises between
-two rising edges of ``clk``, the first rising edge of ``cfg_clk`` falls on
-the third rising edge of ``clk`` after it, so ``cfg_phase`` first falls at
-that edge. A request held valid from the first cycle after ``rst_n`` rises
-is accepted at the fourth rising edge of ``cfg_clk`` (the ninth of
-``clk``) and completes normally. ``BVALID`` and ``RVALID`` fall within one
-``cfg_clk`` cycle of ``rst_n`` falling, and a transfer in flight is lost.
+Reset edges
+~~~~~~~~~~~
+
+Let F be the first rising ``clk`` edge after ``rst_n`` falls. If the fall
+is inside that edge's setup and hold window, F is that edge or the next.
+Counting ``clk`` rising edges from F:
+
+- up to F+2 user logic runs as before: no user register, SRAM input,
+  configuration latch or output port changes because of ``rst_n``;
+- after F+2 the bypass enable is 0 and user reset is asserted, so user
+  reset is held at F+3. Every user register is 0 after F+3, and so are
+  ``user_out`` and ``user_irq``. A RAM tile's input registers take their
+  last request at F+2, which reaches the SRAM at F+3 (section "Read
+  pipeline", with E = F+3), and they take no request at F+3;
+- after F+3 the configuration reset is asserted. The AXI slave, the
+  controller (``CONTROL.RUN`` to 0), every word pointer and every
+  configuration latch, in the partitions too, clear at once. ``BVALID``
+  and ``RVALID`` fall, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low, and
+  a transfer in flight is lost;
+- from F+4 on ``cfg_clk`` is stopped low and ``cfg_phase`` is 1, until the
+  release.
+
+Let R be the first rising ``clk`` edge after ``rst_n`` rises, with the same
+rule for the window. The ``clk`` domain is released after R+1, and user
+reset stays held, because ``CONTROL.RUN`` is 0. The first rising edge of
+``cfg_clk`` falls on R+4 and releases the configuration reset, so
+``cfg_phase`` first falls at that edge. A request held valid from the first
+cycle after ``rst_n`` rises is accepted at the third rising edge of
+``cfg_clk``, R+8. A low of ``rst_n`` that F takes runs the whole sequence;
+if ``rst_n`` rises before F+4, the release counts from R all the same.
 
 ``AWREADY`` stays low while an accepted write address waits for its data,
 and ``WREADY`` stays low while accepted write data waits for its address.
@@ -57,7 +81,8 @@ and ``WREADY`` stays low while accepted write data waits for its address.
 While ``test_mode`` is high, ``cfg_clk`` is ``clk``, ``rst_n`` has no
 effect on either clock domain and no word row stores data. ``FRAME_DATA``
 writes are still accepted, counted and checked against their CRC words,
-one every two ``clk`` cycles. ``cfg_phase`` has no meaning in test mode,
+one every two ``clk`` cycles. A load in test mode stores nothing, and a
+clean one still sets ``CONFIG_VALID``. ``cfg_phase`` has no meaning in test mode,
 and ``test_mode`` must change only in a low phase of ``clk`` in which
 ``cfg_phase`` is high.
 
@@ -76,12 +101,12 @@ data handshakes are complete). Counting ``clk`` rising edges from A:
 
 The bypasses are enabled four cycles ahead of the flops so that the first
 user cycle does not depend on how fast the bypass enable crosses the die.
+A write of ``RUN`` = 1 while ``RUN`` is 1 changes nothing.
 
 When ``CONTROL.RUN`` = 0 is accepted at edge A, the bypass enable falls and
 the user reset is asserted after edge A+1, and every user register is clear
 after edge A+2, so ``user_out`` and ``user_irq`` read 0 from then on. When
-``rst_n`` falls, user reset is asserted at once and ``user_out`` and
-``user_irq`` are 0 after the next rising ``clk`` edge.
+``rst_n`` falls, they read 0 after edge F+3 (section "Reset edges").
 
 Top-level ports
 ---------------
@@ -90,7 +115,7 @@ Top-level ports
 port                width dir   description
 =================== ===== ===== ============================================
 ``clk``             1     in    fabric clock
-``rst_n``           1     in    reset, active low, asynchronous assertion
+``rst_n``           1     in    reset, active low, asynchronous to ``clk``
 ``s_axi_awvalid``   1     in    AXI4-Lite write address channel
 ``s_axi_awready``   1     out
 ``s_axi_awaddr``    12    in
@@ -117,13 +142,13 @@ port                width dir   description
 ``scan_en``         1     in    scan shift enable
 ``test_mode``       1     in    test mode: ``cfg_clk`` replaced by ``clk``,
                                 resets released
-``scan_in``         7     in    one per scan chain
-``scan_out``        7     out   one per scan chain
+``scan_in``         8     in    one per scan chain
+``scan_out``        8     out   one per scan chain
 =================== ===== ===== ============================================
 
 The AXI ports are timed against ``cfg_clk``, as seen at the boundary, and
 the user ports against ``clk``. Scan chains 0 to 3 run through the
-partitions (chain k through partition k), chains 4 to 6 through the top's
+partitions (chain k through partition k), chains 4 to 7 through the top's
 own flops. In the RTL the scan outputs of the top and of the partitions
 are tied low, and the chains are stitched after placement.
 
@@ -495,7 +520,8 @@ Each grid column is one chain of word rows, loaded from the top down by a
 one-hot word pointer. The bitstream holds the columns in the order x = 0,
 1, 2, 3, 4. A logic column holds the tile frames of rows 3, 2, 1 and 0 and
 then its I/O frame. The RAM column holds the RAM frames of RAM tiles 3, 2,
-1 and 0. Every frame is followed in the bitstream by its CRC word. Frames
+1 and 0. A frame's word rows are sent in order, row 0 first, and every
+frame is followed in the bitstream by its CRC word. Frames
 are numbered in bitstream order from 0 (tile (0,3)) to 23 (RAM tile 0 is
 frame 13, x = 3 starts at frame 14).
 
@@ -520,7 +546,7 @@ Loading
 
 A load starts with ``COMMAND.LOAD``. The controller clears every word
 pointer, places the token at the top row of column 0 and clears
-``CONFIG_VALID`` and ``CRC_ERROR``. Each word written to ``FRAME_DATA`` is
+``CONFIG_VALID``, ``CRC_ERROR`` and ``ERROR_FRAME``. Each word written to ``FRAME_DATA`` is
 then the next word of the bitstream. A data word is driven on
 ``cfg_wdata`` with ``cfg_write`` in the first ``cfg_clk`` cycle after it is
 accepted, the row that holds the token stores it in the high phase of the
@@ -578,13 +604,22 @@ Requests that meet
 Every case in which two requests meet on one address or resource has a
 fixed outcome. A request that gets SLVERR changes nothing.
 
+A write takes effect at the ``cfg_clk`` edge that completes its second
+handshake. A read takes effect at the first edge, from its address
+handshake on, at which no write takes effect, no word row is written and no
+pointer is cleared or moved. A read and a write whose handshakes complete
+at the same edge are therefore done write first, and the read sees the
+written value. AXI4 sets no order between the two channels, so a read
+taken while the slave cannot take a write (``BVALID`` waiting for
+``BREADY``) returns the value from before that write. A read that waits
+can be overtaken by a write accepted after it: a ``READBACK_DATA`` read
+accepted before a ``COMMAND.READBACK`` write returns word 0 of the
+restarted pass. During a load at full rate a read waits for the cycle
+after the next CRC word, at most F + 1 words.
+
 ======================================================= ==========================================
 case                                                    outcome
 ======================================================= ==========================================
-AXI read and write valid in the same cycle              the write is taken first, then the read;
-                                                        the read sees the written value
-a read accepted while a write waits for its data or     the read is executed without waiting and
-its address                                             returns the value from before the write
 write to a RO register, read of a WO register,          SLVERR (read data 0)
 offset above 0x01C
 ``FRAME_DATA`` written while ``LOADING`` is 0           SLVERR; this covers every write while user
@@ -598,6 +633,7 @@ offset above 0x01C
 ``COMMAND.READBACK`` while ``READBACK_ACTIVE``          readback restarts at word 0
 ``READBACK_DATA`` read while ``READBACK_ACTIVE`` is 0   SLVERR, data 0
 ``COMMAND`` with both bits set                          LOAD alone
+``COMMAND`` with neither bit set                        nothing
 RAM port 0 write and port 1 read of one address in one  port 1 returns the written word
 cycle
 RAM port 0 write                                        port 0 read data register holds

@@ -266,11 +266,12 @@ and returns the selected row over an AND-OR bus that merges down each
 column. Only one token is in the fabric at a time, so the merged bus always
 carries one row, and readback needs no storage of its own.
 
-``rst_n`` clears the configuration latches asynchronously, through the
-stages of section "Configuration reset" below. The fabric then starts in
+``rst_n`` clears the configuration latches through the stages of section
+"Configuration reset" below, a full ``clk`` cycle after user reset is held,
+so that no latch that selects or drives a RAM tile's input changes while
+the tile's input registers still take requests. The fabric then starts in
 the cleared state, which has no loop through a LUT and no track connected
-to another. This matters in simulation too, because random latch contents
-would close inverting loops through the routing.
+to another.
 
 The bitstream has 16 tile frames, 4 I/O frames and 4 RAM frames, each
 followed by a CRC word (interface, section "Columns and frames"). An I/O
@@ -304,7 +305,12 @@ together. ``cfg_phase`` tells the SoC's AXI master which ``clk`` edges are
 ``cfg_clk`` edges (integration notes). In test mode a clock multiplexer
 replaces ``cfg_clk`` by ``clk``, so all scan flops shift on one clock.
 
-``rst_n`` resets everything and clears the configuration. The user reset
+``rst_n`` resets everything and clears the configuration. It reaches only
+the first stage of a two-flop synchronizer on ``clk``, and every reset
+follows from that synchronizer on ``clk`` edges, in the order of the
+interface, section "Reset edges": user reset first, the configuration
+reset a cycle later. So no register input and no SRAM input changes
+between two rising ``clk`` edges because of ``rst_n``. The user reset
 holds only the ``clk`` domain (tile flops, I/O and RAM tile registers)
 while the configuration store and the AXI slave keep working, and it
 follows ``CONTROL.RUN`` (interface, section "Clocks and resets"). It is
@@ -397,8 +403,8 @@ reason again beside its exception.
    * - ``set_max_delay`` of 6.0 ns without clock latency and no hold
        check on ``rst_n`` (top)
      - every mode
-     - ``rst_n`` is asserted asynchronously and released through a
-       synchronizer in each domain.
+     - ``rst_n`` is asynchronous and enters only the first stage of the
+       ``clk`` synchronizer.
 
 The placement, clock tree and routing stages repair against one flow
 constraint file at each level. The partition's holds only ``test_mode``,
@@ -432,8 +438,8 @@ top's final database is its detailed route's.
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
-The configuration reset is asserted at once and released on ``cfg_clk``
-edges, in the stages below.
+The configuration reset is asserted and released on ``clk`` edges, in the
+stages below.
 
 .. list-table::
    :header-rows: 1
@@ -441,18 +447,28 @@ edges, in the stages below.
 
    * - stage
      - cells
-     - release and loads
-   * - synchronizer
-     - ``u_clocking.u_cfg_reset_sync``, two flops on ``cfg_clk`` and an
-       ``or2`` with ``test_mode``
-     - Second ``cfg_clk`` edge after ``rst_n`` rises. Drives the AXI slave,
-       the controller, the word rows of the RAM and I/O tiles and the
-       partitions' ``cfg_rst_n`` pins.
+     - assertion, release and loads
+   * - ``clk`` synchronizer
+     - ``u_clocking.u_clk_reset_sync``, two flops on ``clk`` with
+       ``rst_n`` at the first stage's D, and an ``or2`` with
+       ``test_mode``
+     - Falls after F+1 and rises after R+1 (interface, section "Reset
+       edges"). Drives the run control's D inputs and ``cfg_hold``.
+   * - hold
+     - ``u_clocking.cfg_hold``, two flops on ``clk``
+     - Falls after F+3 and rises after R+3. Clears the next stage at once,
+       stops the divider low and holds ``cfg_phase`` at 1.
+   * - configuration stage
+     - ``u_clocking.u_cfg_reset_sync``, a ``dfrtp`` on ``cfg_clk`` with D
+       tied to 1, and an ``or2`` with ``test_mode``
+     - Cleared after F+3, released at R+4, the first ``cfg_clk`` edge.
+       Drives the AXI slave, the controller, the word rows of the RAM and
+       I/O tiles and the partitions' ``cfg_rst_n`` pins.
    * - partition stage
      - ``u_cfg_reset_stage``, a ``dfrtp`` with D tied to 1, and
        ``u_cfg_reset_bypass``, an ``or2`` with ``test_mode``
-     - Next ``cfg_clk`` edge after ``cfg_rst_n`` rises. Drives the four
-       tile buffers.
+     - Cleared with ``cfg_rst_n``, released at the next ``cfg_clk`` edge
+       after ``cfg_rst_n`` rises. Drives the four tile buffers.
    * - tile buffer
      - ``g_reset_column[c].g_reset_row[r].u_cfg_reset_buffer``, one
        ``buf_8`` a tile
@@ -462,14 +478,20 @@ edges, in the stages below.
        row
      - Drives the row's latches. The RAM and I/O tiles have these too.
 
-The partition's stage puts the release on a flop of its own ``cfg_clk``
-tree, so the recovery check at the latches starts inside the partition, on
-a short buffer tree, and not at the port after the run from the leg. It
-releases the partition's pointers and latches one ``cfg_clk`` edge after
-the controller, which is still before the first command can reach them
-(interface, section "Partition ports"). The ``clk`` domain has a
-synchronizer of its own (``u_clocking.u_clk_reset_sync``), which releases
-the divider, ``cfg_phase`` and the run control.
+The configuration stage's clear comes from ``clk`` registers, so it is
+timed against ``cfg_clk`` as a recovery and removal check from the hold
+stage, and one flop suffices. The partition's stage puts the release on a
+flop of its own ``cfg_clk`` tree, so the recovery check at the latches
+starts inside the partition, on a short buffer tree, and not at the port
+after the run from the leg. It releases the partition's pointers and
+latches one ``cfg_clk`` edge after the controller, which is still before
+the first command can reach them (interface, section "Partition ports").
+
+The hold stage puts a full ``clk`` cycle between the user reset and the
+configuration reset. The user reset is held at F+3, so at that edge a RAM
+tile's input registers take no request, and from then on their D inputs
+are 0 whatever the tracks and selects do. The configuration latches that
+select and drive those inputs clear only after F+3.
 
 User logic release
 ~~~~~~~~~~~~~~~~~~
@@ -1362,13 +1384,13 @@ the top. Configuration latches are not scanned, since readback tests them.
      - 64 tile output flops on ``clk``, and on ``cfg_clk`` the 128
        word-pointer flops, the 32 rank flops and the reset stage. One
        lockup latch.
-   * - 4 to 6
-     - the top, 341, 341 and 339
-     - 1,021 flops. Chain 4 changes tree once.
+   * - 4 to 7
+     - the top, 322, 323, 323 and 314
+     - 1,282 flops. Chain 4 changes tree once.
 
-The interface fixes seven chains (``scan_in`` and ``scan_out`` are 7 bits
-wide) and assigns chains 0 to 3 to the partitions in its section "Fabric
-grid". A chain changes clock tree at most once, from ``cfg_clk`` to ``clk``
+``scan_in`` and ``scan_out`` are 8 bits wide, one bit a chain. The
+interface assigns chains 0 to 3 to the partitions in its section "Fabric
+grid", and the layout flow makes a top chain of every other scan port. A chain changes clock tree at most once, from ``cfg_clk`` to ``clk``
 or back, through a lockup latch (``dlxtn``) that the project's stitching
 adds after global placement. Within a tree the flops are taken in horizontal
 strips, alternately east and west, and a synchronizer's first stage is kept
@@ -1474,7 +1496,7 @@ The project's own scripts cover what ``signoff`` does not measure.
        distance of the port registers from their mean arrival, for each
        level and the flat design at the slow and fast corners.
    * - scan shift simulation
-     - A pattern through each of the seven chains.
+     - A pattern through each of the eight chains.
    * - four-state simulation
      - Icarus, with no control output unknown after reset.
    * - floorplan check

@@ -1,4 +1,7 @@
-// Reset synchronizer: asserted asynchronously, released on the second clock edge
+// Reset synchronizer: rst_n reaches only the first stage's D input, so the
+// reset is asserted and released on clock edges, two edges after rst_n
+// changes. Nothing else sees rst_n, so no register or SRAM input can change
+// between two rising edges because of it.
 module efpga_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -8,12 +11,8 @@ module efpga_reset_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n};
   end
 
   // Test mode holds the reset released so that scan shift sees no reset edge.

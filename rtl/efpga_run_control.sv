@@ -3,6 +3,9 @@
 // which is safe because cfg_clk is clk divided by two. The bypass enable
 // follows RUN and the user reset is released four clk cycles later, so every
 // bypass is on before the first user cycle. Clearing RUN drops both at once.
+// The clk domain reset clears all three through their D inputs, so user
+// reset is asserted on a clk edge, like every other change of the user
+// registers' D inputs.
 module efpga_run_control (
   input  logic clk,
   input  logic rst_n,
@@ -13,29 +16,27 @@ module efpga_run_control (
 
   logic [2:0] release_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_delay <= '0;
-    end else begin
-      release_delay <= {release_delay[1:0], cfg_bypass_en} & {3{run}};
-    end
+  logic run_allowed;
+
+  assign run_allowed = run & rst_n;
+
+  always_ff @(posedge clk) begin
+    release_delay <= {release_delay[1:0], cfg_bypass_en} & {3{run_allowed}};
   end
 
   // The bypass enable and user reset are kept flops, so that the constraints
   // can name them: the bypass enable's multicycle path starts at one, and the
   // config mode holds both outputs at 0.
-  sky130_fd_sc_hd__dfrtp_1 u_bypass_enable (
-    .CLK     (clk),
-    .D       (run),
-    .RESET_B (rst_n),
-    .Q       (cfg_bypass_en)
+  sky130_fd_sc_hd__dfxtp_1 u_bypass_enable (
+    .CLK (clk),
+    .D   (run_allowed),
+    .Q   (cfg_bypass_en)
   );
 
-  sky130_fd_sc_hd__dfrtp_1 u_user_reset (
-    .CLK     (clk),
-    .D       (release_delay[2] & run),
-    .RESET_B (rst_n),
-    .Q       (user_rst_n)
+  sky130_fd_sc_hd__dfxtp_1 u_user_reset (
+    .CLK (clk),
+    .D   (release_delay[2] & run_allowed),
+    .Q   (user_rst_n)
   );
 
   // Release order

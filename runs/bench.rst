@@ -176,3 +176,106 @@ Not checked by the bench: that the
 SRAM keeps its contents through user reset and that a write in the last
 cycle before it is stored, since every case writes each word before it
 reads it.
+
+Reset edges
+-----------
+
+Before the mend, ``rst_n`` cleared the ``clk`` reset synchronizer at once,
+so the user reset fell between two ``clk`` edges while the configuration
+latches that select and drive a RAM tile's input registers were cleared at
+the same moment. With wire delays the 53 input register bits could take a
+mix of the old request, 0 and metastable values at the next edge, and the
+SRAM would write a mixed word to a mixed address. The mended RTL takes
+``rst_n`` into the first stage of a two-flop synchronizer alone, and every
+reset follows on ``clk`` edges as the interface specification gives them in
+section "Reset edges".
+
+The bench's reset checks were written against the old edges, and on the
+mended RTL the ``reload`` and ``readback`` runs failed:
+
+.. code-block:: text
+
+   ERROR at 103277.9 ns: BVALID or RVALID still high one cfg_clk cycle after rst_n fell
+   ERROR at 42344.5 ns: cfg_phase first fell 5 clk cycles after rst_n rose, expected 3
+   ERROR at 42472.7 ns: user outputs 22bc1269a92aa8f2 7 while user logic is held in reset (cycle 3281)
+
+The bench now counts every reset check from F and R, as the section does.
+These checks changed with the edges:
+
+================================================ ================================================
+before                                           now
+================================================ ================================================
+``BVALID`` and ``RVALID`` low at the second      AXI outputs unchanged at F, F+1 and F+2,
+falling ``clk`` edge after ``rst_n`` falls       ``BVALID``, ``RVALID`` and the readys low after
+                                                 F+3 and F+4
+readys and valids low and ``cfg_phase`` 1 from   readys and valids low from F+3, ``cfg_phase`` 1
+the third falling edge with ``rst_n`` low        from F+4
+``cfg_phase`` first falls 3 edges after the edge ``cfg_phase`` first falls at R+4, and the
+before the rise, first access 9 edges after it   first access is accepted at R+8
+user outputs 0 after the first edge after the    outputs compared with the vectors up to F+2
+fall                                             and 0 from F+3, for running user logic
+outputs 0 from the first edge after power-up     outputs 0 from F+3 after power-up
+================================================ ================================================
+
+Two checks were added to every ``rst_n`` fall: no output port may change
+between the fall and the next rising ``clk`` edge, and ``cfg_phase`` must
+keep toggling up to F+2. The falls now come at three points in the cycle:
+0.5 ns after a rising edge (``reload``), 1.0 ns before the next one
+(``readback``) and 0.4 of the period after it (the new test).
+
+The new test ends the ``axi_rules`` run. The case
+``tests/cases/ram_reset.cfg`` routes every input of RAM tile 0 straight from
+``user_in`` and its port 1 read data to ``user_out[63:32]``. Port 0 writes
+addresses 0 to 31 with random data in every cycle, and a second pass starts
+at cycle 32. ``rst_n`` falls in cycle 40 of that pass. After the reset the
+bench loads the case again and has port 1 read the 32 addresses, and each
+word must be the one that the input registers took last up to F+2 (cycles
+0 to 42 of the case), so words 0 to 10 hold the second pass and words 11 to
+31 the first.
+
+On the RTL before the mend (commit 011725d, a copy of the tree with its three
+files) the bench fails in three runs:
+
+.. code-block:: text
+
+   ERROR at 121865.6 ns: output ports changed 0.00 ns after rst_n fell, before the next rising clk edge: 00000000000550b828600000000080, were 18800000940550b828600000000000
+   ERROR at 121879.7 ns: AXI outputs 00000000000 at F+0, were 18800000940 when rst_n fell
+   ERROR at 122200.2 ns: cfg_phase first fell at R+2, expected R+4
+   ERROR at 122290.0 ns: ram_reset cycle 42: user_out 0000000000000000 user_irq 0, expected 9ffb0ad800000000 0
+   ERROR at 153827.2 ns: ram_reset after rst_n cycle 13: user_out 550b828600000000 user_irq 0, expected 54f2f0c200000000 0
+
+The last line shows address 8 still holding its first-pass word. The old
+RTL stored the writes of cycles 0 to 39, three fewer than the specification
+asks for, and addresses 8, 9 and 10 read back wrong. Two scratch copies of
+the mended RTL were also run: with the configuration reset one edge later,
+``reload`` and ``axi_rules`` stopped on "AXI ready or valid high after
+F+3", and with the user reset one edge later, ``axi_rules`` stopped on a
+user output at F+3 and on address 11 holding its second-pass word.
+
+========================= ============== ============================= ================ ============
+bench                     RTL            result                        simulated        runs, wall
+========================= ============== ============================= ================ ============
+before this change        mended         FAIL (``reload``,             75, 91, 133,     61 s
+                                         ``readback``)                 141 us
+this change               011725d        FAIL (``axi_rules``,          75, 155, 134,    47 s
+                                         ``reload``, ``readback``)     141 us
+this change               mended         PASS                          75, 155, 134,    44 and 45 s
+                                                                       141 us
+========================= ============== ============================= ================ ============
+
+The wall times are the sign-off report's sum over the runs
+(``signoff run signoff/efpga_top.toml --only lock,design,bench -j 4``),
+taken while layout builds held the machine's load average between 9 and
+14, so they compare only roughly with the 37.5 s recorded above. The
+simulated time grew from 440 to 505 us, and at the speed of that record
+the four runs would take about 43 s, over the 40 s allowed. The new test
+needs two full loads, one before ``rst_n`` and one after it to read the
+SRAM, and no existing load could be shared or dropped without losing a
+check, so the runs were not made cheaper.
+
+Not checked: a mixed word itself, since the RTL has no wire delays and the
+bench can only show which writes land; ``cfg_phase`` at F+3, which the
+section leaves open; output ports when ``rst_n`` falls in test mode. The
+SRAM contents through a user reset from ``CONTROL.RUN`` remain unchecked,
+as noted above, and neither mutants nor gate-level runs were run on this
+bench.

@@ -98,15 +98,16 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (0) or SLVERR (2) only"
 
-# Reset synchronizers
-# rst_n is asserted asynchronously and released through two flops in each
-# clock domain. Test mode holds both released, so shift has no crossing.
+# Reset synchronizer
+# rst_n reaches only the first stage of a two-flop synchronizer on clk, and
+# every reset of both domains is taken from it on clk edges. Test mode holds
+# the resets released, so shift has no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clocking.u_cfg_reset_sync.stage", "u_clocking.u_clk_reset_sync.stage"]
+to = ["u_clocking.u_clk_reset_sync.stage"]
 modes = ["user", "config"]
-reason = "rst_n is released through a two-flop synchronizer in each clock domain"
+reason = "rst_n is asserted and released through a two-flop synchronizer on clk, the only cell that it reaches"
 
 # Scan chains are stitched after global placement, so the final netlist's
 # scan paths and lockup latches are not in the synthesized one.

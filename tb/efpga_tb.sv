@@ -35,8 +35,8 @@ module efpga_tb;
   localparam int JUDGE_LAG = 32;
   localparam int HISTORY = 256;
   localparam int HANDSHAKE_LIMIT = 64;
-  localparam int RESET_ACCEPT_EDGES = 9;
-  localparam int RESET_PHASE_EDGES = 3;
+  localparam int RESET_PHASE_EDGES = 4;
+  localparam int RESET_ACCEPT_EDGES = 8;
 
   // Clock and reset
   real period_ns = 12.82;
@@ -1161,21 +1161,80 @@ module efpga_tb;
   endtask
 
   // Resets
-  int rise_edge = 0;
+  // F is the first rising clk edge after rst_n falls and R the first after
+  // it rises. Every reset check counts from them.
+  int fall_edge = -1;
+  int rise_edge = -1;
 
-  task automatic assert_reset();
-    @(negedge clk);
-    #(period_ns / 4.0);
+  wire [40:0] axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                             s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+  wire [116:0] output_ports = {axi_outputs, user_out, user_irq, cfg_phase, scan_out};
+
+  // Output ports from a fall of rst_n to the next rising clk edge
+  logic [116:0] ports_at_fall;
+  logic [40:0] axi_at_fall;
+  bit phase_at_fall;
+  real last_rise_ns = 0.0;
+  real hold_from_ns = -1.0;
+  real hold_until_ns = -1.0;
+
+  always @(posedge clk)
+    last_rise_ns = $realtime;
+
+  always @(output_ports)
+    if ($realtime >= hold_from_ns && $realtime < hold_until_ns - 0.001 && output_ports !== ports_at_fall)
+      fail($sformatf("output ports changed %.2f ns after rst_n fell, before the next rising clk edge: %h, were %h",
+                     $realtime - hold_from_ns, output_ports, ports_at_fall));
+
+  task automatic drop_reset();
+    fall_edge = edge_count + 1;
     rst_n = 1'b0;
 
-    // A reset is booked as a stop one edge early, so outputs must read 0
-    // after the first rising clk edge that follows rst_n falling.
-    note_stop(edge_count - 1);
-    drive_stop_edge = edge_count - 1;
-    run_state = 1'b0;
+    // Running user logic stops as if RUN were cleared at F+1: the vectors
+    // apply up to F+2 and the outputs read 0 after F+3.
+    if (run_state) begin
+      note_stop(fall_edge + 1);
+      drive_stop_edge = fall_edge + 1;
+      run_state = 1'b0;
+    end
+  endtask
+
+  task automatic assert_reset(input real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    ports_at_fall = output_ports;
+    axi_at_fall = axi_outputs;
+    phase_at_fall = cfg_phase;
+    hold_from_ns = $realtime;
+    hold_until_ns = last_rise_ns + period_ns;
+    drop_reset();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
+  endtask
+
+  // The AXI requests are settled before rst_n falls, so the slave's outputs
+  // hold up to F+2 and cfg_phase keeps toggling. After F+3 the slave is in
+  // reset, and from F+4 cfg_phase is held at 1.
+  task automatic check_reset_edges();
+    bit phase;
+    phase = phase_at_fall;
+    for (int k = 0; k <= 4; k++) begin
+      do
+        @(negedge clk);
+      while (edge_count < fall_edge + k);
+      phase = ~phase;
+      if (k <= 2) begin
+        if (axi_outputs !== axi_at_fall)
+          fail($sformatf("AXI outputs %h at F+%0d, were %h when rst_n fell", axi_outputs, k, axi_at_fall));
+        if (cfg_phase !== phase)
+          fail($sformatf("cfg_phase did not toggle at F+%0d", k));
+      end else if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("AXI ready or valid high after F+%0d", k));
+      end
+      if (k == 4 && !cfg_phase)
+        fail("cfg_phase 0 after F+4");
+    end
   endtask
 
   // Reset exit timing
@@ -1192,25 +1251,24 @@ module efpga_tb;
     @(negedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
-    rise_edge = edge_count;
+    rise_edge = edge_count + 1;
   endtask
 
   task automatic hold_reset(input int cycles);
     for (int k = 0; k < cycles; k++) begin
       @(negedge clk);
-      if (k < 2)
-        continue;
-      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-        fail("AXI ready or valid high while rst_n is low");
-      if (!cfg_phase)
-        fail("cfg_phase not at its reset value 1 while rst_n is low");
+      if (edge_count >= fall_edge + 3 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("AXI ready or valid high at F+%0d with rst_n low", edge_count - fall_edge));
+      if (edge_count >= fall_edge + 4 && !cfg_phase)
+        fail($sformatf("cfg_phase not at its reset value 1 at F+%0d with rst_n low", edge_count - fall_edge));
     end
   endtask
 
+  // Outputs are undefined after power-up until F+3
   task automatic power_on_reset();
     #(period_ns / 4.0);
-    rst_n = 1'b0;
-    note_stop(-1);
+    drop_reset();
+    note_stop(fall_edge + 1);
     hold_reset(10);
     release_reset();
   endtask
@@ -1231,12 +1289,12 @@ module efpga_tb;
     @(negedge clk);
     axi_access(1'b1, write_address, write_data, 1'b1, read_address, 1'b1,
                write_response, read_response, read_data, write_edge, read_edge);
-    $display("write accepted %0d and read accepted %0d clk cycles after rst_n rose, cfg_phase first fell after %0d",
+    $display("write accepted at R+%0d and read at R+%0d, cfg_phase first fell at R+%0d",
              write_edge - rise_edge, read_edge - rise_edge, phase_fall_edge - rise_edge);
     if (write_edge != rise_edge + RESET_ACCEPT_EDGES)
-      fail($sformatf("write accepted %0d clk cycles after rst_n rose, expected %0d", write_edge - rise_edge, RESET_ACCEPT_EDGES));
+      fail($sformatf("write accepted at R+%0d, expected R+%0d", write_edge - rise_edge, RESET_ACCEPT_EDGES));
     if (phase_fall_edge != rise_edge + RESET_PHASE_EDGES)
-      fail($sformatf("cfg_phase first fell %0d clk cycles after rst_n rose, expected %0d", phase_fall_edge - rise_edge, RESET_PHASE_EDGES));
+      fail($sformatf("cfg_phase first fell at R+%0d, expected R+%0d", phase_fall_edge - rise_edge, RESET_PHASE_EDGES));
     if (read_edge < write_edge)
       fail("read taken ahead of the write presented with it");
     if (write_response !== OKAY || read_response !== OKAY)
@@ -1284,13 +1342,11 @@ module efpga_tb;
     end
   endtask
 
-  task automatic reset_in_flight();
+  // The waiting responses must stay valid up to F+2 and fall after F+3
+  task automatic reset_in_flight(input real offset_ns);
     leave_responses_waiting();
-    assert_reset();
-    @(negedge clk);
-    @(negedge clk);
-    if (s_axi_bvalid || s_axi_rvalid)
-      fail("BVALID or RVALID still high one cfg_clk cycle after rst_n fell");
+    assert_reset(offset_ns);
+    check_reset_edges();
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     axi_busy = 1'b0;
@@ -1498,6 +1554,7 @@ module efpga_tb;
     check_register(STATUS_ADDRESS, LOADING, "STATUS after a test mode stream");
 
     test_collision();
+    test_ram_reset();
   endtask
 
   // Port 0 writes meet port 1 reads of the same address on all four RAM
@@ -1526,6 +1583,90 @@ module efpga_tb;
     quick_restart("ram_collision quick restart");
     finish_traffic(60);
     set_run(1'b0, OKAY);
+  endtask
+
+  // RAM input m of the ram_reset case reads the user input that the case
+  // routes to it, by the case's own rule
+  function automatic int ram_reset_bit(input int m);
+    int n;
+    if (m < 32)
+      return 8 * (m % 4) + m / 4;
+    n = m - 32;
+    return 32 + 8 * (n % 4) + n / 4;
+  endfunction
+
+  function automatic logic [31:0] ram_reset_field(input logic [63:0] stimulus, input int first, input int width);
+    logic [31:0] value;
+    value = '0;
+    for (int b = 0; b < width; b++)
+      value[b] = stimulus[ram_reset_bit(first + b)];
+    return value;
+  endfunction
+
+  // rst_n in the middle of a clk cycle while port 0 of RAM tile 0 writes in
+  // every cycle. The SRAM keeps its contents, so after a reload port 1 must
+  // return exactly the words whose requests the input registers took up to
+  // F+2, and the older words of the addresses written after that.
+  localparam int RAM_RESET_CYCLE = 40;
+  localparam int RAM_READ_LATENCY = 5;
+
+  task automatic test_ram_reset();
+    logic [31:0] words [32];
+    bit written [32];
+    logic [63:0] stimulus;
+    logic [8:0] address;
+    int last;
+
+    load_case("ram_reset");
+    configure();
+    set_run(1'b1, OKAY);
+    wait_user_cycle(RAM_RESET_CYCLE);
+    assert_reset(0.4 * period_ns);
+
+    // The request of vector t is taken by the input registers at edge A+7+t
+    last = fall_edge + 2 - drive_release_edge - 7;
+    for (int a = 0; a < 32; a++)
+      written[a] = 1'b0;
+    for (int t = 0; t <= last; t++) begin
+      stimulus = vectors[t][131:68];
+      address = 9'(ram_reset_field(stimulus, 2, 9));
+      if (stimulus[ram_reset_bit(0)] && stimulus[ram_reset_bit(1)] && address < 32) begin
+        words[address] = ram_reset_field(stimulus, 11, 32);
+        written[address] = 1'b1;
+      end
+    end
+    for (int a = 0; a < 32; a++)
+      if (!written[a])
+        abort($sformatf("ram_reset: address %0d not written before rst_n", a));
+    $display("ram_reset: rst_n fell in user cycle %0d, writes of cycles 0 to %0d expected in the SRAM",
+             RAM_RESET_CYCLE, last);
+
+    check_reset_edges();
+    hold_reset(8);
+    access_at_reset_exit(CONTROL_ADDRESS, 32'h0, STATUS_ADDRESS, CONFIG_VALID);
+
+    // Port 1 reads addresses 0 to 31 in turn with port 0 idle. An address
+    // passes an input register, the three-cycle read pipeline and an output
+    // register, so its word is at user_out[63:32] five cycles later.
+    load_case("ram_reset");
+    configure();
+    case_name = "ram_reset after rst_n";
+    vector_count = 32 + RAM_READ_LATENCY;
+    compare_limit = vector_count;
+    for (int t = 0; t < vector_count; t++) begin
+      stimulus = {$urandom, $urandom};
+      stimulus[ram_reset_bit(0)] = 1'b0;
+      stimulus[ram_reset_bit(43)] = 1'b1;
+      for (int b = 0; b < 9; b++)
+        stimulus[ram_reset_bit(44 + b)] = (b < 5) ? t[b] : 1'b0;
+      vectors[t] = {stimulus, 68'h0};
+      if (t >= RAM_READ_LATENCY)
+        vectors[t][67:36] = words[t - RAM_READ_LATENCY];
+    end
+    set_run(1'b1, OKAY);
+    finish_traffic(vector_count);
+    set_run(1'b0, OKAY);
+    $display("%s: %0d user cycles compared", case_name, compared_cycles);
   endtask
 
   task automatic bad_load(input int count, input int first_word, input int second_word, input int error_frame);
@@ -1587,8 +1728,9 @@ module efpga_tb;
     check_register(STATUS_ADDRESS, CRC_ERROR, "STATUS after the all-ones readback");
     check_refused_read(READBACK_DATA_ADDRESS);
 
-    // rst_n with responses waiting, then every word row must read back 0
-    reset_in_flight();
+    // rst_n just after a clk edge with responses waiting, then every word
+    // row must read back 0
+    reset_in_flight(0.5);
     hold_reset(8);
     access_at_reset_exit(CONTROL_ADDRESS, 32'h0, STATUS_ADDRESS, CONFIG_VALID);
     check_reset_registers();
@@ -1626,8 +1768,8 @@ module efpga_tb;
     set_run(1'b1, OKAY);
     finish_traffic(64);
 
-    // rst_n while user logic runs, with responses waiting
-    reset_in_flight();
+    // rst_n late in a clk cycle while user logic runs, with responses waiting
+    reset_in_flight(period_ns - 1.0);
     hold_reset(8);
     access_at_reset_exit(CONTROL_ADDRESS, 32'h0, STATUS_ADDRESS, CONFIG_VALID);
     check_reset_registers();

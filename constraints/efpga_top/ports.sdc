@@ -31,8 +31,8 @@ set_output_delay {*}$fabric -max 5.8 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0.0 [get_ports scan_out*]
 
 # Reset
-# rst_n is asserted asynchronously and released through a synchronizer in
-# each domain, so it gets a bound instead of a budget and no hold check.
+# rst_n is asynchronous and enters only the first stage of the clk reset
+# synchronizer, so it gets a bound instead of a budget and no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

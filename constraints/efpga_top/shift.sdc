@@ -37,7 +37,7 @@ set_output_delay {*}$shift -max 16.0 $outputs
 set_output_delay {*}$shift -min 0.0 $outputs
 
 # Reset
-# rst_n is asserted asynchronously and released through a synchronizer, so it
-# gets a bound instead of a budget and no hold check.
+# rst_n is asynchronous and enters only the first stage of the clk reset
+# synchronizer, so it gets a bound instead of a budget and no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

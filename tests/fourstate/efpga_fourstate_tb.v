@@ -62,15 +62,17 @@ module efpga_fourstate_tb;
   integer cycle;
   integer unknown;
 
-  // User registers clear on clk edges while rst_n is low, so every control
-  // output must be known from the third edge of reset on.
+  // Every reset acts on clk edges: user registers clear at F+3 and the
+  // configuration domain after F+3, and cfg_phase is held at 1 from F+4
+  // (interface, section "Reset edges"), where F is the first edge of reset.
+  // So every control output must be known from the fifth edge on.
   initial begin
     unknown = 0;
     for (cycle = -8; cycle < 24; cycle = cycle + 1) begin
       @(negedge clk);
       if (cycle == -1)
         rst_n = 1'b1;
-      if (cycle >= -6 && ^control === 1'bx) begin
+      if (cycle >= -4 && ^control === 1'bx) begin
         unknown = unknown + 1;
         $display("cycle %0d: unknown control output %b", cycle, control);
       end
