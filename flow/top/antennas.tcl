@@ -14,17 +14,15 @@ route_layers
 estimate_parasitics -global_routing
 
 # Antennas
-# Diodes go in on the global routes, as in the partition. An earlier repair
-# here routed its nets again without -allow_congestion, which marked the
-# guides congested and stopped the detailed router (DRT-0352); the flag keeps
-# the congestion that the route above allowed. The run-time abstracts give
-# the SRAM and partition input pins a gate area, so the nets into them count.
-# Jumpers to a higher layer go first, since they need no cell. With diodes
-# at a ratio margin of 30 over five passes, seven of them found no place
-# (DPL-0036), so the diodes get a margin of 10 over three passes, and the
-# rounds after the detailed route take what is left. A third pass of diodes
-# stopped once in the router's maze route of a gap wire (GRT-0183, heap
-# underflow), so there are two.
+# Diodes go in on the global routes, as in the partition, with
+# -allow_congestion so that the rerouted nets keep the congestion that the
+# route above allowed (without it the guides came out marked congested and
+# the detailed router stopped, DRT-0352). The run-time abstracts give the
+# SRAM and partition input pins a gate area, so the nets into them count.
+# The diodes go first and the jumpers take what is left: a diode pass after
+# the jumpers stopped in the router's incremental maze route (GRT-0183, heap
+# underflow) at ratio margins of 0, 10 and 20, while this order ran clean.
+# The rounds after the detailed route take what is left.
 # Each crossing ends on a partition input with its own diode beside the
 # receiver.
 # The links between the strips end on cell inputs 700 um away on met5, so
@@ -34,8 +32,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_ram_tile_\d_strip_link\d*$} [$inst getName]]} { lappend links [[$inst findITerm X] getNet] }
 }
 foreach net $links { $net setDoNotTouch 0 }
-repair_antennas -jumper_only -iterations 3 -allow_congestion
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin 10 -allow_congestion
+repair_antennas -jumper_only -iterations 3 -allow_congestion
 foreach net $links { $net setDoNotTouch 1 }
 check_placement -verbose
 

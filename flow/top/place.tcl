@@ -676,6 +676,13 @@ set scan_port_flops u_io_tile_*
 # side of the column's middle until that side's flops are done.
 set scan_sides [expr {([$column xMin] + [$column xMax]) / 2}]
 source flow/common/scan_stitch.tcl
+# The clk reset synchronizer's first stage takes rst_n at its D input, which
+# the shared stitcher does not read as a first stage, so no chain may end on
+# it either.
+foreach chain $chains {
+  set last [[lindex $chain end] getName]
+  if {[string match {u_clocking.u_clk_reset_sync.stage*0*} $last]} { error "a scan chain ends on synchronizer $last" }
+}
 set removed {}
 foreach name $held_names {
   set inst [$block findInst $name]
