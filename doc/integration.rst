@@ -196,8 +196,8 @@ AXI master and ``cfg_phase``
 The AXI slave runs on ``cfg_clk``, which the SoC does not see. An AXI
 master in the SoC runs on ``clk`` and uses ``cfg_phase`` as its clock
 enable. ``cfg_phase`` is a registered output, high during the ``clk`` cycle
-that ends with a rising edge of ``cfg_clk``, and 1 while the block is in
-reset. A register enabled by it changes only at the edges where the slave
+that ends with a rising edge of ``cfg_clk``, and 0 while ``cfg_clk`` is
+stopped in reset. A register enabled by it changes only at the edges where the slave
 samples. Every master register that drives an AXI input or samples an AXI
 output must be enabled by ``cfg_phase``. A master that sampled ``AWREADY``
 at every ``clk`` edge, for example, would see the same handshake twice.
@@ -227,7 +227,7 @@ rising ``clk`` edge after ``rst_n`` falls, and R, the first after it rises.
      - what it clears, and what keeps working
    * - ``clk`` domain
      - after F+1
-     - after R+1
+     - after R+1, the run control after R+3
      - the run control, which asserts the user reset
    * - user reset
      - after F+2, held at F+3
@@ -239,8 +239,8 @@ rising ``clk`` edge after ``rst_n`` falls, and R, the first after it rises.
      - at R+4, the first rising edge of ``cfg_clk``
      - the AXI slave, the controller's registers (``CONTROL.RUN`` to 0),
        every word pointer and every configuration latch (in the partitions
-       released one ``cfg_clk`` edge later). ``cfg_clk`` stops low and
-       ``cfg_phase`` is 1 from F+4 until R+4.
+       released one ``cfg_clk`` edge later). ``cfg_phase`` is 0 from F+3
+       and rises after R+3, and ``cfg_clk`` stops low from F+4 until R+4.
 
 Every reset acts on ``clk`` edges, so ``clk`` must run while ``rst_n`` is
 low. Hold ``rst_n`` low for at least two ``clk`` cycles. ``user_out`` and

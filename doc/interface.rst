@@ -20,7 +20,8 @@ and the RAM tiles run on ``clk``. In test mode ``cfg_clk`` is replaced by
 
 ``cfg_phase`` is a registered ``clk``-domain output. It is high during the
 ``clk`` cycle that ends with a rising edge of ``cfg_clk``, so an AXI master
-clocked by ``clk`` can use it as its clock enable. Its reset value is 1.
+clocked by ``clk`` can use it as its clock enable. It is 0 while
+``cfg_clk`` is stopped in reset (section "Reset edges").
 
 =============== ============================================================
 reset           effect
@@ -58,19 +59,19 @@ Counting ``clk`` rising edges from F:
   ``user_out`` and ``user_irq``. A RAM tile's input registers take their
   last request at F+2, which reaches the SRAM at F+3 (section "Read
   pipeline", with E = F+3), and they take no request at F+3;
-- after F+3 the configuration reset is asserted. The AXI slave, the
+- after F+3 ``cfg_phase`` is 0 and the configuration reset is asserted,
+  so the last rising edge of ``cfg_clk`` is at F+3 or before. The AXI slave, the
   controller (``CONTROL.RUN`` to 0), every word pointer and every
   configuration latch, in the partitions too, clear at once. ``BVALID``
   and ``RVALID`` fall, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low, and
   a transfer in flight is lost;
-- from F+4 on ``cfg_clk`` is stopped low and ``cfg_phase`` is 1, until the
-  release.
+- from F+4 on ``cfg_clk`` is stopped low until the release.
 
 Let R be the first rising ``clk`` edge after ``rst_n`` rises, with the same
-rule for the window. The ``clk`` domain is released after R+1, and user
-reset stays held, because ``CONTROL.RUN`` is 0. The first rising edge of
-``cfg_clk`` falls on R+4 and releases the configuration reset, so
-``cfg_phase`` first falls at that edge. A request held valid from the first
+rule for the window. The ``clk`` synchronizer is released after R+1 and
+the run control after R+3, and user reset stays held, because
+``CONTROL.RUN`` is 0. ``cfg_phase`` rises after R+3, and the first rising
+edge of ``cfg_clk`` falls on R+4 and releases the configuration reset. A request held valid from the first
 cycle after ``rst_n`` rises is accepted at the third rising edge of
 ``cfg_clk``, R+8. A low of ``rst_n`` that F takes runs the whole sequence;
 if ``rst_n`` rises before F+4, the release counts from R all the same.
@@ -215,7 +216,7 @@ token in either tile column, without a register.
 ``cfg_rst_n`` low clears every word pointer and configuration latch of the
 partition at once. After it rises, the partition releases them at its next
 rising edge of ``cfg_clk``, through one flop at the boundary. In the top
-that is the third rising edge of ``cfg_clk`` after ``rst_n`` rises, one
+that is the second rising edge of ``cfg_clk`` after ``rst_n`` rises (R+6), one
 edge after the controller leaves reset and one edge before the first AXI
 request can be accepted. While ``test_mode`` is high the partition's
 configuration reset is held released and no word row opens.

@@ -309,8 +309,9 @@ replaces ``cfg_clk`` by ``clk``, so all scan flops shift on one clock.
 the first stage of a two-flop synchronizer on ``clk``, and every reset
 follows from that synchronizer on ``clk`` edges, in the order of the
 interface, section "Reset edges": user reset first, the configuration
-reset a cycle later. So no register input and no SRAM input changes
-between two rising ``clk`` edges because of ``rst_n``. The user reset
+reset a cycle later. So no ``clk``-domain register takes a value that
+``rst_n`` changed between two edges, and no SRAM input changes between
+two edges. The user reset
 holds only the ``clk`` domain (tile flops, I/O and RAM tile registers)
 while the configuration store and the AXI slave keep working, and it
 follows ``CONTROL.RUN`` (interface, section "Clocks and resets"). It is
@@ -457,10 +458,13 @@ stages below.
    * - hold
      - ``u_clocking.cfg_hold``, two flops on ``clk``
      - Falls after F+3 and rises after R+3. Clears the next stage at once,
-       stops the divider low and holds ``cfg_phase`` at 1.
+       stops the divider low, holds ``cfg_phase`` at 0 and keeps the run
+       control in reset, so that a short low of ``rst_n`` cannot turn the
+       bypasses on again before ``CONTROL.RUN`` clears.
    * - configuration stage
      - ``u_clocking.u_cfg_reset_sync``, a ``dfrtp`` on ``cfg_clk`` with D
-       tied to 1, and an ``or2`` with ``test_mode``
+       tied to 1, and an ``or2`` with ``test_mode`` at its clear and
+       another at its output
      - Cleared after F+3, released at R+4, the first ``cfg_clk`` edge.
        Drives the AXI slave, the controller, the word rows of the RAM and
        I/O tiles and the partitions' ``cfg_rst_n`` pins.

@@ -1,30 +1,34 @@
 // Configuration clock, its phase output and the resets of both domains.
 // cfg_clk is the divider flop, so each of its rising edges falls on a rising
-// edge of clk. rst_n passes one synchronizer on clk, and every reset is taken
-// from it on clk edges:
-//   F     first rising clk edge that takes rst_n low into the synchronizer
-//   F+1   clk_rst_n falls; the run control takes it at F+2, so user reset is
-//         held at F+3 and the RAM tiles' input registers take no request then
-//   F+3   cfg_hold falls and clears the configuration reset flop at once, so
-//         the configuration latches, which select and drive the RAM tiles'
-//         inputs, change only a full cycle after user reset is held
-//   F+4   the divider stops low and cfg_phase is held at 1
-// On release the divider restarts with cfg_hold, so that the first rising
-// cfg_clk edge, the fifth clk edge after rst_n rises, also releases the
+// edge of clk. rst_n passes one synchronizer on clk and every reset follows
+// on clk edges, counted from F, the first edge that takes rst_n low:
+//   F+1   the synchronizer output falls; the run control takes it at F+2, so
+//         user reset is held at F+3 and the RAM tiles' input registers take
+//         no request then
+//   F+3   cfg_hold falls and clears the configuration reset flop, so the
+//         configuration latches that select and drive the RAM tiles' inputs
+//         change only a full cycle after user reset is held; cfg_phase is 0
+//   F+4   the divider stops low
+// The run control stays in reset until cfg_hold is released, so that a
+// short low of rst_n cannot raise the bypass enable again before RUN clears.
+// On release the divider restarts with cfg_hold, and the first rising
+// cfg_clk edge, the fifth clk edge after rst_n rises, releases the
 // configuration reset. In test mode the clock mux hands cfg_clk over to clk
-// and both resets are held released.
+// and every reset is held released.
 module efpga_clocking (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
   output logic cfg_clk,
   output logic cfg_phase,
-  output logic clk_rst_n,
+  output logic run_rst_n,
   output logic cfg_rst_n
 );
 
+  logic       clk_rst_n;
   logic       divider;
   logic [1:0] cfg_hold;
+  logic       cfg_clear_n;
   logic       cfg_reset_stage;
 
   efpga_reset_sync u_clk_reset_sync (
@@ -39,6 +43,8 @@ module efpga_clocking (
     cfg_hold <= {cfg_hold[0], clk_rst_n};
   end
 
+  assign run_rst_n = clk_rst_n & cfg_hold[0] & cfg_hold[1];
+
   // Divide by two, stopped low while cfg_hold is low
   always_ff @(posedge clk) begin
     if (!cfg_hold[1]) begin
@@ -48,15 +54,12 @@ module efpga_clocking (
     end
   end
 
-  // cfg_phase is high while the divider is low, which is the clk cycle that
-  // ends with a cfg_clk rising edge. It is its own flop to keep the output
-  // port off the clock net.
+  // cfg_phase is high in the clk cycle that ends with a cfg_clk rising
+  // edge, and low while the divider is stopped. It looks ahead through the
+  // hold so that it never announces an edge that the stop takes away. It is
+  // its own flop to keep the output port off the clock net.
   always_ff @(posedge clk) begin
-    if (!cfg_hold[1]) begin
-      cfg_phase <= 1'b1;
-    end else begin
-      cfg_phase <= divider;
-    end
+    cfg_phase <= cfg_hold[0] & (divider | ~cfg_hold[1]);
   end
 
   efpga_clock_mux u_cfg_clock_mux (
@@ -70,11 +73,18 @@ module efpga_clocking (
   // cfg_hold is a clk register, so this flop's clear is timed against
   // cfg_clk as a recovery and removal check and needs no second stage. The
   // clear is asserted just after the clk edge F+3 and released after the clk
-  // edge before the first cfg_clk edge, which then releases the flop.
+  // edge before the first cfg_clk edge, which then releases the flop. Test
+  // mode holds the clear off, since cfg_hold shifts scan data.
+  sky130_fd_sc_hd__or2_1 u_cfg_clear_bypass (
+    .A (cfg_hold[1]),
+    .B (test_mode),
+    .X (cfg_clear_n)
+  );
+
   sky130_fd_sc_hd__dfrtp_1 u_cfg_reset_sync (
     .CLK     (cfg_clk),
     .D       (1'b1),
-    .RESET_B (cfg_hold[1]),
+    .RESET_B (cfg_clear_n),
     .Q       (cfg_reset_stage)
   );
 

@@ -41,7 +41,7 @@ module efpga_top
 );
 
   logic                          cfg_clk;
-  logic                          clk_rst_n;
+  logic                          run_rst_n;
   logic                          cfg_rst_n;
   logic                          run;
   logic                          cfg_bypass_en;
@@ -104,13 +104,13 @@ module efpga_top
     .test_mode (test_mode),
     .cfg_clk   (cfg_clk),
     .cfg_phase (cfg_phase),
-    .clk_rst_n (clk_rst_n),
+    .run_rst_n (run_rst_n),
     .cfg_rst_n (cfg_rst_n)
   );
 
   efpga_run_control u_run_control (
     .clk           (clk),
-    .rst_n         (clk_rst_n),
+    .rst_n         (run_rst_n),
     .run           (run),
     .cfg_bypass_en (cfg_bypass_en),
     .user_rst_n    (user_rst_n)

@@ -252,16 +252,22 @@ the mended RTL were also run: with the configuration reset one edge later,
 F+3", and with the user reset one edge later, ``axi_rules`` stopped on a
 user output at F+3 and on address 11 holding its second-pass word.
 
-========================= ============== ============================= ================ ============
-bench                     RTL            result                        simulated        runs, wall
-========================= ============== ============================= ================ ============
-before this change        mended         FAIL (``reload``,             75, 91, 133,     61 s
-                                         ``readback``)                 141 us
-this change               011725d        FAIL (``axi_rules``,          75, 155, 134,    47 s
-                                         ``reload``, ``readback``)     141 us
-this change               mended         PASS                          75, 155, 134,    44 and 45 s
-                                                                       141 us
-========================= ============== ============================= ================ ============
+========================= ================== ============================= ================ ============
+bench                     RTL                result                        simulated        runs, wall
+========================= ================== ============================= ================ ============
+before this change        mended             FAIL (``reload``,             75, 91, 133,     61 s
+                                             ``readback``)                 141 us
+this change               011725d            FAIL (``axi_rules``,          75, 155, 134,    47 s
+                                             ``reload``, ``readback``)     141 us
+this change               mended             PASS                          75, 155, 134,    44 and 45 s
+                                                                           141 us
+``cfg_phase`` 1 in reset  ``cfg_phase`` 0    FAIL (all four runs)          75, 155, 134,    52 s
+                                                                           141 us
+``cfg_phase`` 0 in reset  87174f8            FAIL (all four runs)          75, 155, 134,    52 s
+                                                                           141 us
+``cfg_phase`` 0 in reset  ``cfg_phase`` 0    PASS                          75, 155, 134,    56 s
+                                                                           141 us
+========================= ================== ============================= ================ ============
 
 The wall times are the sign-off report's sum over the runs
 (``signoff run signoff/efpga_top.toml --only lock,design,bench -j 4``),
@@ -273,9 +279,53 @@ needs two full loads, one before ``rst_n`` and one after it to read the
 SRAM, and no existing load could be shared or dropped without losing a
 check, so the runs were not made cheaper.
 
+The specification later changed ``cfg_phase`` in reset from 1 to 0, so
+that it never announces a ``cfg_clk`` edge that the stop takes away. It is
+now 0 after F+3 and rises after R+3, in the cycle before the first
+``cfg_clk`` edge at R+4. On that RTL the old checks failed in all four
+runs:
+
+.. code-block:: text
+
+   ERROR at 64.1 ns: cfg_phase not at its reset value 1 at F+4 with rst_n low
+   ERROR at 42113.7 ns: cfg_phase 0 after F+4
+   ERROR at 42382.9 ns: cfg_phase first fell at R+0, expected R+4
+
+The toggle check up to F+2 and the first access at R+8 stay as they were.
+The other ``cfg_phase`` checks now read as follows, and the release check
+runs after every reset, the one at power-up included:
+
+================================================ ================================================
+before                                           now
+================================================ ================================================
+``cfg_phase`` 1 from F+4 with ``rst_n`` low,     ``cfg_phase`` 0 from F+3 with ``rst_n`` low
+open at F+3
+``cfg_phase`` first falls at R+4                 ``cfg_phase`` 0 after R to R+2, 1 after R+3,
+                                                 R+5 and R+7, and 0 after R+4 and R+6, which
+                                                 places the ``cfg_clk`` edges at R+4, R+6 and
+                                                 R+8
+================================================ ================================================
+
+With the RTL of commit 87174f8 (``cfg_phase`` 1 in reset) in a copy of the
+tree, the new checks fail in all four runs, first at power-up:
+
+.. code-block:: text
+
+   ERROR at 51.3 ns: cfg_phase 1 at F+3 with rst_n low, expected 0
+   ERROR at 153.8 ns: cfg_phase 1 after R+0, expected 0
+   ERROR at 121931.0 ns: cfg_phase 1 after F+4, expected 0
+   ERROR at 122200.2 ns: cfg_phase first rose at R+0, expected R+3
+
+On the current RTL every run passes and prints "write accepted at R+8 and
+read at R+8, cfg_phase first rose at R+3". The last three rows of the
+table above were taken at a load average of 7 to 9, and the runs still
+take longer than the 40 s allowed.
+
 Not checked: a mixed word itself, since the RTL has no wire delays and the
-bench can only show which writes land; ``cfg_phase`` at F+3, which the
-section leaves open; output ports when ``rst_n`` falls in test mode. The
-SRAM contents through a user reset from ``CONTROL.RUN`` remain unchecked,
-as noted above, and neither mutants nor gate-level runs were run on this
-bench.
+bench can only show which writes land; output ports when ``rst_n`` falls
+in test mode; a low of ``rst_n`` that ends before F+4. In the three falls
+in mid-traffic ``cfg_phase`` is high after F+2, so only the power-up reset
+meets the case in which ``cfg_phase`` must stay 0 at F+3 instead of
+toggling. The SRAM contents through a user reset from ``CONTROL.RUN``
+remain unchecked, as noted above, and neither mutants nor gate-level runs
+were run on this bench.

@@ -35,7 +35,7 @@ module efpga_tb;
   localparam int JUDGE_LAG = 32;
   localparam int HISTORY = 256;
   localparam int HANDSHAKE_LIMIT = 64;
-  localparam int RESET_PHASE_EDGES = 4;
+  localparam int RESET_CFG_EDGE = 4;
   localparam int RESET_ACCEPT_EDGES = 8;
 
   // Clock and reset
@@ -82,8 +82,8 @@ module efpga_tb;
   logic cfg_phase;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [6:0] scan_in = '0;
-  logic [6:0] scan_out;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
 
   efpga_top dut (
     .clk(clk),
@@ -1168,10 +1168,10 @@ module efpga_tb;
 
   wire [40:0] axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                              s_axi_rvalid, s_axi_rdata, s_axi_rresp};
-  wire [116:0] output_ports = {axi_outputs, user_out, user_irq, cfg_phase, scan_out};
+  wire [117:0] output_ports = {axi_outputs, user_out, user_irq, cfg_phase, scan_out};
 
   // Output ports from a fall of rst_n to the next rising clk edge
-  logic [116:0] ports_at_fall;
+  logic [117:0] ports_at_fall;
   logic [40:0] axi_at_fall;
   bit phase_at_fall;
   real last_rise_ns = 0.0;
@@ -1215,7 +1215,7 @@ module efpga_tb;
 
   // The AXI requests are settled before rst_n falls, so the slave's outputs
   // hold up to F+2 and cfg_phase keeps toggling. After F+3 the slave is in
-  // reset, and from F+4 cfg_phase is held at 1.
+  // reset and cfg_phase is 0.
   task automatic check_reset_edges();
     bit phase;
     phase = phase_at_fall;
@@ -1229,22 +1229,35 @@ module efpga_tb;
           fail($sformatf("AXI outputs %h at F+%0d, were %h when rst_n fell", axi_outputs, k, axi_at_fall));
         if (cfg_phase !== phase)
           fail($sformatf("cfg_phase did not toggle at F+%0d", k));
-      end else if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
-        fail($sformatf("AXI ready or valid high after F+%0d", k));
+      end else begin
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          fail($sformatf("AXI ready or valid high after F+%0d", k));
+        if (cfg_phase !== 1'b0)
+          fail($sformatf("cfg_phase %b after F+%0d, expected 0", cfg_phase, k));
       end
-      if (k == 4 && !cfg_phase)
-        fail("cfg_phase 0 after F+4");
     end
   endtask
 
   // Reset exit timing
-  int phase_fall_edge = -1;
+  // cfg_clk restarts with its first rising edge at R+4, so cfg_phase after
+  // R+k is high only before the edges R+4, R+6 and R+8.
+  int phase_rise_edge = -1;
+
+  function automatic bit release_phase(input int k);
+    return k + 1 >= RESET_CFG_EDGE && (k + 1 - RESET_CFG_EDGE) % 2 == 0;
+  endfunction
 
   always @(negedge clk) begin
-    if (!rst_n)
-      phase_fall_edge = -1;
-    else if (phase_fall_edge < 0 && !cfg_phase)
-      phase_fall_edge = edge_count;
+    if (!rst_n) begin
+      phase_rise_edge = -1;
+    end else begin
+      if (phase_rise_edge < 0 && cfg_phase)
+        phase_rise_edge = edge_count;
+      if (rise_edge >= 0 && edge_count >= rise_edge && edge_count < rise_edge + RESET_ACCEPT_EDGES
+          && cfg_phase !== release_phase(edge_count - rise_edge))
+        fail($sformatf("cfg_phase %b after R+%0d, expected %b", cfg_phase, edge_count - rise_edge,
+                       release_phase(edge_count - rise_edge)));
+    end
   end
 
   task automatic release_reset();
@@ -1259,8 +1272,8 @@ module efpga_tb;
       @(negedge clk);
       if (edge_count >= fall_edge + 3 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail($sformatf("AXI ready or valid high at F+%0d with rst_n low", edge_count - fall_edge));
-      if (edge_count >= fall_edge + 4 && !cfg_phase)
-        fail($sformatf("cfg_phase not at its reset value 1 at F+%0d with rst_n low", edge_count - fall_edge));
+      if (edge_count >= fall_edge + 3 && cfg_phase !== 1'b0)
+        fail($sformatf("cfg_phase %b at F+%0d with rst_n low, expected 0", cfg_phase, edge_count - fall_edge));
     end
   endtask
 
@@ -1289,12 +1302,12 @@ module efpga_tb;
     @(negedge clk);
     axi_access(1'b1, write_address, write_data, 1'b1, read_address, 1'b1,
                write_response, read_response, read_data, write_edge, read_edge);
-    $display("write accepted at R+%0d and read at R+%0d, cfg_phase first fell at R+%0d",
-             write_edge - rise_edge, read_edge - rise_edge, phase_fall_edge - rise_edge);
+    $display("write accepted at R+%0d and read at R+%0d, cfg_phase first rose at R+%0d",
+             write_edge - rise_edge, read_edge - rise_edge, phase_rise_edge - rise_edge);
     if (write_edge != rise_edge + RESET_ACCEPT_EDGES)
       fail($sformatf("write accepted at R+%0d, expected R+%0d", write_edge - rise_edge, RESET_ACCEPT_EDGES));
-    if (phase_fall_edge != rise_edge + RESET_PHASE_EDGES)
-      fail($sformatf("cfg_phase first fell at R+%0d, expected R+%0d", phase_fall_edge - rise_edge, RESET_PHASE_EDGES));
+    if (phase_rise_edge != rise_edge + RESET_CFG_EDGE - 1)
+      fail($sformatf("cfg_phase first rose at R+%0d, expected R+%0d", phase_rise_edge - rise_edge, RESET_CFG_EDGE - 1));
     if (read_edge < write_edge)
       fail("read taken ahead of the write presented with it");
     if (write_response !== OKAY || read_response !== OKAY)

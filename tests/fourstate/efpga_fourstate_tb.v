@@ -5,7 +5,7 @@ module efpga_fourstate_tb;
   reg clk = 1'b0;
   reg rst_n = 1'b0;
   reg [63:0] user_in = 64'd0;
-  reg [6:0] scan_in = 7'd0;
+  reg [7:0] scan_in = 8'd0;
 
   wire s_axi_awready;
   wire s_axi_wready;
@@ -18,7 +18,7 @@ module efpga_fourstate_tb;
   wire [63:0] user_out;
   wire [3:0] user_irq;
   wire cfg_phase;
-  wire [6:0] scan_out;
+  wire [7:0] scan_out;
 
   efpga_top dut (
     .clk (clk),
