@@ -327,5 +327,13 @@ in test mode; a low of ``rst_n`` that ends before F+4. In the three falls
 in mid-traffic ``cfg_phase`` is high after F+2, so only the power-up reset
 meets the case in which ``cfg_phase`` must stay 0 at F+3 instead of
 toggling. The SRAM contents through a user reset from ``CONTROL.RUN``
-remain unchecked, as noted above, and neither mutants nor gate-level runs
-were run on this bench.
+remain unchecked, as noted above, and the gate-level runs of the top were
+not run on this bench.
+
+``make function`` on commit af23888 (three cores, beside the layout runs)
+passed: mutants 28 of 30 and 19 of 20, coverage passes, and the four
+mutants drawn in the reset synchronizer, the clocking and the run control
+were caught. The three survivors are those listed under "RAM tile split"
+(the crossbar's ``select_high`` bit in tile (0,0) of the south-east
+partition, ``port0_read_pending``'s reset, and carry term
+``group_generate[26]``), and they still need better tests.
