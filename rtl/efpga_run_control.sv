@@ -9,6 +9,7 @@
 module efpga_run_control (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic run,
   output logic cfg_bypass_en,
   output logic user_rst_n
@@ -41,14 +42,16 @@ module efpga_run_control (
 
   // Release order
   // These two rules let the bypass enable be timed as a multicycle path.
+  // They are off while the block's rst_n pin is low, since the run control
+  // takes that reset two edges late and starts from any state.
   bypass_ahead_of_release: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!pin_rst_n)
       $rose(user_rst_n) |-> $past(cfg_bypass_en, 1) && $past(cfg_bypass_en, 2)
                             && $past(cfg_bypass_en, 3) && $past(cfg_bypass_en, 4)
   );
 
   bypass_rises_in_reset: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!pin_rst_n)
       $rose(cfg_bypass_en) |-> !user_rst_n
   );
 

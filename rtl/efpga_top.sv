@@ -111,6 +111,7 @@ module efpga_top
   efpga_run_control u_run_control (
     .clk           (clk),
     .rst_n         (run_rst_n),
+    .pin_rst_n     (rst_n),
     .run           (run),
     .cfg_bypass_en (cfg_bypass_en),
     .user_rst_n    (user_rst_n)
