@@ -961,7 +961,9 @@ Reset ordering
 A read of the reset paths after the third review found that ``rst_n``
 reached the D inputs of the RAM tiles' input registers between ``clk``
 edges, by two routes. The change that mends it moves every reset onto
-``clk`` edges (specification, "Configuration reset").
+``clk`` edges (specification, "Configuration reset"). That change was read
+by an engineer who did not write it, before the top was laid out, and
+rows X2 to X4 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -990,4 +992,31 @@ edges, by two routes. The change that mends it moves every reset onto
      - Bench runs ``reload`` and ``readback`` (reset edges and the SRAM
        contents after a reset during writes). The top's crossings check
        on ``rst_n``.
-     - fixed in the RTL
+     - fixed in the RTL; the top of this RTL is not yet signed off
+   * - X2
+     - In scan shift the configuration reset flop's clear came from a hold
+       flop that carries shift data, so the top chain through it lost bits
+       (68 of 197 in a cell-level run).
+     - high
+     - The clear passes an ``or2`` with ``test_mode``.
+     - Scan shift simulation on the final netlist.
+     - fixed in the RTL; scan shift of this RTL not yet run
+   * - X3
+     - ``cfg_phase`` was 1 in the cycle before F+4 although the divider
+       stops there, so a master on ``clk`` would sample at an edge that the
+       slave never clocks while the AXI outputs clear (18 ns through hold
+       cells at ss, a path the timer does not trace).
+     - medium
+     - ``cfg_phase`` looks ahead through the hold and is 0 from F+3 until
+       it rises after R+3.
+     - Bench runs ``workload`` to ``readback`` (``cfg_phase`` at every reset
+       edge).
+     - fixed
+   * - X4
+     - A one-edge low of ``rst_n`` with ``CONTROL.RUN`` at 1 raised the
+       bypass enable again at F+3, before ``RUN`` cleared.
+     - low
+     - The run control stays in reset until the hold is released.
+     - The reset logic's mutants in ``make function``; no bench run makes
+       a one-edge low.
+     - fixed in the RTL, not tested

@@ -4,19 +4,19 @@ efpga_partition,bench_config_words,592
 efpga_partition,bench_cycles,5823
 efpga_partition,bench_user_end_ns,36281
 efpga_partition,bench_user_start_ns,30678
-efpga_partition,cell_area_um2,259511
-efpga_partition,core_area_um2,727448
-efpga_partition,die_area_um2,763732
+efpga_partition,cell_area_um2,251963
+efpga_partition,core_area_um2,721442
+efpga_partition,die_area_um2,757877
 efpga_partition,excepted_endpoints,926
 efpga_partition,exceptions,12
-efpga_partition,hold_slack_ns,0.042304
+efpga_partition,hold_slack_ns,0.06486
 efpga_partition,multicycles,7
 efpga_partition,period_ns,12.82
-efpga_partition,power_mw,7.23438
-efpga_partition,setup_slack_ns,-0.207002
+efpga_partition,power_mw,6.43785
+efpga_partition,setup_slack_ns,-0.013836
 efpga_partition,synth_cells,30321
 efpga_partition,timed_endpoints,10522
-efpga_partition,wire_length_um,2.48996e+06
+efpga_partition,wire_length_um,1.95228e+06
 efpga_top,bench_config_cycles,1183
 efpga_top,bench_config_words,592
 efpga_top,bench_cycles,5823
