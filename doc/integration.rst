@@ -99,9 +99,11 @@ Outline and pins
 ----------------
 
 The outline follows from the top's floorplan script and the partition's
-die of 802.24 x 952.00 um (specification, section "Floorplan"). The pin
-positions below are those of the routed top, which keeps the pins that its
-floorplan placed.
+die (specification, section "Floorplan"). The outline, die and pin
+positions below are those of release 1.0's routed top, with a partition
+die of 802.24 x 952.00 um. The top of the split RAM tile, whose partition
+is 733.24 x 1,033.60 um, is not yet routed. The control group's row
+alone gives the positions that its floorplan placed.
 
 The die is 3,197.46 x 2,165.12 um. The SoC's ADC sits in a notch at its
 upper right, from x = 2,593.02 um to the right edge and from y = 206.72 um
@@ -138,9 +140,9 @@ the leg:
    * - ``clk``, ``rst_n``, ``cfg_phase``, ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 21
-     - 2,604.29
-     - 2,629.13
-     - 2,603.02 to 2,663.02
+     - 2,527.01
+     - 2,554.61
+     - placed by the floorplan of the split RAM tile
    * - I/O tile 0: ``user_in[15:0]``, ``user_out[15:0]``, ``user_irq[0]``
      - 33
      - 2,666.39
