@@ -1000,7 +1000,7 @@ rows X2 to X4 are its findings.
      - high
      - The clear passes an ``or2`` with ``test_mode``.
      - Scan shift simulation on the final netlist.
-     - fixed in the RTL; scan shift of this RTL not yet run
+     - fixed; scan shift passes on the top's global-route netlist
    * - X3
      - ``cfg_phase`` was 1 in the cycle before F+4 although the divider
        stops there, so a master on ``clk`` would sample at an edge that the
