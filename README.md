@@ -47,9 +47,9 @@ moves two assertions and leaves the netlists as they are):
 - Top: built from a clean folder on those partition views through
   placement, clock trees and global route, with no overflow and 255 of
   the 256 crossings straight on met5 (`runs/top_route.rst`, "Top of the
-  split RAM tile and the clk-edge reset"). Its detailed route was still
-  converging when these figures were taken (330 violations after 13
-  passes), so the top of this RTL has no sign-off run. The top's rows in
+  split RAM tile and the clk-edge reset"). Its detailed route was stopped
+  as not converging (276 violations after 15 passes, the last passes 40
+  minutes each), so the top of this RTL has no sign-off run. The top's rows in
   `signoff/pending`, the hop table, flat timing and `make measure` still
   give the figures of release 1.0's top, on the RTL before these changes.
 - Bench: passes on this RTL, and its reset test fails on the RTL before
@@ -124,7 +124,7 @@ What is open, in order of size:
 | top die area (goal) | 5,330,000 um2 | core 7,211,642 um2 at the floorplan; release 1.0 top, RTL before these changes: die 6,922,900 um2 | `build/top/logs/top/floorplan.log`, `runs/signoff.csv` |
 | channel between partitions | at most 30 um | 29.92 um | `make check` |
 | global route | no overflow | partition 0 edges, top 0 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
-| detailed route, antennas | no violations | partition 0 violations, 1 antenna net; top still routing (330 violations after 13 passes) | partition sign-off run, `runs/top_route.rst` |
+| detailed route, antennas | no violations | partition 0 violations, 1 antenna net; top's route stopped at 276 violations after 15 passes | partition sign-off run, `runs/top_route.rst` |
 | scan shift | every chain | not yet run on this RTL's final netlists | `make scan-sim` |
 | reset, four-state | no unknown control output | pass on the synthesized netlists of this RTL | `make fourstate` |
 | sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL, 21 groups pass (electrical on a stale pending row, gatesim on an assertion fixed since and passing in a run of its own); top not yet run | `runs/signoff.csv`, `runs/partition_route.rst` |
