@@ -47,17 +47,15 @@ if {[llength $crossing_routes] != 256} { error "expected 256 crossing nets, foun
 
 # Links between the strips
 # Each link of a tile row leaves its kept buffer against the SRAM and
-# crosses on the second met5 track of a crossing's row over the SRAM, or on
-# one of two in a row with no crossing (strip_link_rows), which the router
-# would not give it: over an SRAM the
-# crossings' rows are closed to other nets, and a link sent round the SRAM
-# lands in a gap. Each link takes the free row nearest its buffer, and gets
-# a route of its own like the crossings: up from its buffer, across on met5
-# to the farthest load's column, and down to each load on met4 in the
-# load's own column.
+# crosses on met5 in a row that has a track for it over its whole span
+# (strip_link_rows): beside a crossing, or in a row with no crossing, which
+# the router would not give it: over an SRAM the crossings' rows are closed
+# to other nets, and a link sent round the SRAM lands in a gap. Each link
+# takes the free row nearest its buffer, and gets a route of its own like
+# the crossings: up from its buffer, across on met5 to the farthest load's
+# column, and down to each load on met4 in the load's own column.
 set link_rows [strip_link_rows]
 set link_routes {}
-set taken {}
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]] {
   if {![regexp {^u_ram_tile_(\d)_strip_link\d*$} $inst -> tile]} continue
   set driver [[$block findInst $inst] findITerm X]
@@ -65,13 +63,15 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]]
   set box [$driver getBBox]
   set driver_column [gcell_index [expr {([$box xMin] + [$box xMax]) / 2}]]
   set driver_row [gcell_index [expr {([$box yMin] + [$box yMax]) / 2}]]
+  # A row stands in the list once for each link that it can take.
+  set free [concat {*}[lindex $link_rows $tile]]
   set row ""
-  foreach candidate [concat {*}[lindex $link_rows $tile]] {
-    if {$candidate in $taken} continue
+  foreach candidate $free {
     if {$row eq "" || abs($candidate - $driver_row) < abs($row - $driver_row)} { set row $candidate }
   }
   if {$row eq ""} { error "$inst: no free met5 row over its SRAM" }
-  lappend taken $row
+  set index [lsearch -exact -integer $free $row]
+  lset link_rows $tile [list {} [lreplace $free $index $index]]
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -89,7 +89,8 @@ puts "[llength $link_routes] links between the strips on their own met5 rows"
 # gap wire of the westbound selects round the foot of the column (806 fF,
 # -2.95 ns at global route), so there other nets keep half of it, the
 # track that the crossing does not use. In a row that also carries a link,
-# they lose that track too over the link's length.
+# they lose that track too over the link's length, and a row with links and
+# no crossing is closed to them over the links' length.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} { lappend srams [$inst getBBox] }
@@ -104,8 +105,14 @@ set link_spans [dict create]
 foreach route $link_routes {
   lassign $route net driver_column driver_row row loads
   set columns [concat [list $driver_column] [lmap load $loads { lindex $load 0 }]]
-  dict set link_spans $row [list [expr {[tcl::mathfunc::min {*}$columns] * $gcell}] \
-    [expr {([tcl::mathfunc::max {*}$columns] + 1) * $gcell}]]
+  set low [expr {[tcl::mathfunc::min {*}$columns] * $gcell}]
+  set high [expr {([tcl::mathfunc::max {*}$columns] + 1) * $gcell}]
+  if {[dict exists $link_spans $row]} {
+    lassign [dict get $link_spans $row] other_low other_high
+    set low [expr {min($low, $other_low)}]
+    set high [expr {max($high, $other_high)}]
+  }
+  dict set link_spans $row [list $low $high]
 }
 set rows {}
 foreach route $crossing_routes {
@@ -134,12 +141,10 @@ foreach route $crossing_routes {
     adjust_met5 [$over xMax] $bottom $high 0.5
   }
 }
-# A link in a row with no crossing leaves the other nets one of the two
-# tracks over its length.
 dict for {row span} $link_spans {
   if {$row in $rows} continue
   lassign $span low high
-  adjust_met5 $low [expr {$row * $gcell}] $high 0.5
+  adjust_met5 $low [expr {$row * $gcell}] $high 1.0
 }
 
 # Repair at global-route parasitics ran for two hours without ending in an

@@ -76,16 +76,28 @@ proc route_layers {} {
 
 # Rows for the links between the strips
 # Over an SRAM the crossings' 6.9 um global-route rows are closed to every
-# other net. A crossing's row with a second met5 track free of straps
-# carries one link between the two strips of its tile row. Where those run
-# short, a row with no crossing and two free tracks gives one of them.
-# Returns, for each SRAM from the bottom up, the crossings' rows and then
-# the other rows that lie wholly over it, counted in global-route cells
-# from the origin.
+# other net. A link runs on met5 from its buffer, up to 35 um west of the
+# SRAM, to its load, up to 15 um east of it. Beside the SRAM the grid's
+# met5 straps stand twice as dense as over it, so a track counts as free
+# only where no strap comes near it over that whole span. A link counted
+# free over the SRAM alone ran into a strap at the SRAM's edge, jogged on
+# met5 into the next track and shorted a crossing there (153 met5
+# violations at the tenth detailed-route pass, runs/top_route.rst). A
+# crossing's row gives a link each free track beyond the crossing's own,
+# and a row with no crossing gives one link each free track.
+# Returns, for each SRAM from the bottom up, two lists of rows: the
+# crossings' rows and then the other rows, each row once for each link
+# that it can take, counted in global-route cells from the origin.
 proc strip_link_rows {} {
   set block [ord::get_db_block]
-  set gcell [expr {round(6.9 * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set gcell [expr {round(6.9 * $dbu)}]
+  set west_reach [expr {round(35.0 * $dbu)}]
+  set east_reach [expr {round(15.0 * $dbu)}]
   set met5 [[ord::get_db_tech] findLayer met5]
+  # A wire's centre line within half a strap, the spacing and half a wire
+  # of a strap's edge is closed.
+  set keep [expr {[$met5 getSpacing] + [$met5 getWidth] / 2}]
 
   set crossing_rows [dict create]
   foreach inst [$block getInsts] {
@@ -114,6 +126,8 @@ proc strip_link_rows {} {
   }
   set result {}
   foreach box [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $srams] {
+    set span_low [expr {[$box xMin] - $west_reach}]
+    set span_high [expr {[$box xMax] + $east_reach}]
     set rows {}
     set others {}
     for {set row [expr {([$box yMin] + $gcell - 1) / $gcell}]} {($row + 1) * $gcell <= [$box yMax]} {incr row} {
@@ -121,20 +135,17 @@ proc strip_link_rows {} {
       set high [expr {$low + $gcell}]
       set tracks 0
       for {set y [expr {$origin + max(0, ($low - $origin + $step - 1) / $step) * $step}]} {$y < $high} {incr y $step} {
-        incr tracks
-      }
-      # A strap closes the track under its centre line.
-      foreach wire $straps {
-        set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
-        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && $centre >= $low && $centre < $high} {
-          incr tracks -1
+        set free 1
+        foreach wire $straps {
+          if {[$wire xMax] > $span_low && [$wire xMin] < $span_high
+              && $y > [$wire yMin] - $keep && $y < [$wire yMax] + $keep} { set free 0 }
         }
+        incr tracks $free
       }
-      if {$tracks < 2} continue
       if {[dict exists $crossing_rows $row]} {
-        lappend rows $row
+        for {set link 1} {$link < $tracks} {incr link} { lappend rows $row }
       } else {
-        lappend others $row
+        for {set link 0} {$link < $tracks} {incr link} { lappend others $row }
       }
     }
     lappend result [list $rows $others]

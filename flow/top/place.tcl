@@ -357,10 +357,10 @@ foreach half {west east} {
 # The forwarded write word runs between the halves that hold its parts,
 # the port 1 read and forward flags back to the west half, and the word
 # pointer from each half to the next, 36 wires a tile row. Each crosses its
-# SRAM on met5 in a row of its own, on the second track of a crossing's row
-# where there are enough of them (strip_link_rows), so it leaves through a
-# kept buf_8 held against the SRAM at that row's height on its driver's
-# side, which drives the wire alone. The port 0 request bits go to the SRAM
+# SRAM on met5 on a track that is free over its whole span, beside a
+# crossing's wire where there are enough of them (strip_link_rows), so it
+# leaves through a kept buf_8 held against the SRAM at that row's height on
+# its driver's side, which drives the wire alone. The port 0 request bits go to the SRAM
 # pins as well and run through the gap instead.
 set links [dict create]
 foreach net [$block getNets] {
@@ -381,6 +381,7 @@ foreach net [$block getNets] {
   dict lappend links $tile [list [$inst getName] $half $far]
 }
 set link_rows [strip_link_rows]
+set row_uses [dict create]
 dict for {tile wires} $links {
   lassign [lindex $link_rows $tile] rows others
   set count [llength $wires]
@@ -392,10 +393,13 @@ dict for {tile wires} $links {
     set row [lindex $rows [expr {$count > 1 ? round($index * double([llength $rows] - 1) / ($count - 1)) : 0}]]
     set row_y [expr {$row * $gcell + $gcell / 2}]
     set row_y [expr {$row_y - ($row_y - [$core yMin]) % $row_height}]
+    # A second link in the same row stands 6 um further from the SRAM.
+    dict incr row_uses "$tile,$row"
+    set step [expr {[um 6.0] * ([dict get $row_uses "$tile,$row"] - 1)}]
     if {$half eq "west"} {
-      set x [expr {[$column xMin] - [um 28.0]}]
+      set x [expr {[$column xMin] - [um 28.0] - $step}]
     } else {
-      set x [expr {[$column xMax] + [um 6.0]}]
+      set x [expr {[$column xMax] + [um 6.0] + $step}]
     }
     set x [expr {$x - ($x - [$core xMin]) % $site}]
     set name u_ram_tile_${tile}_strip_link
@@ -414,9 +418,9 @@ dict for {tile wires} $links {
     set load [[lindex $far 0] getInst]
     if {[llength $far] == 1 && [$load getPlacementStatus] ne "FIRM"} {
       if {$half eq "west"} {
-        set load_x [expr {[$column xMax] + [um 2.0]}]
+        set load_x [expr {[$column xMax] + [um 2.0] + $step}]
       } else {
-        set load_x [expr {[$column xMin] - [um 20.0] - [[$load getMaster] getWidth] - [um 2.0]}]
+        set load_x [expr {[$column xMin] - [um 20.0] - [[$load getMaster] getWidth] - [um 2.0] - $step}]
       }
       $load setLocation [expr {$load_x - ($load_x - [$core xMin]) % $site}] $row_y
       hold $load [expr {$half eq "west" ? "east" : "west"}]
