@@ -73,7 +73,7 @@ $(TOP_STAMPS)/cts.sum: $(TOP_BUILD)/4_place.odb FORCE
 	  $(PARTITION_VIEWS)/efpga_partition_clock.tcl)
 
 $(TOP_STAMPS)/groute.sum: $(TOP_BUILD)/5_cts.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl flow/top/antennas.tcl flow/top/load.tcl $(TOP_SDC))
+	$(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl flow/top/column_routes.tcl flow/top/antennas.tcl flow/top/load.tcl $(TOP_SDC))
 
 $(TOP_STAMPS)/route.sum: $(TOP_BUILD)/5_global_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_global_route.odb flow/common/detail_route.tcl)
@@ -86,7 +86,7 @@ $(TOP_STAMPS)/eco.sum: $(TOP_BUILD)/eco/slow.spef FORCE
 	  flow/top/load.tcl $(TOP_SDC))
 
 $(TOP_STAMPS)/eco_groute.sum: $(TOP_BUILD)/5_eco_placed.odb FORCE
-	$(call stamp,$(TOP_BUILD)/5_eco_placed.odb flow/top/global_route.tcl flow/top/antennas.tcl flow/top/load.tcl $(TOP_SDC))
+	$(call stamp,$(TOP_BUILD)/5_eco_placed.odb flow/top/global_route.tcl flow/top/column_routes.tcl flow/top/antennas.tcl flow/top/load.tcl $(TOP_SDC))
 
 $(TOP_STAMPS)/eco_route.sum: $(TOP_BUILD)/5_eco_global_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_eco_global_route.odb flow/common/detail_route.tcl)

@@ -11,6 +11,17 @@ set reports $::env(TOP_BUILD)/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 route_layers
+# Antenna repair reroutes every net that gets a diode and every net of a
+# cell that the diodes push aside. The met5 rows over the RAM column are
+# closed to them as in the global route stage, and the crossings and links
+# get their own guides again afterwards: on the earlier build the repair
+# had moved 66 of the 143 links off their rows, onto tracks of other links
+# and crossings (300 met5 violations at the detailed route's tenth pass,
+# runs/top_route.rst).
+source [file join [file dirname [info script]] column_routes.tcl]
+set crossing_routes [crossing_routes]
+set link_routes [link_routes]
+close_met5 $crossing_routes $link_routes
 estimate_parasitics -global_routing
 
 # Antennas
@@ -36,6 +47,13 @@ repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin
 repair_antennas -jumper_only -iterations 3 -allow_congestion
 foreach net $links { $net setDoNotTouch 1 }
 check_placement -verbose
+
+# The links' loads now include their diodes.
+set link_routes [lmap route $link_routes { lreplace $route 4 4 [link_loads [lindex $route 0]] }]
+column_guides $crossing_routes $link_routes
+set intruders [met5_intruders $crossing_routes $link_routes]
+puts "[llength $intruders] other nets with met5 guides in the column's closed rows"
+open_met5
 
 # Slack at global-route parasitics
 estimate_parasitics -global_routing
