@@ -992,7 +992,9 @@ rows X2 to X4 are its findings.
      - Bench runs ``reload`` and ``readback`` (reset edges and the SRAM
        contents after a reset during writes). The top's crossings check
        on ``rst_n``.
-     - fixed in the RTL; the top of this RTL is not yet signed off
+     - fixed in the RTL; the top of this RTL routes clean and the
+       crossings group of its sign-off run passes on ``rst_n``; that run
+       (before the antenna rounds, not recorded) fails on other groups
    * - X2
      - In scan shift the configuration reset flop's clear came from a hold
        flop that carries shift data, so the top chain through it lost bits

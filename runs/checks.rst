@@ -67,3 +67,47 @@ Port registers at the top, ss, user mode (``make measure``):
   cfg_clk      214    6.477    7.019    7.323    0.542    0.769
   clk          136    2.956    3.057    6.229    3.171    0.500
   FAIL (port registers of clk 3.171 ns off their mean, limit 0.500)
+
+Checks on the split-tile top before its antenna rounds
+------------------------------------------------------
+
+The own checks ran on the partition's final database (flow of commit
+cd3e17b) and on the top's database of ``runs/top_signoff.rst``, "Sign-off
+of the split-tile top before its antenna rounds" (the top of commit
+130e968 after its detailed route, with fill and the final stage, before
+the antenna rounds), each target given that build folder's netlist,
+parasitics and database (``CHECKS_TOP_FINAL``, ``CHECKS_TOP_ODB``,
+``SCAN_TOP_NETLIST``, ``FOURSTATE_TOP``).
+
+================================ ===================================== =====================================
+check                            release 1.0 (RTL before the reset     this top
+                                 change)
+================================ ===================================== =====================================
+flat timing, user at ss          -2.79 ns (gap wire)                   -1.139 ns (partition boundary path,
+                                                                       35.8 ns in all)
+flat timing, config at ss        -0.51 ns (readback)                   -0.651 ns (configuration reset flop
+                                                                       to a latch of RAM tile 3's west
+                                                                       half)
+user outputs from the clk pin    -1.44 ns at ss                        -2.887 ns at ss (user_out[9] at
+                                                                       9.52 ns against 6.64)
+flat timing, ff and shift        pass                                  pass (hold at ff +0.004 ns)
+hops over 1.5 ns                 355                                   252
+RAM column, east / westbound     2.06 / 2.20 ns                        1.807 / 1.911 ns
+into RAM tiles                   2.84 ns                               1.429 ns (passes)
+edge and I/O                     1.92 ns                               2.149 ns (wire 1.66 ns)
+inside a partition / channel     1.37 / 1.26 ns                        1.143 / 0.883 ns
+one-cycle path across the column -0.141 ns                             -0.196 ns
+make measure, top                fails (clk port registers 3.17 ns     passes (clk port registers within
+                                 off their mean)                       0.040 ns of 3.040 ns at ss)
+make measure, flat               fails                                 fails: four partition output flops
+                                                                       at 6.8 to 7.1 ns against the I/O
+                                                                       registers at about 3.0 ns
+scan shift                       passes                                passes, 8 chains, 0 bits wrong
+four-state, final netlists       passes                                passes
+================================ ===================================== =====================================
+
+The clk port registers of the top itself now stand within 40 ps of their
+mean, so the I/O registers' early tap holds. The outputs from the clk pin
+still miss, in the path after the register: the data reach ``user_out[9]``
+at 9.52 ns with the register clocked at about 3.0 ns, which the next step
+must trace cell by cell.

@@ -343,3 +343,71 @@ No run failed on a mismatch. A single run took 185 to 437 s, within the
 20 minutes that ``patience = 4`` allows. The configuration was then
 changed to the last row. It has not yet run on a top built with the split
 RAM tile.
+
+Sign-off of the split-tile top before its antenna rounds
+--------------------------------------------------------
+
+The top of commit 130e968 (RTL of commit af23888 with the clk-edge reset,
+RAM tiles in west and east halves; ``runs/top_route.rst``, "Met5 over the
+RAM column closed by obstructions") routed with 0 violations. The flow's
+two antenna rounds that follow the route reroute every touched net and
+had not ended when this section was written, so the detailed route's own
+database (``5_route_unrepaired.odb``, with the diodes of the global-route
+stage only) was given fill and the final stage (``flow/common/final.tcl``)
+outside the Makefile in a separate build folder, its GDS was streamed as
+``flow/common/gds.mk`` does, and ``signoff run`` (1.6d, six jobs, about 24
+minutes) took it with ``-D top_build=`` that folder. The run was not
+recorded: the database is not what ``make top-gds`` builds. The steps, with
+``build/top_unrep`` holding copies of the top's netlist, run-time views,
+scan chain list and ``5_route_unrepaired.odb``:
+
+::
+
+  # OpenROAD, on build/top_unrep/5_route_unrepaired.odb
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  write_db build/top_unrep/5_route_filled.odb
+  # then
+  LEVEL_BUILD=build/top_unrep LEVEL_DESIGN=efpga_top LEVEL_ROUTING_LAYERS=met1-met5 \
+    LEVEL_ROUTED=5_route_filled openroad -no_init -exit flow/common/final.tcl
+  # the GDS by the stream_gds macro of flow/common/gds.mk, then
+  signoff run signoff/efpga_top.toml -j 6 -D top_build=build/top_unrep --out build/signoff/top_unrep
+
+The verdict is SIGNOFF FAIL with 22 groups passing: lock, size, design,
+equiv, structure, placement, crossings, grid, rtl, parasitics, corners,
+constrained, sdc, routing, lvs, power (77.95 mW), bench, macros, ir,
+coverage, drc and mutants. The reset crossing (``rst_n`` to the clk
+synchronizer's first stage) passes in the crossings group.
+
+=================== ================================== ================================
+item                release 1.0's top (recorded, RTL   this top (not recorded)
+                    before the reset change)
+=================== ================================== ================================
+routing, drc, lvs   pass                               pass, 0 violations
+clocks              302 ps slew on 17 pins, port skew  passes every item; fails only on
+                    0.602 ns                           its pending row, now removed
+setup, user at ss   -2.17 ns, gap wire round the die   -1.10 ns, 51 of 3,575 endpoints,
+                                                       partition track to an I/O output
+                                                       register on the early clock tap
+setup, config       -2.17 ns                           -0.40 ns, 2 endpoints, scan_in[0]
+                                                       to u_part_sw/scan_in
+hold                +0.006 ns                          +0.037 ns
+electrical at ss    2,757 slew pins, 18 cap            1,276 slew pins (854 on diodes),
+                                                       no cap; 3 scan inputs unbuffered
+antenna             12 nets (after two rounds)         253 nets (before the rounds)
+exceptions          tool row                           the same tool row, tried again
+die area            6,922,900 um2                      7,266,900 um2
+power               78.1 mW                            77.95 mW
+=================== ================================== ================================
+
+The electrical group also finds a new fault: ``scan_in[5]``, ``scan_in[6]``
+and ``scan_in[7]`` reach the first flop of their top chain with no buffer,
+since the top's chains are stitched after the port buffers go in
+(``flow/top/place.tcl``). The slew misses are mostly the pins of diodes
+put in after repair, on nets that repair sized without them; the worst,
+1.49 ns, are the eleven diodes of ``net9971``.
+
+The own checks on the same final netlist: scan shift passes through all
+eight chains (``make -f flow/scan.mk scan-sim`` with the top netlist
+given, 0 bits wrong) and the four-state check passes on both final
+netlists.

@@ -12,7 +12,7 @@ partition `efpga_partition` (2x2 tiles) is hardened once and placed four
 times, and the top `efpga_top` holds the partitions, the SRAM column, the
 I/O registers and the configuration controller in an L-shaped outline.
 
-![Routed partition of this RTL, final database (the top of release 1.0 is runs/top_final.png)](runs/partition_final.png)
+![Routed partition of this RTL, final database (the routed top of this RTL is runs/top_split_route.png)](runs/partition_final.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`), the integration notes in `doc/integration.rst`, the
@@ -44,14 +44,20 @@ moves two assertions and leaves the netlists as they are):
   (see below for its run). Open: 1 antenna net, 3 track outputs late by up
   to 0.014 ns at ss, 14 clock pins at 210 ps of slew at tt, the loop
   check of the tool (below) and the die-area goal.
-- Top: built from a clean folder on those partition views through
-  placement, clock trees and global route, with no overflow and 255 of
-  the 256 crossings straight on met5 (`runs/top_route.rst`, "Top of the
-  split RAM tile and the clk-edge reset"). Its detailed route was stopped
-  as not converging (276 violations after 15 passes, the last passes 40
-  minutes each), so the top of this RTL has no sign-off run. The top's rows in
-  `signoff/pending`, the hop table, flat timing and `make measure` still
-  give the figures of release 1.0's top, on the RTL before these changes.
+- Top: rebuilt from synthesis on those partition views with the flow of
+  commit 130e968, with no global-route overflow, all 256 crossings
+  straight on met5 and 0 violations after the detailed route
+  (`runs/top_route.rst`, "Met5 over the RAM column closed by
+  obstructions"). The flow's two antenna rounds after the route had not
+  ended when these figures were taken. The route's own database, with
+  fill and the final stage added outside the Makefile in a separate
+  folder, went through `signoff run` without `--record`
+  (`runs/top_signoff.rst`,
+  "Sign-off of the split-tile top before its antenna rounds"): SIGNOFF
+  FAIL with 22 groups passing, routing, drc, lvs, clocks and ir among
+  them. Flat timing, the hop table, `make measure`, scan shift and the
+  four-state check ran on that database too (`runs/checks.rst`, last
+  section).
 - Bench: passes on this RTL, and its reset test fails on the RTL before
   the reset change (`runs/bench.rst`, "Reset edges"). `make function`:
   mutants 28 of 30 and 19 of 20, coverage passes. The four runs take 45
@@ -70,25 +76,37 @@ What is closed:
   from 21 track outputs by up to 0.21 ns to 3 by up to 0.014 ns.
 - Hops inside the partition at global route: worst 1.143 ns, receiver
   part 0.468 ns at its worst (0.933 ns on release 1.0).
-- The top's floorplan check and the four-state check pass on this RTL;
-  the top's global route has no overflow.
+- The top of this RTL routes clean: no global-route overflow, 0
+  detailed-route violations, and `signoff`'s routing, drc, lvs, clocks,
+  crossings (the reset crossing among them), ir and power groups pass on
+  its database before the antenna rounds. Scan shift passes through all
+  eight chains, and the four-state check and the floorplan check pass.
 
 What is open, in order of size:
 
-- The top of this RTL: detailed route, antenna rounds, GDS, sign-off in
-  every mode, and flat timing, the hop table, `make measure` and scan
-  shift on its final databases.
-- At the top's global route, setup misses by 0.77 ns at ss from partition
-  track outputs into the I/O tiles' output registers, whose early clock
-  tap (for pin timing) puts their clock 1.0 ns ahead of the partitions'.
-  Release 1.0's flat timing missed on the same kind of path.
+- The top's antenna rounds after the detailed route: on their first run
+  the first round's route of the touched nets was still converging after
+  more than an hour, so the top has no `make top-gds` database and no
+  recorded sign-off run yet. Its route before the rounds has 253 antenna
+  nets.
+- Top setup: -1.10 ns at ss in user on 51 endpoints, from partition track
+  outputs into the I/O tiles' output registers, whose early clock tap
+  (for pin timing) puts their clock 1.0 ns ahead of the partitions'; in
+  config -0.40 ns from `scan_in[0]` to a partition's scan input. Flat
+  timing: user -1.139 ns, config -0.651 ns (the configuration reset into
+  a RAM tile latch), user outputs from the clk pin -2.887 ns.
+- Top electrical: 1,276 pins over the 0.75 ns slew limit at ss, most of
+  them antenna diodes put in after repair, and `scan_in[5]` to
+  `scan_in[7]` reach their chains' first flops with no port buffer.
+- The hop table: 252 hops over 1.5 ns (RAM column crossings up to 1.911
+  ns, edge and I/O 2.149 ns) and the one-cycle path across the RAM column
+  -0.196 ns.
 - Partition: 1 antenna net (the second ECO round's own route, with no
   antenna round after it), 3 track outputs late by up to 0.014 ns, and 14
   word-pointer clock pins at 210 ps of slew at tt, not yet diagnosed.
 - The die-area goals: partition 757,877 um2 against 412,000 after four
-  structural attempts (`runs/partition_route.rst`, twelfth round); the top
-  of this RTL is not yet measured (release 1.0: 6,922,900 um2 against
-  5,330,000).
+  structural attempts (`runs/partition_route.rst`, twelfth round); top
+  7,266,900 um2 against 5,330,000.
 - The top's gate-level runs from random starts stop before time 0, where
   random configuration latches close inverting loops in the partitions,
   which the top simulates as RTL. A model of the partition's netlist with
@@ -103,31 +121,31 @@ What is open, in order of size:
   (`make sta-loop` reproduces it on a three-cell ring, again with the tools
   of these builds; `make partition-loops` stands in), and `signoff`'s
   exception audit at the top reports that the config mode's cut of the
-  partitions' latch arcs matches no path (release 1.0's top; not yet
-  rerun on this RTL).
+  partitions' latch arcs matches no path (tried again on this RTL's top,
+  same finding).
 - The top's ECO stage (`flow/top/eco.tcl`, on with `TOP_ECO=yes`) did not
   converge on release 1.0's top and is off by default.
 
 | target | specification | measured on this RTL | run |
 |---|---|---|---|
-| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths pass in every mode, track outputs 3 of 291 late by up to 0.014 ns against 2.9 ns; top: -0.77 ns at global route (no sign-off run yet; release 1.0 top, RTL before these changes: -2.17 ns) | partition sign-off run with `--record`; `runs/top_route.rst`, last section |
-| hold | 50 ps at ff | partition +0.065 ns; top +0.08 ns at global route | same |
-| hop, switch-box output to next switch box | 1.5 ns | inside a partition 1.143 ns at global route, receiver part 0.468 ns; across the channel, the RAM column, into RAM tiles and at the edge not yet measured (release 1.0 top, RTL before these changes: 355 hops over) | `build/partition/reports/hops.txt`, `runs/partition_route.rst` |
-| flat timing, both levels, extracted | every mode, ss and ff | not yet run (release 1.0 top, RTL before these changes: user -2.79 ns, config -0.51 ns) | `make flat-timing` |
-| user outputs from the clk pin | clock latency at most 3.4 ns at ss | not yet run (release 1.0 top, RTL before these changes: I/O registers at 3.0 to 3.1 ns, user outputs -1.44 ns) | `make measure` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition passes `signoff`'s ir group (6.44 mW); top not yet run | partition sign-off run |
+| fabric clock, one-cycle tile path | 12.82 ns at ss, 5% OCV, 0.385 ns uncertainty | partition: register paths pass in every mode, track outputs 3 of 291 late by up to 0.014 ns against 2.9 ns; top before its antenna rounds: user -1.10 ns on 51 endpoints (I/O output registers), config -0.40 ns on 2 (scan_in[0]) | partition sign-off run with `--record`; top sign-off run without `--record`, `runs/top_signoff.rst`, last section |
+| hold | 50 ps at ff | partition +0.065 ns; top +0.037 ns; flat +0.004 ns | same; `runs/checks.rst`, last section |
+| hop, switch-box output to next switch box | 1.5 ns | 252 hops over: RAM column 1.807 ns eastbound and 1.911 ns westbound, edge and I/O 2.149 ns; inside a partition 1.143 ns, channel 0.883 ns and into RAM tiles 1.429 ns pass; one-cycle path across the column -0.196 ns | `make hop-table`, `runs/checks.rst`, last section |
+| flat timing, both levels, extracted | every mode, ss and ff | user -1.139 ns and config -0.651 ns at ss; ff and shift pass | `make flat-timing`, `runs/checks.rst`, last section |
+| user outputs from the clk pin | clock latency at most 3.4 ns at ss | I/O registers at 3.017 to 3.080 ns (pass); outputs -2.887 ns at ss in the path after the register | `make measure`, `make flat-timing`, `runs/checks.rst`, last section |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition and top pass `signoff`'s ir group (top 0.08% on VDD with ideal supplies on its met5 pins; 77.95 mW) | partition sign-off run; `runs/top_signoff.rst`, last section |
 | configuration throughput | at most 2.05 cycles a word | 1,183 cycles for 592 words, 2.00 | bench `workload` run |
 | block-RAM read | at most 4 cycles | 3 cycles | bench, ram case |
 | cells | about 76,000 | 77,145 at N = 8 (Yosys, first synthesis); the flow's netlists 4 x 30,321 (partition) and 11,770 with 8 macros (top) | `runs/first_synthesis.rst`, `runs/signoff.csv`, `build/top/1_synth.v` |
 | partition utilization | 50% at the start | 29.3% of sites at placement (1,550 sites by 372 rows); 50% overflowed by 24,025 edges at global route | `runs/partition_route.rst`, twelfth round |
 | partition die area (goal) | 412,000 um2 | 757,877 um2; first layout 610,023 um2 | `runs/signoff.csv` |
-| top die area (goal) | 5,330,000 um2 | core 7,211,642 um2 at the floorplan; release 1.0 top, RTL before these changes: die 6,922,900 um2 | `build/top/logs/top/floorplan.log`, `runs/signoff.csv` |
+| top die area (goal) | 5,330,000 um2 | 7,266,900 um2 | `runs/top_signoff.rst`, last section |
 | channel between partitions | at most 30 um | 29.92 um | `make check` |
 | global route | no overflow | partition 0 edges, top 0 edges | `runs/partition_route.rst`, `runs/top_route.rst` |
-| detailed route, antennas | no violations | partition 0 violations, 1 antenna net; top's route stopped at 276 violations after 15 passes | partition sign-off run, `runs/top_route.rst` |
-| scan shift | every chain | not yet run on this RTL's final netlists | `make scan-sim` |
-| reset, four-state | no unknown control output | pass on the synthesized netlists of this RTL | `make fourstate` |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL, 21 groups pass (electrical on a stale pending row, gatesim on an assertion fixed since and passing in a run of its own); top not yet run | `runs/signoff.csv`, `runs/partition_route.rst` |
+| detailed route, antennas | no violations | partition 0 violations, 1 antenna net; top 0 violations, 253 antenna nets before its antenna rounds | partition sign-off run, `runs/top_signoff.rst`, last section |
+| scan shift | every chain | passes on both levels' final netlists (top before its antenna rounds) | `make scan-sim`, `runs/checks.rst`, last section |
+| reset, four-state | no unknown control output | pass on the synthesized and final netlists of this RTL | `make fourstate`, `runs/checks.rst`, last section |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL, 21 groups pass (electrical on a stale pending row, gatesim on an assertion fixed since and passing in a run of its own); top before its antenna rounds SIGNOFF FAIL, 22 groups pass (not recorded) | `runs/signoff.csv`, `runs/partition_route.rst`, `runs/top_signoff.rst`, last section |
 | scan chains | at most 400 flops | 225 a partition, 322, 323, 323 and 314 at the top | `make check` |
 | RTL coverage | 90% lines and branches | pass | `make function` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` |
