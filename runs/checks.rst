@@ -108,6 +108,15 @@ four-state, final netlists       passes                                passes
 
 The clk port registers of the top itself now stand within 40 ps of their
 mean, so the I/O registers' early tap holds. The outputs from the clk pin
-still miss, in the path after the register: the data reach ``user_out[9]``
-at 9.52 ns with the register clocked at about 3.0 ns, which the next step
-must trace cell by cell.
+still miss, in the path after the register. The worst path, read cell by
+cell: the register ``u_io_tile_0.user_out[9]`` is clocked at 3.19 ns and
+its Q at 3.88 ns, then three ``dlygate4sd3_1`` cells (1.22, 1.36 and 1.39
+ns), the port buffer and a fourth ``dlygate4sd3_1`` (1.33 ns) bring the
+data to the pin at 9.52 ns against 6.64 ns. The delay cells are the
+flow's hold repair: the flow constraints take the outputs' 0.0 ns hold
+budget at the fabric's mean clock arrival (``at_mean_arrival clk`` in
+``constraints/efpga_top/ports.sdc``), which at ff lies 1.2 ns after the I/O
+registers' early tap (2.33 ns against 1.13 ns, ``make measure``), so every
+output missed hold by about that much before repair. The constraint of
+the outputs' hold has to follow the I/O registers' tap before the next
+layout; not changed yet.
