@@ -43,7 +43,13 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_ram_tile_\d_strip_link\d*$} [$inst getName]]} { lappend links [[$inst findITerm X] getNet] }
 }
 foreach net $links { $net setDoNotTouch 0 }
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin 10 -allow_congestion
+# At a ratio margin of 10 and two passes, the detailed route still left
+# 253 nets over a rule, and the first round of diodes after it rerouted so
+# many nets that its route had not converged after more than an hour
+# (runs/top_route.rst, "Met5 over the RAM column closed by obstructions").
+# The margin is now 30 over up to five passes, so that the rounds after
+# the route have less to do.
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30 -allow_congestion
 repair_antennas -jumper_only -iterations 3 -allow_congestion
 foreach net $links { $net setDoNotTouch 1 }
 check_placement -verbose

@@ -679,6 +679,30 @@ set scan_port_flops u_io_tile_*
 # strip of its order, through a gap or round it, so each chain keeps to one
 # side of the column's middle until that side's flops are done.
 set scan_sides [expr {([$column xMin] + [$column xMax]) / 2}]
+# The RTL reads no top chain's scan_in, so buffer_ports gave those ports no
+# buffer, and the stitched chain took the port straight into its first
+# flop (sign-off's port_buffers item failed on scan_in[5] to [7]). Each
+# such port gets its buffer here, at its pin, and the stitcher starts the
+# chain from the buffer's output.
+foreach chain $top_chains {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_port_$chain"]
+    $term connect $net
+  }
+  if {[llength [$net getITerms]] > 0} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] scan_in_buffer_$chain]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set pin [$term getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [um 10.0])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [um 10.0])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan_in\[$chain\]: port buffer [$buffer getName]"
+}
 source flow/common/scan_stitch.tcl
 # The clk reset synchronizer's first stage takes rst_n at its D input, which
 # the shared stitcher does not read as a first stage, so no chain may end on
