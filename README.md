@@ -58,6 +58,10 @@ moves two assertions and leaves the netlists as they are):
   them. Flat timing, the hop table, `make measure`, scan shift and the
   four-state check ran on that database too (`runs/checks.rst`, last
   section).
+  The flow of commit 092c6ea adds port buffers on the top chains' scan
+  inputs and puts the global-route diodes in at a higher ratio margin;
+  both are judged at global route only (`runs/top_route.rst`, last
+  section).
 - Bench: passes on this RTL, and its reset test fails on the RTL before
   the reset change (`runs/bench.rst`, "Reset edges"). `make function`:
   mutants 28 of 30 and 19 of 20, coverage passes. The four runs take 45
@@ -97,7 +101,8 @@ What is open, in order of size:
   a RAM tile latch), user outputs from the clk pin -2.887 ns.
 - Top electrical: 1,276 pins over the 0.75 ns slew limit at ss, most of
   them antenna diodes put in after repair, and `scan_in[5]` to
-  `scan_in[7]` reach their chains' first flops with no port buffer.
+  `scan_in[7]` reach their chains' first flops with no port buffer (the
+  flow of commit 092c6ea buffers them; not yet routed).
 - The hop table: 252 hops over 1.5 ns (RAM column crossings up to 1.911
   ns, edge and I/O 2.149 ns) and the one-cycle path across the RAM column
   -0.196 ns.
