@@ -48,14 +48,12 @@ moves two assertions and leaves the netlists as they are):
   commit 130e968, with no global-route overflow, all 256 crossings
   straight on met5 and 0 violations after the detailed route
   (`runs/top_route.rst`, "Met5 over the RAM column closed by
-  obstructions"). The flow's two antenna rounds after the route had not
-  ended when these figures were taken. The route's own database, with
-  fill and the final stage added outside the Makefile in a separate
-  folder, went through `signoff run` without `--record`
-  (`runs/top_signoff.rst`,
-  "Sign-off of the split-tile top before its antenna rounds"): SIGNOFF
-  FAIL with 22 groups passing, routing, drc, lvs, clocks and ir among
-  them. Flat timing, the hop table, `make measure`, scan shift and the
+  obstructions"). The flow's antenna rounds after the route did not end
+  (below). The route's own database, with fill and the final stage added
+  outside the Makefile in a separate folder, went through `signoff run`
+  without `--record` (`runs/top_signoff.rst`, "Sign-off of the
+  split-tile top before its antenna rounds"): SIGNOFF FAIL with 22 groups
+  passing, routing, drc, lvs, clocks and ir among them. Flat timing, the hop table, `make measure`, scan shift and the
   four-state check ran on that database too (`runs/checks.rst`, last
   section).
   The flow of commit 092c6ea adds port buffers on the top chains' scan
@@ -88,11 +86,12 @@ What is closed:
 
 What is open, in order of size:
 
-- The top's antenna rounds after the detailed route: on their first run
-  the first round's route of the touched nets was still converging after
-  more than an hour, so the top has no `make top-gds` database and no
-  recorded sign-off run yet. Its route before the rounds has 253 antenna
-  nets.
+- The top's antenna rounds after the detailed route: on the top of
+  commit 130e968 the first round's route of the touched nets still had
+  144 violations after 14 passes (1 h 40 min) and was stopped, so the top
+  has no `make top-gds` database and no recorded sign-off run yet. Its
+  route before the rounds has 253 antenna nets. The flow of commit
+  092c6ea puts more diodes in on the global routes for the next build.
 - Top setup: -1.10 ns at ss in user on 51 endpoints, from partition track
   outputs into the I/O tiles' output registers, whose early clock tap
   (for pin timing) puts their clock 1.0 ns ahead of the partitions'; in
