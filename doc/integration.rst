@@ -231,6 +231,11 @@ rising ``clk`` edge after ``rst_n`` falls, and R, the first after it rises.
      - after F+1
      - after R+1, the run control after R+3
      - the run control, which asserts the user reset
+   * - AXI slave
+     - after F+1
+     - at R+4, with the configuration reset
+     - the slave's registers: ``BVALID`` and ``RVALID`` fall, and
+       ``AWREADY``, ``WREADY`` and ``ARREADY`` are low
    * - user reset
      - after F+2, held at F+3
      - when software sets ``CONTROL.RUN``
@@ -239,7 +244,7 @@ rising ``clk`` edge after ``rst_n`` falls, and R, the first after it rises.
    * - configuration (``cfg_clk`` domain)
      - after F+3
      - at R+4, the first rising edge of ``cfg_clk``
-     - the AXI slave, the controller's registers (``CONTROL.RUN`` to 0),
+     - the controller's registers (``CONTROL.RUN`` to 0),
        every word pointer and every configuration latch (in the partitions
        released one ``cfg_clk`` edge later). ``cfg_phase`` is 0 from F+3
        and rises after R+3, and ``cfg_clk`` stops low from F+4 until R+4.
@@ -247,9 +252,10 @@ rising ``clk`` edge after ``rst_n`` falls, and R, the first after it rises.
 Every reset acts on ``clk`` edges, so ``clk`` must run while ``rst_n`` is
 low. Hold ``rst_n`` low for at least two ``clk`` cycles. ``user_out`` and
 ``user_irq`` are 0 after F+3, and a RAM tile stores the writes that its
-input registers took up to F+2 and no other. While the configuration domain is
-in reset, the slave holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, and
-a transfer in flight is lost. The interface specification, section "Reset
+input registers took up to F+2 and no other. From F+1 until R+4 the slave
+holds its readies and valids low, and a transfer in flight is lost, so a
+master that is reset with ``rst_n`` is offered no response from before the
+reset. The interface specification, section "Reset
 edges", gives every edge and the cycle at which the first transfer after
 reset is accepted. After power-up, outputs and the configuration are
 undefined until F+3.

@@ -52,29 +52,42 @@ Let F be the first rising ``clk`` edge after ``rst_n`` falls. If the fall
 is inside that edge's setup and hold window, F is that edge or the next.
 Counting ``clk`` rising edges from F:
 
+- up to F+1 nothing changes because of ``rst_n``;
+- after F+1 the AXI slave is cleared: ``BVALID`` and ``RVALID`` fall,
+  ``AWREADY``, ``WREADY`` and ``ARREADY`` are low, and a transfer in flight
+  is lost. A write whose handshakes are complete at F+1 or before has taken
+  effect, but its response may be lost with it;
 - up to F+2 user logic runs as before: no user register, SRAM input,
-  configuration latch or output port changes because of ``rst_n``;
+  configuration latch, ``user_out``, ``user_irq`` or ``cfg_phase`` changes
+  because of ``rst_n``;
 - after F+2 the bypass enable is 0 and user reset is asserted, so user
   reset is held at F+3. Every user register is 0 after F+3, and so are
   ``user_out`` and ``user_irq``. A RAM tile's input registers take their
   last request at F+2, which reaches the SRAM at F+3 (section "Read
   pipeline", with E = F+3), and they take no request at F+3;
 - after F+3 ``cfg_phase`` is 0 and the configuration reset is asserted,
-  so the last rising edge of ``cfg_clk`` is at F+3 or before. The AXI slave, the
+  so the last rising edge of ``cfg_clk`` is at F+3 or before. The
   controller (``CONTROL.RUN`` to 0), every word pointer and every
-  configuration latch, in the partitions too, clear at once. ``BVALID``
-  and ``RVALID`` fall, ``AWREADY``, ``WREADY`` and ``ARREADY`` are low, and
-  a transfer in flight is lost;
+  configuration latch, in the partitions too, clear at once, and the AXI
+  slave stays cleared;
 - from F+4 on ``cfg_clk`` is stopped low until the release.
 
 Let R be the first rising ``clk`` edge after ``rst_n`` rises, with the same
 rule for the window. The ``clk`` synchronizer is released after R+1 and
 the run control after R+3, and user reset stays held, because
 ``CONTROL.RUN`` is 0. ``cfg_phase`` rises after R+3, and the first rising
-edge of ``cfg_clk`` falls on R+4 and releases the configuration reset. A request held valid from the first
-cycle after ``rst_n`` rises is accepted at the third rising edge of
-``cfg_clk``, R+8. A low of ``rst_n`` that F takes runs the whole sequence;
-if ``rst_n`` rises before F+4, the release counts from R all the same.
+edge of ``cfg_clk`` falls on R+4 and releases the configuration reset and
+the AXI slave together. A request held valid from the first cycle after
+``rst_n`` rises is accepted at the third rising edge of ``cfg_clk``, R+8.
+A low of ``rst_n`` that F takes runs the whole sequence; if ``rst_n`` rises
+before F+4, the release counts from R all the same. After a low of two
+cycles R is F+2, so ``cfg_phase`` can still be high after R and ``cfg_clk``
+can still rise at F+3, while the slave is held cleared.
+
+Since ``rst_n`` is low for at least two ``clk`` cycles (integration notes,
+section "Resets"), R is F+2 or later, so ``BVALID`` and ``RVALID`` are low
+from R on until the slave answers a request made after R: no response from
+before the reset is offered to a master that is reset with ``rst_n``.
 
 ``AWREADY`` stays low while an accepted write address waits for its data,
 and ``WREADY`` stays low while accepted write data waits for its address.

@@ -454,7 +454,8 @@ stages below.
        ``rst_n`` at the first stage's D, and an ``or2`` with
        ``test_mode``
      - Falls after F+1 and rises after R+1 (interface, section "Reset
-       edges"). Drives the run control's D inputs and ``cfg_hold``.
+       edges"). Drives the run control's D inputs and ``cfg_hold``, and
+       through them the AXI slave's clear.
    * - hold
      - ``u_clocking.cfg_hold``, two flops on ``clk``
      - Falls after F+3 and rises after R+3. Clears the next stage at once,
@@ -466,8 +467,16 @@ stages below.
        tied to 1, and an ``or2`` with ``test_mode`` at its clear and
        another at its output
      - Cleared after F+3, released at R+4, the first ``cfg_clk`` edge.
-       Drives the AXI slave, the controller, the word rows of the RAM and
-       I/O tiles and the partitions' ``cfg_rst_n`` pins.
+       Drives the controller, the word rows of the RAM and I/O tiles and
+       the partitions' ``cfg_rst_n`` pins.
+   * - AXI slave clear
+     - ``u_clocking.u_axi_clear``, an ``and2`` of ``cfg_rst_n`` and the run
+       control's reset (the ``clk`` synchronizer and ``cfg_hold``), with
+       an ``or2`` with ``test_mode`` on the latter
+     - Cleared after F+1, released at R+4 with the configuration stage.
+       Drives the AXI slave's registers, so that ``BVALID`` and ``RVALID``
+       are low from R on after any low of ``rst_n`` of two ``clk`` cycles
+       or more.
    * - partition stage
      - ``u_cfg_reset_stage``, a ``dfrtp`` with D tied to 1, and
        ``u_cfg_reset_bypass``, an ``or2`` with ``test_mode``

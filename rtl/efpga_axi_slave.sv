@@ -3,10 +3,12 @@
 // complete. A read executes at the first edge after its address handshake at
 // which no write executes and the configuration sequencer is idle, so a write
 // that arrives with a read goes first and the read sees its result. Every
-// ready stays low while its response is outstanding.
+// ready stays low while its response is outstanding. axi_rst_n clears the
+// slave one clk edge after rst_n is taken, two edges ahead of the rest of
+// the configuration domain, and is released with it (efpga_clocking).
 module efpga_axi_slave (
   input  logic        cfg_clk,
-  input  logic        cfg_rst_n,
+  input  logic        axi_rst_n,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -74,8 +76,8 @@ module efpga_axi_slave (
   assign next_bvalid = write_request | (s_axi_bvalid & ~s_axi_bready);
   assign next_rvalid = read_request | (s_axi_rvalid & ~s_axi_rready);
 
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
       read_held <= 1'b0;
@@ -97,8 +99,8 @@ module efpga_axi_slave (
   end
 
   // Held requests
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       held_write_address <= '0;
       held_write_data <= '0;
       held_read_address <= '0;
@@ -116,8 +118,8 @@ module efpga_axi_slave (
   end
 
   // Responses
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  always_ff @(posedge cfg_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       s_axi_bresp <= OKAY;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= '0;

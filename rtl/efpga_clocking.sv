@@ -2,9 +2,11 @@
 // cfg_clk is the divider flop, so each of its rising edges falls on a rising
 // edge of clk. rst_n passes one synchronizer on clk and every reset follows
 // on clk edges, counted from F, the first edge that takes rst_n low:
-//   F+1   the synchronizer output falls; the run control takes it at F+2, so
-//         user reset is held at F+3 and the RAM tiles' input registers take
-//         no request then
+//   F+1   the synchronizer output falls and clears the AXI slave just after
+//         the edge, so that no response from before the reset is offered
+//         once rst_n has risen, however short its low; the run control
+//         takes it at F+2, so user reset is held at F+3 and the RAM tiles'
+//         input registers take no request then
 //   F+3   cfg_hold falls and clears the configuration reset flop, so the
 //         configuration latches that select and drive the RAM tiles' inputs
 //         change only a full cycle after user reset is held; cfg_phase is 0
@@ -13,8 +15,8 @@
 // short low of rst_n cannot raise the bypass enable again before RUN clears.
 // On release the divider restarts with cfg_hold, and the first rising
 // cfg_clk edge, the fifth clk edge after rst_n rises, releases the
-// configuration reset. In test mode the clock mux hands cfg_clk over to clk
-// and every reset is held released.
+// configuration reset and the AXI slave. In test mode the clock mux hands
+// cfg_clk over to clk and every reset is held released.
 module efpga_clocking (
   input  logic clk,
   input  logic rst_n,
@@ -22,7 +24,8 @@ module efpga_clocking (
   output logic cfg_clk,
   output logic cfg_phase,
   output logic run_rst_n,
-  output logic cfg_rst_n
+  output logic cfg_rst_n,
+  output logic axi_rst_n
 );
 
   logic       clk_rst_n;
@@ -30,6 +33,7 @@ module efpga_clocking (
   logic [1:0] cfg_hold;
   logic       cfg_clear_n;
   logic       cfg_reset_stage;
+  logic       axi_hold_n;
 
   efpga_reset_sync u_clk_reset_sync (
     .clk        (clk),
@@ -92,6 +96,29 @@ module efpga_clocking (
     .A (cfg_reset_stage),
     .B (test_mode),
     .X (cfg_rst_n)
+  );
+
+  // AXI slave reset
+  // run_rst_n falls just after the clk edge F+1 and rises after cfg_hold is
+  // released, before the first cfg_clk edge, while cfg_rst_n falls after
+  // F+3 and is released at that cfg_clk edge. The AND of the two is
+  // therefore asserted after F+1 and released with cfg_rst_n, and both of
+  // its edges follow clk edges. run_rst_n is the AND of three registers of
+  // one shift chain. After a low of rst_n of two clk cycles or more, one of
+  // them stays low while the others change, so it does not glitch; a
+  // shorter low, which the integration notes do not allow, can give a
+  // glitch just after a clk edge while the slave is already cleared. Test
+  // mode holds it released, since cfg_hold shifts scan data.
+  sky130_fd_sc_hd__or2_1 u_axi_test_bypass (
+    .A (run_rst_n),
+    .B (test_mode),
+    .X (axi_hold_n)
+  );
+
+  sky130_fd_sc_hd__and2_1 u_axi_clear (
+    .A (cfg_rst_n),
+    .B (axi_hold_n),
+    .X (axi_rst_n)
   );
 
 endmodule

@@ -9,6 +9,7 @@ module efpga_config_controller
 (
   input  logic                    cfg_clk,
   input  logic                    cfg_rst_n,
+  input  logic                    axi_rst_n,
 
   input  logic                    s_axi_awvalid,
   output logic                    s_axi_awready,
@@ -102,7 +103,7 @@ module efpga_config_controller
 
   efpga_axi_slave u_axi_slave (
     .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_n),
+    .axi_rst_n      (axi_rst_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),

@@ -43,6 +43,7 @@ module efpga_top
   logic                          cfg_clk;
   logic                          run_rst_n;
   logic                          cfg_rst_n;
+  logic                          axi_rst_n;
   logic                          run;
   logic                          cfg_bypass_en;
   logic                          user_rst_n;
@@ -105,7 +106,8 @@ module efpga_top
     .cfg_clk   (cfg_clk),
     .cfg_phase (cfg_phase),
     .run_rst_n (run_rst_n),
-    .cfg_rst_n (cfg_rst_n)
+    .cfg_rst_n (cfg_rst_n),
+    .axi_rst_n (axi_rst_n)
   );
 
   efpga_run_control u_run_control (
@@ -121,6 +123,7 @@ module efpga_top
   efpga_config_controller u_config_controller (
     .cfg_clk       (cfg_clk),
     .cfg_rst_n     (cfg_rst_n),
+    .axi_rst_n     (axi_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -1214,8 +1214,8 @@ module efpga_tb;
   endtask
 
   // The AXI requests are settled before rst_n falls, so the slave's outputs
-  // hold up to F+2 and cfg_phase keeps toggling. After F+3 the slave is in
-  // reset and cfg_phase is 0.
+  // hold through F. After F+1 the slave is cleared, cfg_phase keeps toggling
+  // up to F+2 and is 0 after F+3.
   task automatic check_reset_edges();
     bit phase;
     phase = phase_at_fall;
@@ -1224,23 +1224,22 @@ module efpga_tb;
         @(negedge clk);
       while (edge_count < fall_edge + k);
       phase = ~phase;
-      if (k <= 2) begin
-        if (axi_outputs !== axi_at_fall)
-          fail($sformatf("AXI outputs %h at F+%0d, were %h when rst_n fell", axi_outputs, k, axi_at_fall));
-        if (cfg_phase !== phase)
-          fail($sformatf("cfg_phase did not toggle at F+%0d", k));
-      end else begin
-        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-          fail($sformatf("AXI ready or valid high after F+%0d", k));
-        if (cfg_phase !== 1'b0)
-          fail($sformatf("cfg_phase %b after F+%0d, expected 0", cfg_phase, k));
-      end
+      if (k == 0 && axi_outputs !== axi_at_fall)
+        fail($sformatf("AXI outputs %h at F, were %h when rst_n fell", axi_outputs, axi_at_fall));
+      if (k >= 1 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("AXI ready or valid high after F+%0d", k));
+      if (k <= 2 && cfg_phase !== phase)
+        fail($sformatf("cfg_phase did not toggle at F+%0d", k));
+      if (k > 2 && cfg_phase !== 1'b0)
+        fail($sformatf("cfg_phase %b after F+%0d, expected 0", cfg_phase, k));
     end
   endtask
 
   // Reset exit timing
   // cfg_clk restarts with its first rising edge at R+4, so cfg_phase after
-  // R+k is high only before the edges R+4, R+6 and R+8.
+  // R+k is high only before the edges R+4, R+6 and R+8. Up to F+2 cfg_phase
+  // still toggles as before, and after a low of two cycles that takes in R,
+  // so the release is judged from F+3 on.
   int phase_rise_edge = -1;
 
   function automatic bit release_phase(input int k);
@@ -1250,7 +1249,7 @@ module efpga_tb;
   always @(negedge clk) begin
     if (!rst_n) begin
       phase_rise_edge = -1;
-    end else begin
+    end else if (edge_count > fall_edge + 2) begin
       if (phase_rise_edge < 0 && cfg_phase)
         phase_rise_edge = edge_count;
       if (rise_edge >= 0 && edge_count >= rise_edge && edge_count < rise_edge + RESET_ACCEPT_EDGES
@@ -1270,7 +1269,7 @@ module efpga_tb;
   task automatic hold_reset(input int cycles);
     for (int k = 0; k < cycles; k++) begin
       @(negedge clk);
-      if (edge_count >= fall_edge + 3 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      if (edge_count >= fall_edge + 1 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail($sformatf("AXI ready or valid high at F+%0d with rst_n low", edge_count - fall_edge));
       if (edge_count >= fall_edge + 3 && cfg_phase !== 1'b0)
         fail($sformatf("cfg_phase %b at F+%0d with rst_n low, expected 0", cfg_phase, edge_count - fall_edge));
@@ -1355,13 +1354,166 @@ module efpga_tb;
     end
   endtask
 
-  // The waiting responses must stay valid up to F+2 and fall after F+3
+  // The waiting responses must stay valid through F and fall after F+1
   task automatic reset_in_flight(input real offset_ns);
     leave_responses_waiting();
     assert_reset(offset_ns);
     check_reset_edges();
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
+    axi_busy = 1'b0;
+  endtask
+
+  // Stale responses across a short rst_n
+  // The SoC's master runs on clk with cfg_phase as its enable and is reset by
+  // rst_n. It leaves reset with RREADY and BREADY high, so a response still
+  // valid at R or later would be taken as the answer to a request that it
+  // never made. Its new requests are held valid from the first cycle after R.
+  task automatic reset_with_waiting_responses(input int low_cycles, input bit fall_on_cfg_edge);
+    string label;
+    int k;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit stale_b;
+    bit stale_r;
+    int aw_edge;
+    int w_edge;
+    int ar_edge;
+    int b_edge;
+    int r_edge;
+
+    label = $sformatf("rst_n low %0d cycles, F %s cfg_clk edges", low_cycles,
+                      fall_on_cfg_edge ? string'("on") : string'("between"));
+    leave_responses_waiting();
+
+    // Fall in a cycle that ends on a cfg_clk edge, or in one that does not
+    do
+      @(negedge clk);
+    while (cfg_phase == fall_on_cfg_edge);
+    assert_reset(0.7 * period_ns);
+    if (phase_at_fall !== fall_on_cfg_edge)
+      abort($sformatf("%s: cfg_phase %b when rst_n fell", label, phase_at_fall));
+
+    // Low of rst_n
+    do
+      @(negedge clk);
+    while (edge_count < fall_edge);
+    if (axi_outputs !== axi_at_fall)
+      fail($sformatf("%s: AXI outputs %h at F, were %h when rst_n fell", label, axi_outputs, axi_at_fall));
+    if (cfg_phase === phase_at_fall)
+      fail($sformatf("%s: cfg_phase did not toggle at F", label));
+    for (int j = 1; j < low_cycles - 1; j++) begin
+      @(negedge clk);
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail($sformatf("%s: AXI ready or valid high after F+%0d", label, j));
+      if (cfg_phase !== (phase_at_fall ^ (j % 2 == 0)))
+        fail($sformatf("%s: cfg_phase did not toggle at F+%0d", label, j));
+    end
+
+    // Master out of reset
+    release_reset();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    if (rise_edge != fall_edge + low_cycles)
+      abort($sformatf("%s: rst_n rose before F+%0d", label, rise_edge - fall_edge));
+
+    // Every clk edge from R, sampled in the cycle that it ends
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    ar_done = 1'b0;
+    r_done = 1'b0;
+    aw_fire = 1'b0;
+    w_fire = 1'b0;
+    ar_fire = 1'b0;
+    aw_edge = -1;
+    w_edge = -1;
+    ar_edge = -1;
+    b_edge = -1;
+    r_edge = -1;
+    while (!(b_done && r_done)) begin
+      k = edge_count + 1 - rise_edge;
+      if (k > HANDSHAKE_LIMIT)
+        abort($sformatf("%s: no response by R+%0d", label, k));
+
+      // Requests
+      if (k == 1) begin
+        s_axi_awaddr = CONTROL_ADDRESS;
+        s_axi_wdata = 32'h0;
+        s_axi_araddr = STATUS_ADDRESS;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_arvalid = 1'b1;
+      end
+      if (aw_fire)
+        s_axi_awvalid = 1'b0;
+      if (w_fire)
+        s_axi_wvalid = 1'b0;
+      if (ar_fire)
+        s_axi_arvalid = 1'b0;
+
+      // Responses offered
+      stale_b = s_axi_bvalid && !(aw_done && w_done && !b_done);
+      stale_r = s_axi_rvalid && !(ar_done && !r_done);
+      if (stale_b || stale_r)
+        fail($sformatf("%s: response offered at R+%0d with no request accepted since the reset (BVALID %b, RVALID %b)",
+                       label, k, s_axi_bvalid, s_axi_rvalid));
+      if (k <= RESET_CFG_EDGE && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("%s: AXI ready high at R+%0d, before the slave is released", label, k));
+
+      // cfg_phase runs on up to F+2, which is R after a low of two cycles
+      if (edge_count <= fall_edge + 2 && cfg_phase !== (phase_at_fall ^ ((edge_count - fall_edge) % 2 == 0)))
+        fail($sformatf("%s: cfg_phase did not toggle at F+%0d", label, edge_count - fall_edge));
+
+      // Master's cfg_clk edge
+      aw_fire = cfg_phase && s_axi_awvalid && s_axi_awready;
+      w_fire = cfg_phase && s_axi_wvalid && s_axi_wready;
+      ar_fire = cfg_phase && s_axi_arvalid && s_axi_arready;
+      if (cfg_phase) begin
+        if (stale_b || stale_r)
+          fail($sformatf("%s: master took a response at R+%0d to a request made before the reset", label, k));
+        if (s_axi_bvalid && !stale_b) begin
+          b_done = 1'b1;
+          b_edge = rise_edge + k;
+          if (s_axi_bresp !== OKAY)
+            fail($sformatf("%s: CONTROL write after the reset answered %0d", label, s_axi_bresp));
+        end
+        if (s_axi_rvalid && !stale_r) begin
+          r_done = 1'b1;
+          r_edge = rise_edge + k;
+          if (s_axi_rresp !== OKAY || s_axi_rdata !== CONFIG_VALID)
+            fail($sformatf("%s: STATUS read after the reset returned %h response %0d, expected %h",
+                           label, s_axi_rdata, s_axi_rresp, CONFIG_VALID));
+        end
+        if (aw_fire) begin
+          aw_done = 1'b1;
+          aw_edge = rise_edge + k;
+        end
+        if (w_fire) begin
+          w_done = 1'b1;
+          w_edge = rise_edge + k;
+        end
+        if (ar_fire) begin
+          ar_done = 1'b1;
+          ar_edge = rise_edge + k;
+        end
+      end
+
+      @(negedge clk);
+    end
+
+    $display("%s: requests accepted at R+%0d, R+%0d and R+%0d, responses taken at R+%0d and R+%0d", label,
+             aw_edge - rise_edge, w_edge - rise_edge, ar_edge - rise_edge, b_edge - rise_edge, r_edge - rise_edge);
+    if (aw_edge != rise_edge + RESET_ACCEPT_EDGES || w_edge != rise_edge + RESET_ACCEPT_EDGES
+        || ar_edge != rise_edge + RESET_ACCEPT_EDGES)
+      fail($sformatf("%s: requests accepted at R+%0d, R+%0d and R+%0d, expected R+%0d", label,
+                     aw_edge - rise_edge, w_edge - rise_edge, ar_edge - rise_edge, RESET_ACCEPT_EDGES));
     axi_busy = 1'b0;
   endtask
 
@@ -1751,6 +1903,12 @@ module efpga_tb;
     read_stream(READBACK_DATA_ADDRESS, READBACK_WORDS);
     check_read_words(READBACK_WORDS, 0, 1'b1, "readback after rst_n");
     check_register(STATUS_ADDRESS, CONFIG_VALID, "STATUS after the cleared readback");
+
+    // Responses left waiting across the shortest lows of rst_n
+    for (int low_cycles = 2; low_cycles <= 3; low_cycles++)
+      for (int on_edge = 0; on_edge <= 1; on_edge++)
+        reset_with_waiting_responses(low_cycles, 1'(on_edge));
+    check_reset_registers();
   endtask
 
   task automatic test_readback();
