@@ -61,8 +61,9 @@ set intruders [met5_intruders $crossing_routes $link_routes]
 puts "[llength $intruders] other nets with met5 guides in the column's closed rows"
 open_met5
 
-# Slack at global-route parasitics
+# Slack and slew at global-route parasitics
 estimate_parasitics -global_routing
+puts "max slew violations with the diodes: [sta::max_slew_violation_count]"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -616,7 +616,8 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis $write_strobe
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+# A slew margin of 40 for the diodes that follow, as at placement
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 $write_strobe
 set_case_analysis 0 [get_ports test_mode]
 

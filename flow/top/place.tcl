@@ -731,7 +731,11 @@ estimate_parasitics -placement
 set held_pins [get_pins {u_config_controller.u_write_strobe/Q}]
 unset_case_analysis $held_pins
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
+# The antenna diodes that go in after this repair load its nets again, and
+# at a slew margin of 20 they left 854 diode pins over the 0.75 ns limit at
+# ss (runs/top_signoff.rst). The margin is 40, because at 50 repair_design
+# stops here with a segmentation fault, on one thread as on four.
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 $held_pins
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
