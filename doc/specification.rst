@@ -1472,10 +1472,12 @@ output of tile (1, 1) of the south-west partition, and a signal that passes
 RAM tile 3 on crossing track 20 with nothing inserted. In the crossbar case
 (``tests/cases/crossbar.cfg``) every LUT pin and the carry-in of the four
 tiles of the south-west partition take crossbar code 12, which selects
-tracks 0, 4 and so on to 28 of each side, and every LUT is the XOR of its
-six pins. A pin that reads a wrong candidate then flips its LUT's output in
-that cycle, whatever the other pins carry, and the even outputs of both
-tile rows are compared at ``user_out``. In the collision case (``tests/cases/ram_collision.cfg``) every RAM tile
+tracks 0, 4 and so on to 28 of each side, those of the south-east
+partition take code 11 (tracks 3, 7 and so on to 31), which differs from 12
+in both halves of the code, and every LUT is the XOR of its six pins. A pin
+that reads a wrong candidate then flips its LUT's output in that cycle,
+whatever the other pins carry. The even outputs of both tile rows are
+compared at ``user_out``, and the upper tiles' carry-outs at ``user_irq``. In the collision case (``tests/cases/ram_collision.cfg``) every RAM tile
 takes 114 same-address port 0 writes with port 1 reads, 81 of them back
 to back, the first request after every user reset already a collision,
 and every crossing carries port 1 read data, so that every bit of both

@@ -337,3 +337,100 @@ were caught. The three survivors are those listed under "RAM tile split"
 (the crossbar's ``select_high`` bit in tile (0,0) of the south-east
 partition, ``port0_read_pending``'s reset, and carry term
 ``group_generate[26]``), and they still need better tests.
+
+Responses across a short reset
+------------------------------
+
+With every reset taken on ``clk`` edges, the configuration reset, which
+alone cleared the AXI slave, was asserted only after F+3. The integration
+notes allow ``rst_n`` to rise after two ``clk`` cycles, so R can be F+2. A
+master that runs on ``clk`` with ``cfg_phase`` as its enable and is reset
+with ``rst_n`` then found ``RVALID`` or ``BVALID`` still high at its first
+``cfg_clk`` edge after R, with a response from before the reset. The
+slave now has a clear of its own, the AND of the configuration reset and
+the run control's reset, which is asserted just after F+1 and released
+with the configuration reset at R+4. The other edges of the sequence are
+unchanged.
+
+The bench's reset checks now expect the readys and valids low after F+1.
+The ``reload`` run ends with a new test: a read and a write response are
+held back, ``rst_n`` is low for two and for three ``clk`` cycles with F
+on and between ``cfg_clk`` edges, and the modelled master leaves reset with
+``RREADY`` and ``BREADY`` high and presents a write and a read from the
+first cycle after R. At every ``clk`` edge from R a valid response must
+belong to a request accepted since R, and the requests must be accepted
+at R+8. The release check of ``cfg_phase`` now starts after F+2, since
+after a low of two cycles ``cfg_phase`` still toggles after R.
+
+On the RTL of commit 2e7239e, in a copy of the tree, the new test fails in
+all four cases, and the changed edge checks fail in ``axi_rules``,
+``reload`` and ``readback``:
+
+.. code-block:: text
+
+   rst_n low 2 cycles, F between cfg_clk edges: response offered at R+0 with no request accepted since the reset (BVALID 1, RVALID 1)
+   rst_n low 2 cycles, F between cfg_clk edges: master took a response at R+1 to a request made before the reset
+   rst_n low 2 cycles, F on cfg_clk edges: master took a response at R+0 to a request made before the reset
+   rst_n low 2 cycles, F on cfg_clk edges: AXI ready high at R+1, before the slave is released
+   rst_n low 3 cycles, F between cfg_clk edges: AXI ready or valid high after F+1
+   rst_n low 3 cycles, F on cfg_clk edges: response offered at R+0 with no request accepted since the reset (BVALID 1, RVALID 1)
+
+On the RTL of commit bee8520 every run passes, and each case prints
+"requests accepted at R+8, R+8 and R+8, responses taken at R+10 and
+R+12". The ``reload`` run grew from 10,415 to 10,535 ``clk`` cycles.
+
+``signoff run signoff/efpga_top.toml --only lock,design,bench,mutants,coverage
+-j 6`` on commit bee8520, beside the top's layout: bench, coverage and
+mutants pass, the four runs took 49 s against the 40 s guide, and the
+mutants are caught 28 of 30 and 19 of 20, with the same three survivors
+as under "RAM tile split".
+
+Not checked: a master whose readys are high while it is in reset, which
+could complete a handshake at F or F+1; the readys after R+4 other than
+through the acceptance at R+8; a low of one ``clk`` cycle, which the
+integration notes do not allow and after which the slave's clear can
+glitch just after a ``clk`` edge while the slave is already cleared.
+
+Crossbar group select and carry lookahead
+-----------------------------------------
+
+Two of the three survivors listed under "RAM tile split" were never driven
+in a way that reaches the ports. The crossbar group select bit (survivor
+3, output 29 of tile (3, 0)) matters only for codes 8 to 11, and no case
+used those codes with a LUT that reads the pin. The carry term (survivor
+108, ``group_generate`` in tile (1, 1) of the south-west partition) flips
+that tile's carry-out and leaves every sum alone, and no case observed the
+carry-out.
+
+The crossbar case now also sets the four tiles of the south-east partition
+to code 11, with XOR LUTs on all 49 outputs, and sends the upper tiles'
+carry-outs to the interrupts. Its vectors were generated again with
+``tools/make_vectors.py``, and its length (100 cycles) and the four runs'
+simulated time are unchanged. On a copy of the tree with each mutant put
+into the RTL, the ``readback`` run fails:
+
+.. code-block:: text
+
+   MUTANT 3: ERROR at 107213.7 ns: crossbar cycle 3: user_out 00b0009600600060 user_irq 0, expected 00b0008600600060 0
+   MUTANT 108: ERROR at 107200.8 ns: crossbar cycle 2: user_out 0000000000000000 user_irq 2, expected 0000000000000000 0
+
+The third survivor, the missing reset of ``port0_read_pending`` in RAM tile
+1's west half (survivor 11), cannot be seen at the ports. The flag's only
+reader is the load enable of ``port0_data``, whose own reset comes first,
+and the flag reloads 0 from the cleared request registers one edge after a
+user reset starts. A user reset lasts at least five edges, since
+``user_rst_n`` falls only with ``run_allowed``, which also clears the
+release delay. The two designs therefore differ only in the flag, for one
+cycle in which its reader is held in reset. The mutant run cannot settle
+this, because its proof leaves ``user_rst_n`` free to pulse for one cycle.
+With the mutant in the RTL all four runs pass.
+
+``signoff run signoff/efpga_top.toml --only lock,design,bench,mutants -j 4``
+with the new case, on the RTL of commit bee8520: mutants 29 of 30 (bar 26)
+and 20 of 20 in the control logic (bar 14), survivor 11 alone left; the
+four runs took 45 s against the 40 s guide.
+
+Not covered: LUT pins whose selected track is held at 0 in this case (the
+upper tiles' north tracks and column 4's east tracks) for a stuck-at-0;
+code groups 0 and 1 and the upper partitions' crossbars and carry chains,
+which only the random cases reach; the carry-out of tile (0, 0).

@@ -1948,7 +1948,8 @@ module efpga_tb;
     // Track paths and switch-box turns
     run_case("hops");
 
-    // Crossbar code 12 on every pin, behind XOR LUTs
+    // Crossbar codes 12 and 11 on every pin of the lower partitions, behind
+    // XOR LUTs, with the carry-outs
     set_run(1'b0, OKAY);
     run_case("crossbar");
 
