@@ -192,11 +192,16 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/groute.sum
 	$(call openroad_stage,top/global_route)
 	$(call openroad_stage,top/antennas)
 
-# Antennas are repaired on the global routes, and up to two rounds follow
-# the detailed route for what it leaves.
+# Antennas are repaired on the global routes only. A round after the
+# detailed route reroutes its nets without the closed met5 rows over the
+# RAM column (flow/top/column_routes.tcl), and on this top the first round's
+# route moved between 2 and 13 violations for 35 passes, ending on 4 met5
+# shorts, and was stopped
+# (runs/top_route.rst, "Build of the top with the AXI slave's own clear"),
+# so the route stage has no round and what it leaves stays open.
 TOP_ROUTE_THREADS ?= 8
 TOP_LEVEL = LEVEL_BUILD=$(TOP_BUILD) LEVEL_DESIGN=efpga_top LEVEL_ROUTING_LAYERS=met1-met5 \
-            LEVEL_ROUTE_THREADS=$(TOP_ROUTE_THREADS) LEVEL_ANTENNA_ROUNDS=2
+            LEVEL_ROUTE_THREADS=$(TOP_ROUTE_THREADS) LEVEL_ANTENNA_ROUNDS=0
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_LEVEL) $(TOP_TIMEOUT) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
 	  -log $(TOP_BUILD)/logs/top/detail_route.log flow/common/detail_route.tcl
