@@ -963,7 +963,8 @@ reached the D inputs of the RAM tiles' input registers between ``clk``
 edges, by two routes. The change that mends it moves every reset onto
 ``clk`` edges (specification, "Configuration reset"). That change was read
 by an engineer who did not write it, before the top was laid out, and
-rows X2 to X4 are its findings.
+rows X2 to X4 are its findings. Row X5 was found later by working a short
+low of ``rst_n`` through the AXI slave.
 
 .. list-table::
    :header-rows: 1
@@ -992,9 +993,10 @@ rows X2 to X4 are its findings.
      - Bench runs ``reload`` and ``readback`` (reset edges and the SRAM
        contents after a reset during writes). The top's crossings check
        on ``rst_n``.
-     - fixed in the RTL; the top of this RTL routes clean and the
-       crossings group of its sign-off run passes on ``rst_n``; that run
-       (before the antenna rounds, not recorded) fails on other groups
+     - fixed; the crossings group passes on ``rst_n`` in the recorded
+       sign-off run of the top built from the flow of commit a4ac95f
+       (``runs/top_signoff.rst``, "Sign-off of the top with the AXI
+       slave's own clear"), which ends OPEN on other groups
    * - X2
      - In scan shift the configuration reset flop's clear came from a hold
        flop that carries shift data, so the top chain through it lost bits
@@ -1022,3 +1024,17 @@ rows X2 to X4 are its findings.
      - The reset logic's mutants in ``make function``; no bench run makes
        a one-edge low.
      - fixed in the RTL, not tested
+   * - X5
+     - After a low of ``rst_n`` of two or three ``clk`` cycles, a read or
+       write response held back when ``rst_n`` fell was still valid at R,
+       or at the first ``cfg_clk`` edge after it, so a master reset with
+       ``rst_n`` took a response to a request that it had not made. The
+       configuration reset, which alone cleared the AXI slave, is
+       asserted only after F+3.
+     - high
+     - The AXI slave has a clear of its own, asserted after F+1 and
+       released with the configuration reset at R+4.
+     - Bench run ``reload`` (responses held back across lows of two and
+       three cycles, F on and between ``cfg_clk`` edges).
+     - fixed; the bench passes in the recorded sign-off run of the top
+       built from the flow of commit a4ac95f

@@ -120,3 +120,38 @@ registers' early tap (2.33 ns against 1.13 ns, ``make measure``), so every
 output missed hold by about that much before repair. The constraint of
 the outputs' hold has to follow the I/O registers' tap before the next
 layout; not changed yet.
+
+Checks on the top with the AXI slave's own clear
+------------------------------------------------
+
+``make -k own-checks`` on the final databases of the partition (flow of
+commit cd3e17b) and of the top built from the flow of commit a4ac95f on
+the RTL of commit bee8520, three threads, 22 minutes:
+
+=================== ========================================================
+check               result
+=================== ========================================================
+flat timing         user at ss -1.308 ns (tile (0,0) of u_part_sw to I/O
+                    tile 0's user_out[4] register); config at ss -0.269 ns
+                    (scan_in[0] to u_part_sw's configuration reset stage,
+                    the first flop of its chain; -0.651 ns before); ff and
+                    shift pass, hold at ff +0.023 ns
+outputs from clk    -2.787 ns at ss: user_out[31] at 9.42 ns against 6.64,
+                    behind four dlygate4sd3_1 cells (5.3 ns) after the I/O
+                    register, clocked at 3.07 ns
+hop table           255 hops over 1.5 ns (252 before): RAM column 1.789 ns
+                    eastbound and 1.919 ns westbound, edge and I/O 2.143
+                    ns; inside a partition 1.143, channel 0.883 and into
+                    RAM tiles 1.374 ns pass; the one-cycle path across the
+                    RAM column misses by 0.211 ns
+measure             partition and top pass (the top's clk port registers at
+                    2.907 to 2.954 ns at ss); flat fails as before, four
+                    partition output flops as clk port registers 3.929 ns
+                    off their mean
+scan shift          SCAN PASS through all eight chains
+floorplan check     pass (utilization 14.4%, channels, orientations)
+four-state          FOURSTATE PASS on both final netlists
+=================== ========================================================
+
+``make sta-loop`` still reproduces the OpenSTA loop fault with the tools of
+this build.

@@ -411,3 +411,57 @@ The own checks on the same final netlist: scan shift passes through all
 eight chains (``make -f flow/scan.mk scan-sim`` with the top netlist
 given, 0 bits wrong) and the four-state check passes on both final
 netlists.
+
+Sign-off of the top with the AXI slave's own clear
+--------------------------------------------------
+
+The top built by ``make top-gds`` from the flow of commit a4ac95f on the
+RTL of commit bee8520 (``runs/top_route.rst``, "Build of the top with the
+AXI slave's own clear") went through ``signoff run
+signoff/efpga_top.toml -j 14 --record`` (1.6d, 14 minutes). The partition's
+own run was recorded first on the same RTL (``-j 4``, 49 minutes), since
+the top's lvs and levels groups read its report: a first top run made
+while the partition's run was still going stopped in lvs on "nothing
+shows that this macro is clean", and its figures (power 52.4 mW without
+the partitions' own) were overwritten by the second.
+
+Both levels end SIGNOFF OPEN: every failed item has its pending row.
+
+- Partition: 23 groups pass, gatesim among them (8 of 8; it failed on a
+  run control assertion from the all-ones start on the previous record)
+  and electrical. Open: 1 antenna net, 3 track outputs late by up to
+  0.014 ns at ss, 14 clock pins at 209.66 ps of slew at tt, the loop cuts
+  of the tool (677 arcs) and the die area.
+- Top: 23 groups pass, among them routing, drc, lvs, clocks, crossings
+  (the ``rst_n`` reset crossing), constrained, ir (0.076%), power (78.20
+  mW), bench, coverage and mutants (29 of 30, 20 of 20).
+
+=================== ================================== ================================
+item                top of commit 130e968 (not         this top (recorded)
+                    recorded, before antenna rounds)
+=================== ================================== ================================
+routing, drc, lvs   pass, 0 violations                 pass, 0 violations
+setup, user at ss   -1.10 ns, 51 of 3,575 endpoints    -1.26 ns, 51 of 3,575 endpoints,
+                                                       the same class of path
+setup, config       -0.40 ns, 2 endpoints              -0.085 ns, 1 endpoint, scan_in[0]
+                                                       to u_part_sw/scan_in
+hold                +0.037 ns                          +0.066 ns
+electrical at ss    1,276 slew pins (854 on diodes);   2,289 slew pins, most on diodes;
+                    3 scan inputs unbuffered           the scan inputs buffered
+antenna             253 nets                           185 nets
+exceptions          tool row                           the same tool row, tried again
+die area            7,266,900 um2                      7,266,900 um2
+power               77.95 mW                           78.20 mW
+=================== ================================== ================================
+
+The slew misses are the subject of ``runs/top_route.rst``, "Slew at the
+ends of long nets": the diodes sit at the far ends of long nets routed on
+met1 and met2, and the electrical repair of the flow sees those nets only
+at placement RC. The setup miss in user is the path from a partition's
+track output through the I/O tile's output select to its output register,
+which the early clock tap (design review R16) clocks at 2.93 ns at ss,
+about 1.1 ns ahead of the partitions' clock pins.
+
+The gate-level runs of the top still stop at the first settle from random
+starts (its pending row). The exception audit's tool row was tried again
+in this run and stands.
