@@ -24,8 +24,8 @@ The design is **not signed off**: both levels end SIGNOFF OPEN, with
 every failed item in `signoff/pending`. The RTL of this commit takes every
 reset from one two-flop synchronizer on `clk`, so no RAM tile input
 register and no SRAM pin changes between `clk` edges because of `rst_n`,
-and clears the AXI slave one edge after the synchronizer, so that no
-response from before a reset is offered after it (`doc/interface.rst`,
+and clears the AXI slave as soon as the synchronizer's output falls, so
+that no response from before a reset is offered after it (`doc/interface.rst`,
 "Reset edges"). Each RAM tile is split into a west and an east half that
 stand in the two strips beside the SRAM column (`doc/specification.rst`,
 "RAM column net list"). Release 1.0 (commit ed3a6e0, `runs/release.rst`)
